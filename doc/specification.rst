@@ -1,0 +1,404 @@
+Specification
+=============
+
+The retimer is one flat ASAP7 block, ``retimer``, clocked at 1.06 GHz (0.943 ns) at the slow corner (SS,
+0.63 V, 100 C). It reads block motion vectors for three fields (past, current and next) into a band of eight
+block rows, evaluates 12 candidate trajectories per output block in ``LANES`` trajectory lanes, keeps the best
+trajectory of each block, labels it foreground or background and sends the results in raster order. The
+ports, formats, registers and the function that the testbench checks are in the Interface document. This
+document gives the structure, the pipeline, the memories, the clocks and modes, the floorplan and the power
+grid, with the derivation of the main sizes.
+
+The picture is processed in vertical stripes. A stripe stores up to 256 block columns, its ``W`` output
+columns and a margin of ``M`` columns from each neighbouring stripe, so trajectories cross stripe seams. Four
+stripes of 240 output columns with 8-column margins cover an 8K picture of 960 block columns.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``ingest``
+     - 1
+     - AXI4-Stream slave, field and row tracking, write port into the crossbar, band flow control, and the
+       row controller that starts the lanes' rows and hands finished rows to the layer unit
+   * - ``field_bank``
+     - 6
+     - request queues, arbiter, BIST multiplexer, read-word select and read register around one
+       ``sram_256x128``
+   * - ``crossbar``
+     - 1
+     - request network from the lanes and the ingest to the banks, credit and return networks back
+   * - ``trajectory_lane``
+     - ``LANES``
+     - candidate generator, slot table, issue select, two address formers, scorer, projector, best of 12
+   * - ``trajectory_buffer``
+     - 1
+     - four ``sram_256x64`` as two ping-pong pairs, lane write arbiter, layer read port
+   * - ``layer_unit``
+     - 1
+     - reads a finished row, decides foreground or background per block, builds the result
+   * - ``egress``
+     - 1
+     - AXI4-Stream master with skid buffer
+   * - ``ring_node``
+     - 1
+     - ring protocol, shadow and committed registers, in the ``ring_clk`` domain
+   * - ``config_sync``
+     - 1
+     - transfer of the committed set into the core, status, reset states and BIST start in both directions
+   * - ``memory_bist``
+     - 1
+     - March C- test of all ten macros at core speed
+   * - wrappers
+     - 
+     - ``clock_gate`` (``ICGx1_ASAP7_75t_R``), ``synchronizer``, ``reset_synchronizer``, ``sram_256x128``,
+       ``sram_256x64``
+
+``LANES`` is the sizing parameter, planned at 4 and allowed from 3 to 5. Lane ``l`` evaluates the output
+columns ``j`` with ``j mod LANES = l``.
+
+Lookup pipeline
+---------------
+
+One lookup takes four cycles from a lane's request register to the next request of the same candidate when
+its bank is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - 1
+     - lane to bank
+     - the registered request crosses the crossbar, the bank arbiter takes it (an empty queue is bypassed) and
+       the address reaches the SRAM
+   * - 2
+     - bank
+     - SRAM read, read-word select (128 to 32 bits), bank read register (record, lane and tag)
+   * - 3
+     - bank to lane
+     - the record crosses back into one of the lane's two return registers
+   * - 4
+     - lane
+     - address add, clamp, band wrap and bank select from the registered record, issue select, request
+       register
+
+Three lookups take 12 cycles and the scorer up to 4 more, so a candidate takes at most 16 cycles from its
+first issue to its score when no request waits. A lane issues at most one lookup a cycle. Next-field and
+past-field lookups go ahead of first lookups, oldest first, and first lookups fill the remaining cycles. A
+lane without stalls therefore finishes a block every 36 cycles.
+
+A request that finds its bank busy waits in the bank. Each bank has a queue of two entries for each lane and
+one for the ingest, and each lane holds two credits for each bank. A lane spends a credit when it issues to a
+bank and gets it back when the bank takes the request out of its queue, so a lane loses an issue cycle only
+when no ready request has a credit. The bank serves the lanes round robin and the ingest at the lowest
+priority, except that an ingest write that has waited 8 cycles goes first. A bank holds its read register
+until the lane takes the record. Each lane takes up to two records a cycle, with the banks served round robin.
+
+Bank select is bit 2 of the stored column (the low bit of the word address), so the candidates of one block
+spread over both banks of a field. Four lanes load each bank to about 0.67 of its cycles and the ingest adds
+about 1%. The cycle model (``model/``) gives the block interval ratio and the longest issue-to-score time for
+this policy.
+
+Row control
+-----------
+
+The ingest counts the rows of the frame that have been written in all three fields, and the rows whose
+lookups are finished. The lanes work on one output row at a time, all together. Output row ``r`` starts when
+rows ``0`` to ``min(r+3, H-1)`` have been written, every lane has finished row ``r-1``, and the trajectory
+buffer pair of row ``r`` has been read out by the layer unit. Rows beyond the last are counted as written, so
+the last rows of a frame need no rows of the next one.
+
+The ingest writes row ``w`` only after the lookups of row ``w-5`` are finished. Row ``w`` goes into band slot
+``w mod 8``, which row ``w-8`` held, and output rows up to ``w-5`` read row ``w-8``. No lane read therefore
+meets a pending write on one slot. The first beat of a frame is taken only after every row of the previous
+frame is finished, and every frame starts in slot 0.
+
+The pairs of the trajectory buffer alternate by row, counted across frames. A finished row is handed to the
+layer unit with its pair, its row number, a first-row flag and the frame's set, and the pair is free again when
+the layer unit has read its last survivor. A long stall at the output therefore stops the lanes instead of
+overwriting survivors that have not been sent.
+
+Unit interfaces
+---------------
+
+All core units run on ``clk`` with an active-high synchronous reset ``rst`` from the core's reset
+synchronizer. The frame's register set travels as one vector ``config`` of 46 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``config``
+     - Field
+   * - 7:0
+     - ``width_m1`` (``W - 1``)
+   * - 11:8
+     - ``margin`` (``M``)
+   * - 12
+     - ``left_edge``
+   * - 13
+     - ``right_edge``
+   * - 23:14
+     - ``height`` (``H``)
+   * - 29:24
+     - ``phase``
+   * - 37:30
+     - ``cost_limit``
+   * - 45:38
+     - ``conf_limit``
+
+Lane request, one per lane, from the lane's request register. ``tag`` names the lane's slot and is returned
+with the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``request_valid``
+     - 1
+     - a lookup is issued this cycle
+   * - ``request_field``
+     - 2
+     - 0 past, 1 current, 2 next
+   * - ``request_bank``
+     - 1
+     - bank in the field
+   * - ``request_address``
+     - 8
+     - word address ``{slot, column[7:3]}``
+   * - ``request_record``
+     - 2
+     - record in the word
+   * - ``request_tag``
+     - 4
+     - slot of the lane
+   * - ``credit_return``
+     - 6
+     - from the banks, one pulse for each request taken out of a queue, by bank ``2 field + bank``
+   * - ``return_valid``
+     - 2
+     - record valid on return port 0 and 1
+   * - ``return_record``
+     - 64
+     - records of ports 0 and 1
+   * - ``return_tag``
+     - 8
+     - tags of ports 0 and 1
+
+Ingest write, from the ingest to the crossbar: ``write_valid``, ``write_ready``, ``write_field`` (2),
+``write_bank`` (1), ``write_address`` (8) and ``write_data`` (128). Each bank holds one ingest write.
+
+Bank read register, from each bank to the crossbar: ``read_valid``, ``read_lane`` (3), ``read_tag`` (4),
+``read_record`` (32), and ``read_accept`` back.
+
+Row control, from the ingest to the lanes: ``row_start`` (pulse), ``row_index`` (10), ``row_pair`` (1) and
+``row_config`` (46). Each lane answers ``lane_idle``, high when it has no block of the row left and its last
+survivor has been written.
+
+Survivor write, from each lane to the trajectory buffer: ``survivor_valid``, ``survivor_ready``,
+``survivor_pair`` (1), ``survivor_column`` (8, the output column ``j``) and ``survivor_data`` (128).
+
+Finished row, from the ingest to the layer unit: ``row_ready_valid``, ``row_ready_ready``, ``row_ready_pair``,
+``row_ready_first`` (row 0 of a frame) and ``row_ready_config`` (46). The layer unit reads the pair with
+``buffer_read_valid``, ``buffer_read_pair`` and ``buffer_read_column`` (8), gets ``buffer_read_data`` (128)
+one cycle later, and pulses ``pair_release`` with ``pair_release_pair`` after the row's last read.
+
+Result, from the layer unit to the egress: ``result_valid``, ``result_ready``, ``result_data`` (64),
+``result_last``, ``result_first``. The egress reports ``egress_empty``.
+
+BIST, from ``memory_bist`` to the six banks and the trajectory buffer: ``bist_select``, ``bist_ce``,
+``bist_we``, ``bist_address`` (8), ``bist_data`` (1, repeated over the word), ``bist_compare`` and
+``bist_expect`` (1), given with the read. Each macro's wrapper logic answers ``bist_mismatch``, registered,
+two cycles after the read. The ingest gets ``bist_active`` and stops while it is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organization
+   * - 6
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - field past, current and next, banks 0 and 1; a word is four records of adjacent columns
+   * - 4
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - two ping-pong pairs, each a low and a high macro for the two halves of a 128-bit survivor
+
+The macros have one read-write port, no write mask, and every signal pin on M4 along the left edge. Their
+Liberty is typical only (0.218 ns clock to output, 0.05 ns setup and hold), so their timing carries a 10%
+derate and every figure that rests on them is an estimate. Read data are used only in the cycle after a read
+with chip enable high. The kit's behavioural model ORs a write into the old word, so the project simulates
+its own model of each macro (``sim/``). Each macro clock comes through a clock gate enabled by the macro's
+chip enable, and is open during reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns in ``func`` and ``bist``, 10 ns in ``shift``
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - ring node and its registers, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 0.943 ns, ``ring_clk`` 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - ``bist``
+     - ``clk`` 0.943 ns, ``ring_clk`` 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select free under a 12-cycle multicycle path
+
+Each domain has its own active-low reset port, synchronized by two flip-flops into its domain. Every flip-flop
+has a synchronous reset or none, because the kit's scan flip-flops have no asynchronous reset. ``test_mode``
+bypasses the reset synchronizers. Every clock gate is open while its domain's reset is asserted, so gated
+flip-flops see the reset, and takes ``scan_en`` as its test enable.
+
+The committed register set crosses from ``ring_clk`` to ``clk`` as held data. The ring node flips a request
+toggle only after the set is stable, the core captures the set when the toggle, synchronized by three
+flip-flops, changes, and acknowledges with its own toggle. The reset state of each domain crosses by two
+flip-flops into the other. While the ring is in reset, the core follows the toggle without capturing, so the
+toggle's return to zero is never taken as a new set. A core reset sets a ``config_needed`` flag that stays set
+until a set arrives; the ring node sees it through a synchronizer and sends its committed set again, so a core
+reset shorter than a ring clock period is not missed. Status returns as single sticky bits, each through a
+synchronizer, and the BIST fail bits are read only once the synchronized done bit is set.
+
+The BIST select drives about 1,100 multiplexer bits at ten macros across the block, and is given 12 cycles to
+settle. ``memory_bist`` holds every macro enable low for 12 cycles before it raises the select and for 12
+cycles after it lowers it, and the functional side is idle throughout, so every multiplexer output is inactive
+while the select travels. The ``bist`` mode times the select without case analysis under a multicycle path of
+12, and the testbench asserts the quiet interval.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle of width ``Wd`` and height ``Hd`` with its northeast quarter removed, so its
+area is ``0.75 Wd Hd = 1.125 Hd^2``. It is sized so that cells, taps and macros fill 53% of the L at the start
+of placement. The ten macros take 11,236 um^2. With ``A`` um^2 of standard cells after scan insertion, the L
+has ``(A + 11,236) / 0.53`` um^2, and with a nominal ``A`` of 6,500 um^2 it is 33,460 um^2, ``Hd = 172.5`` um
+and ``Wd = 258.7`` um. The floorplan script computes the outline from the synthesized area. The notch is
+covered by placement and routing blockages and has no rows, straps or pins.
+
+The bank tier holds the six field banks as three facing pairs, one pair per field, with each pair's queues,
+arbiters, BIST multiplexers and read select in the channel between its two pin edges. Its form follows from
+``Hd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``Hd``
+     - Bank tier
+     - Trajectory buffer and output
+   * - 171 um or more
+     - south strip centred on the inside corner, 12 um channels, 136.3 um wide, flush with the south edge
+     - west leg against the vertical inner edge, output pins there
+   * - 168 to 171 um
+     - west leg, straddling the corner's height, channels of ``(0.75 Hd - 100.3)/3`` um
+     - as above
+   * - 165.8 to 168 um
+     - as above
+     - south leg at the corner, output pins on the horizontal inner edge
+
+Below 165.8 um no legal arrangement exists at 53%. The south-strip width is three pairs of macros (6 x 16.72
+um) and three 12 um channels, ``100.3 + 36 = 136.3`` um. The 171 um threshold is the height at which that
+strip and the trajectory buffer above the corner both fit.
+
+Lanes 0 and 1 stand at the west leg's north end and lanes 2 and 3 at the south leg's east end, under their own
+bumps. A fifth lane stands beside lanes 0 and 1. The ingest, ring node and BIST engine stand in the west strip
+beside the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``clk``, ``rst_n``
+     - south, beside the bank tier
+   * - ingest
+     - west
+   * - output
+     - the notch's inner edge next to the trajectory buffer
+   * - ring
+     - south, west part
+   * - scan and test
+     - south, east part
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Bumps sit on a 50 um lattice whose points lie 25 um from the die's lower-left corner in x and y. A bump
+belongs to the block when its centre lies over the L. VDD and VSS alternate in both directions, with VDD
+where the lattice indices add up to an even number. The nominal outline has 13 bumps, 7 VDD and 6 VSS. Each
+bump is given to sign-off as source points on the M9 straps under its 16 um pad.
+
+The grid has M1 and M2 follow-pin rails, M5 and M6 straps, M7 straps, and a wide M8 and M9 mesh. The macros'
+M4 supply pins join M5 straps over them. The M5 to M7 straps are thinner in the bank tier's channels and over
+the crossbar paths, and dense over the lanes.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Basis
+   * - setup
+     - 0.943 ns less 28 ps uncertainty, with 5% derate early and late at SS
+     - requirements
+   * - hold
+     - 8 ps uncertainty, FF and SS
+     - requirements
+   * - crossbar hop
+     - at most 0.45 ns of wire, queue bypass, arbiter and multiplexer into the SRAM's 0.05 ns setup
+     - pipeline
+   * - lane to farthest bank
+     - about 220 um from a lane region's centre, 350 um from its far corner
+     - floorplan
+   * - static IR drop
+     - 2.4% per rail at the workload's power, which is 3% at 1.25 times that power
+     - requirements
+   * - macro power
+     - 26 mW of estimates (3.0 mW for each 256x128 and 2.0 mW for each 256x64), plus the Liberty's clock
+       energy, which sign-off adds
+     - requirements and kit
+   * - SLVT cells
+     - at most 28% of instances
+     - requirements
+   * - cells
+     - 100,000 at most in the sign-off limits, twice the estimate
+     - estimate
+
+Static drop scales with current, so the drop at 1.25 times the workload's power is the sign-off drop
+multiplied by 1.25, and 3% at that point is 2.4% at the workload's own power.
