@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, working concrete cases through
+it. A second reading later added cases D1 to D5. Each row gives the failing case against the plan as first
+written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
+names are the testbench's runs (``+test=NAME``) unless marked otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Clock gates closed by their reset keep gated flip-flops from seeing the synchronous reset, so slot
+       valid bits start unknown and a random slot issues.
+     - Every clock gate is open while its domain's reset is asserted.
+     - four-state reset simulation (``checks/``), ``reset_core``
+   * - R2
+     - high
+     - Units cross a frame boundary up to about 13,500 cycles apart. A width change applied at one moment
+       misframes rows, and a two-byte height written in two updates arrives torn (540 to 270, low byte
+       first, gives 526 for a frame).
+     - Shadow registers and a commit that alone sends the set. The ingest adopts it at the start-of-frame
+       beat and later units with that frame's first row.
+     - ``config``
+   * - R3
+     - medium
+     - Clamping to the band includes the slot that the ingest rewrites during the row, so a far vector reads
+       old or new data depending on timing.
+     - Rows clamped to ``r-3`` to ``r+3`` and to the picture. Row ``r+1`` starts only after row ``r+4`` is
+       written in all fields.
+     - ``reach``, band-slot assertion in ``field_bank``
+   * - R4
+     - high
+     - A ring reset alone drops the update toggle, which the core may take as a new set of reset values. A
+       core reset alone loses the core's set without a new toggle.
+     - Each domain's reset state is synchronized into the other. The core follows the toggle without
+       capturing while the ring is in reset. After a core reset the ring node sends the set again and
+       ``in_tready`` stays low until it arrives.
+     - ``reset_core``, ``reset_ring``
+   * - R5
+     - medium
+     - A BIST start during traffic overwrites live rows and the pending survivor row, and March patterns
+       leave as results.
+     - The BIST starts only when the core is idle. Status reads pending until then, and the band is empty
+       afterwards.
+     - ``bist``, BIST simulation on the final netlist
+   * - R6
+     - high
+     - Favouring one lane per bank delays next and past lookups past the 16-cycle bound. Issuing them at
+       once leaves a grant rate of about 78.6% and a ratio of about 1.27.
+     - Next and past lookups issue first, oldest first. Busy banks queue requests (two a lane, with credits)
+       and a lane takes up to two records a cycle.
+     - lookup cycle model, ``workload`` ratio, issue-to-score assertion in ``trajectory_lane``
+   * - R7
+     - high
+     - Choosing lanes by instance count alone can pick 5 or 6, which six single-port banks cannot feed.
+     - ``LANES`` is the count nearest 50,000 instances among those whose modelled ratio is at most 1.20.
+     - lookup cycle model, trial synthesis record
+   * - R8
+     - high
+     - The nominal bank tier needs 136.3 um in a 136 um slot, and the south-strip form needs ``Hd`` of at
+       least 171 um.
+     - The tier form follows from the computed ``Hd`` by a table with thresholds at 171, 168 and 165.8 um.
+     - floorplan script on the trial netlist, ``checks/floorplan_check.py`` in CI
+   * - R9
+     - medium
+     - With a row bit as bank select, the 12 first lookups of a block can all fall in one bank, which alone
+       takes 12 cycles a block against 11.25.
+     - Bank select is the low bit of the word address.
+     - lookup cycle model, ``workload`` ratio
+   * - R10
+     - medium
+     - Sign-off adds the specification's macro power to the Liberty's clock energy, so macro power is
+       counted high.
+     - No change to the limits, since the estimate errs safe. Macro clocks are gated when idle, and the
+       1.25 times map is the sign-off map scaled by 1.25.
+     - power and IR sign-off, IR map script
+   * - R11
+     - medium
+     - A stripe that stores only its own columns clamps every trajectory that crosses a seam.
+     - A stripe stores a margin from each neighbour, up to 256 columns.
+     - ``stripe``
+   * - R12
+     - medium
+     - Counting the blocks of the rows that the window spans understates the ratio by one row in fifteen.
+     - ``blocks`` is (last row - second row) x output width, cross-checked against the handshakes.
+     - ``workload``
+   * - D1
+     - high
+     - With a height that is not a multiple of eight, the next frame's row 0 either overwrites a slot that
+       the last output rows still read, or lands where the band wrap does not look. A BIST start at the
+       frame's end stops the ingest before the last rows can start, so the BIST waits forever.
+     - Rows beyond the last count as written. Every frame starts in slot 0, and its first beat is taken only
+       after the previous frame's lookups are finished.
+     - ``reach`` (heights 6, 9 and 11, frames back to back), ``bist``
+   * - D2
+     - high
+     - An output stall of more than a row lets the lanes write row ``r+2`` into the pair that still holds the
+       unsent row ``r``.
+     - A row starts only when its trajectory-buffer pair has been read out by the layer unit.
+     - ``backpressure``
+   * - D3
+     - medium
+     - A core reset of eight cycles between two ring edges is never seen by the ring node, so the set is not
+       sent again and ``in_tready`` stays low.
+     - A core reset sets a flag that stays until a set arrives, and the ring node sends the set while it sees
+       the flag.
+     - ``short_reset``
+   * - D4
+     - medium
+     - A vector that points beyond the stored columns of a stripe wraps the 8-bit column to the other side,
+       so equal motion gives different trajectories at each seam.
+     - Every lookup column is clamped to the output column plus or minus the margin and to the picture.
+     - ``stripe``
+   * - D5
+     - medium
+     - Case analysis fixes the BIST select in both ``func`` and ``bist``, so its slow spread to about 1,100
+       multiplexer bits is never timed, and the first March writes can take functional addresses.
+     - Every macro enable is held low for 12 cycles around each select change, and the ``bist`` mode times
+       the select under a multicycle path of 12.
+     - ``bist`` mode timing, quiet-interval assertion in ``memory_bist``
