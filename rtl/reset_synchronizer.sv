@@ -1,0 +1,18 @@
+module reset_synchronizer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
+  end
+
+  // the reset takes effect one edge after the port falls and ends two edges after it
+  // rises; scan controls the reset directly in test mode
+  assign rst = test_mode ? !rst_n : !(stage[0] && stage[1]);
+
+endmodule
