@@ -445,6 +445,11 @@ addresses read as zero.
      - read
      - 0
      - bits 1:0 failed macros 8 and 9, bit 7 last commit refused
+   * - 0x13
+     - ``LANES``
+     - read
+     - 
+     - number of trajectory lanes
 
 Registers 0x02 to 0x08 are shadows. Writing ``commit`` copies them into the committed set and sends that set
 to the core. The core adopts it at the next start of frame, so the frame in progress keeps its set and a

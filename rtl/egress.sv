@@ -54,14 +54,30 @@ module egress (
     end
   end
 
+  // the sideband is reset so that no control output is unknown before the first result
+  logic load;
+
+  assign load = output_free && (skid_valid || take);
+
   always_ff @(posedge clk) begin
-    if (output_free) begin
+    if (load) begin
       if (skid_select) begin
         out_tdata <= skid_data;
+      end else begin
+        out_tdata <= result_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_tlast <= 1'b0;
+      out_tuser <= 1'b0;
+    end else if (load) begin
+      if (skid_select) begin
         out_tlast <= skid_last;
         out_tuser <= skid_first;
       end else begin
-        out_tdata <= result_data;
         out_tlast <= result_last;
         out_tuser <= result_first;
       end

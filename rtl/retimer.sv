@@ -58,7 +58,7 @@ module retimer
   logic [7:0]             status_flags;
   logic [MACROS-1:0]      bist_fail_ring;
 
-  ring_node u_ring (
+  ring_node #(.LANES(LANES)) u_ring (
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
     .ring_in_valid      (ring_in_valid),

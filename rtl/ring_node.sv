@@ -1,6 +1,8 @@
 module ring_node
   import retimer_pkg::*;
-(
+#(
+  parameter int LANES = 4
+) (
   input  logic                   ring_clk,
   input  logic                   ring_rst,
   input  logic                   ring_in_valid,
@@ -35,6 +37,7 @@ module ring_node
   localparam logic [7:0] ADDRESS_STATUS = 8'h10;
   localparam logic [7:0] ADDRESS_BIST_FAIL_LOW = 8'h11;
   localparam logic [7:0] ADDRESS_BIST_FAIL_HIGH = 8'h12;
+  localparam logic [7:0] ADDRESS_LANES = 8'h13;
 
   localparam logic [7:0] BLOCK_ID = 8'h5A;
   localparam logic [7:0] RESET_WIDTH = 8'd239;
@@ -243,6 +246,7 @@ module ring_node
       ADDRESS_STATUS: read_value = status;
       ADDRESS_BIST_FAIL_LOW: read_value = bist_fail[7:0];
       ADDRESS_BIST_FAIL_HIGH: read_value = {commit_refused, 5'd0, bist_fail[9:8]};
+      ADDRESS_LANES: read_value = 8'(LANES);
       default: read_value = 8'd0;
     endcase
   end
