@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+read_design 3_place
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file delete $report_dir/cts_slack.txt
+
+# clock gates of the macros
+# The tree builder starts a gated branch early, so that the macro behind the gate meets the registers, and that
+# leaves the gate's enable about 80 ps short against the gate's own setup. Each such gate is taken off the clock
+# for the tree and hung after it on the tree net two levels above the nearest leaf: the enable then comes near a
+# register's latency, and the macro, a gate and a buffer further on, is clocked within about 20 ps of the
+# registers. A gate on the leaf itself puts the macro 60 to 90 ps late and doubles the hold buffers at its inputs.
+set macro_gates {}
+foreach gate [get_cells -filter "is_clock_gate == 1" *] {
+  set loads [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -only_cells]
+  set macros [lmap cell $loads {expr {[get_property $cell is_macro] || [get_property $cell is_memory]}}]
+  if {1 ni $macros} continue
+  set clock_pin [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
+  set iterm [$block findITerm [get_full_name $clock_pin]]
+  lappend macro_gates [list $iterm [get_name [lindex [get_property $clock_pin clocks] 0]]]
+  $iterm disconnect
+}
+puts "[llength $macro_gates] clock gates of macros are left out of the tree"
+
+# clock tree
+# The platform prices clock wires at the mean of all layers; the tree is routed on M5 and above, which have a
+# third of that resistance.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 20
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+
+# each gate goes back on its own clock's tree
+proc leaf_drivers {clock} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set gate_levels_up 2
+set leaves_of [dict create]
+foreach entry $macro_gates {
+  lassign $entry iterm clock
+  if {![dict exists $leaves_of $clock]} {
+    dict set leaves_of $clock [leaf_drivers $clock]
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf [dict get $leaves_of $clock] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set driver $nearest
+  for {set level 0} {$level < $gate_levels_up} {incr level} {
+    set net [[$driver getFirstInput] getNet]
+    set upper [driver_of $net]
+    if {$upper eq "" || [[$upper getMaster] getType] ne "CORE"} break
+    set driver $upper
+  }
+  $iterm connect $net
+  puts [format "clock gate %s on %s" [[$iterm getInst] getName] [$net getName]]
+}
+
+# The gates are x1 cells and too weak for a macro's clock pin and its wire, so each gets a buffer beside it.
+set count 0
+foreach entry $macro_gates {
+  set gate [[lindex $entry 0] getInst]
+  set gated_net ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gated_net [[$iterm getNet] getName]
+    }
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $macro_clock_buffer -net $gated_net -location [list [um $x] [um $y]] \
+    -buffer_name macro_clock_buffer_$count -net_name macro_clock_$count
+  incr count
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/cts_skew.txt
+report_clock_latency -digits 1 >> $report_dir/cts_skew.txt
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+load_scenes
+estimate_parasitics -placement
+report_scenes tree $report_dir/cts_slack.txt
+
+# timing repair at both corners and in every mode
+set setup_margin 0
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+# the kit's hold buffers are kept from other repairs, but give hold repair a third of the cells
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes repaired $report_dir/cts_slack.txt
+
+set port_skew [check_clock_balance $report_dir/cts_clocks.txt]
+if {$port_skew > 0} {
+  puts [format "WARNING: a port register is %.1f ps past the port skew bar" $port_skew]
+}
+report_checks -path_delay max -group_path_count 10 -slack_max 0 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_limits.txt
+report_design_area
+
+write_db $build_dir/4_cts.odb

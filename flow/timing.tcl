@@ -1,0 +1,185 @@
+proc corner_libraries {corner} {
+  global lib_dir bank_macro buffer_macro
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach name [list \
+        AO_${vt}_${corner}_nldm_211120.lib.gz \
+        INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        OA_${vt}_${corner}_nldm_211120.lib.gz \
+        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        SEQ_${vt}_${corner}_nldm_220123.lib] {
+      lappend files $lib_dir/asap7sc7p5t_$name
+    }
+  }
+  # the macros have a typical view only, which serves both corners
+  lappend files $lib_dir/$bank_macro.lib $lib_dir/$buffer_macro.lib
+  return $files
+}
+
+# modes from the constraint files beside the main one, the main one first
+proc mode_files {} {
+  global sdc_file
+  set files [list $sdc_file]
+  foreach file [lsort [glob -nocomplain [file join [file dirname $sdc_file] *.sdc]]] {
+    if {[file normalize $file] ne [file normalize $sdc_file]} {
+      lappend files $file
+    }
+  }
+  return $files
+}
+
+# Every mode is timed at the slow and the fast corner in one session, so that each repair sees all of them.
+# The fast libraries are read after the slow ones, which keep the pins and functions.
+proc load_scenes {{corners {ss ff}}} {
+  global report_dir
+  if {"ff" in $corners && ![info exists ::fast_libraries_read]} {
+    foreach file [corner_libraries FF] {
+      if {![string match *fakeram* $file]} {
+        read_liberty $file
+      }
+    }
+    set ::fast_libraries_read 1
+  }
+  set ::scene_names {}
+  foreach file [mode_files] {
+    set mode [file rootname [file tail $file]]
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries [string toupper $corner]]
+      lappend ::scene_names ${mode}_$corner
+    }
+  }
+  foreach file [mode_files] {
+    set mode [file rootname [file tail $file]]
+    set log_file $report_dir/read_sdc_$mode.log
+    log_begin $log_file
+    read_sdc -mode $mode $file
+    log_end
+    set log [open $log_file]
+    set unmatched [lsearch -all -inline -regexp [split [read $log] "\n"] {not found|does nothing|matches nothing}]
+    close $log
+    if {[llength $unmatched]} {
+      fail "constraints of mode $mode that match nothing:\n[join $unmatched \n]"
+    }
+  }
+  set_mode [file rootname [file tail [lindex [mode_files] 0]]]
+}
+
+# slack by scene, one line each
+proc report_scenes {label file} {
+  set out [open $file a]
+  foreach scene $::scene_names {
+    set setup [worst_slack_of $scene max]
+    set hold [worst_slack_of $scene min]
+    set tns [total_negative_of $scene]
+    set line [format "%-12s %-10s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $label $scene $setup $tns $hold]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+proc worst_slack_of {scene side} {
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -format slack_only -digits 3]
+  set worst 1e9
+  foreach {- value} [regexp -all -inline {(-?[0-9]+\.[0-9]+)} $text] {
+    set worst [expr {min($worst, $value)}]
+  }
+  return $worst
+}
+
+proc total_negative_of {scene} {
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay max -format end \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -digits 3]
+  set total 0.0
+  foreach line [split $text "\n"] {
+    if {[regexp {(-[0-9]+\.[0-9]+) \(VIOLATED\)} $line -> value]} {
+      set total [expr {$total + $value}]
+    }
+  }
+  return $total
+}
+
+# latency of the rising edge at a clock pin, midway between early and late
+proc rise_latency {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Registers at ports and the macros' clock pins against the mean arrival of their clock's registers, in every
+# scene. Sign-off holds port registers to 5% of the period or 30 ps from the mean, whichever is more; the
+# return value is the worst excess over that bar.
+proc check_clock_balance {file} {
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set register_pins [get_full_name [get_property $pin instance]] $pin
+  }
+  set macro_pins {}
+  set sinks [dict create]
+  dict for {name pin} $register_pins {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {[$master isBlock]} {
+      lappend macro_pins $pin
+    } elseif {![string match ICG* [$master getName]]} {
+      dict set sinks $name $pin
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_property $pin instance]]
+    if {[dict exists $sinks $name]} {
+      dict set port_registers $name [dict get $sinks $name]
+    }
+  }
+
+  set out [open $file w]
+  set worst -1e9
+  foreach scene $::scene_names {
+    foreach clock [get_clocks *] {
+      set clock_name [get_name $clock]
+      set latencies [dict create]
+      dict for {name pin} $sinks {
+        set value [rise_latency $pin $scene $clock_name]
+        if {$value ne ""} {
+          dict set latencies $name $value
+        }
+      }
+      if {![dict size $latencies]} continue
+      set values [dict values $latencies]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set off 0.0
+      set off_name ""
+      dict for {name pin} $port_registers {
+        if {[dict exists $latencies $name] && abs([dict get $latencies $name] - $mean) > $off} {
+          set off [expr {abs([dict get $latencies $name] - $mean)}]
+          set off_name $name
+        }
+      }
+      set bar [expr {max(0.05 * [get_property $clock period], 30.0)}]
+      set worst [expr {max($worst, $off - $bar)}]
+      puts $out [format "%-10s %-9s registers %6d mean %7.1f min %7.1f max %7.1f ps; port registers %4d, farthest %.1f of %.1f ps (%s)" \
+        $scene $clock_name [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [dict size $port_registers] $off $bar $off_name]
+      foreach pin $macro_pins {
+        set value [rise_latency $pin $scene $clock_name]
+        if {$value ne ""} {
+          puts $out [format "%-10s %-9s macro %-50s %7.1f ps, %+6.1f from the mean" $scene $clock_name \
+            [get_full_name [get_property $pin instance]] $value [expr {$value - $mean}]]
+        }
+      }
+    }
+  }
+  close $out
+  puts [string trim [read [open $file]]]
+  return $worst
+}
