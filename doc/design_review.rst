@@ -20,7 +20,7 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
      - Clock gates closed by their reset keep gated flip-flops from seeing the synchronous reset, so slot
        valid bits start unknown and a random slot issues.
      - Every clock gate is open while its domain's reset is asserted.
-     - four-state reset simulation (``checks/``), ``reset_core``
+     - four-state reset simulation (``checks/``), ``core_reset``
    * - R2
      - high
      - Units cross a frame boundary up to about 13,500 cycles apart. A width change applied at one moment
@@ -28,14 +28,14 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        first, gives 526 for a frame).
      - Shadow registers and a commit that alone sends the set. The ingest adopts it at the start-of-frame
        beat and later units with that frame's first row.
-     - ``config``
+     - ``config_change``
    * - R3
      - medium
      - Clamping to the band includes the slot that the ingest rewrites during the row, so a far vector reads
        old or new data depending on timing.
      - Rows clamped to ``r-3`` to ``r+3`` and to the picture. Row ``r+1`` starts only after row ``r+4`` is
        written in all fields.
-     - ``reach``, band-slot assertion in ``field_bank``
+     - ``vertical``, band-slot assertion in ``field_bank``
    * - R4
      - high
      - A ring reset alone drops the update toggle, which the core may take as a new set of reset values. A
@@ -43,7 +43,7 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
      - Each domain's reset state is synchronized into the other. The core follows the toggle without
        capturing while the ring is in reset. After a core reset the ring node sends the set again and
        ``in_tready`` stays low until it arrives.
-     - ``reset_core``, ``reset_ring``
+     - ``core_reset``, ``ring_reset``
    * - R5
      - medium
      - A BIST start during traffic overwrites live rows and the pending survivor row, and March patterns
@@ -99,7 +99,7 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        frame's end stops the ingest before the last rows can start, so the BIST waits forever.
      - Rows beyond the last count as written. Every frame starts in slot 0, and its first beat is taken only
        after the previous frame's lookups are finished.
-     - ``reach`` (heights 6, 9 and 11, frames back to back), ``bist``
+     - ``vertical`` (heights 6, 9 and 11, frames back to back), ``bist``
    * - D2
      - high
      - An output stall of more than a row lets the lanes write row ``r+2`` into the pair that still holds the

@@ -477,8 +477,10 @@ The ring reset alone sets the ring registers to their reset values and ``ring_ou
 its register set and goes on with the frame in progress, ignoring the ring while it is in reset. Status is
 sent again after the ring reset.
 
-Both resets are synchronized by two flip-flops. Logic leaves reset on the third rising edge of its clock after
-the reset port rises. A ring byte sampled on that edge is taken, and earlier ones are dropped.
+Both resets are synchronized by two flip-flops. A domain's ready and valid outputs are low from the second
+rising edge of its clock after the reset port falls, and its logic is reset from the third. Transfers taken
+on the first two edges are discarded with the rest of the state. Logic leaves reset on the third rising edge
+after the port rises. A ring byte sampled on that edge is taken, and earlier ones are dropped.
 
 Where requests meet
 -------------------

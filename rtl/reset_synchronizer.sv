@@ -11,8 +11,7 @@ module reset_synchronizer (
     stage <= {stage[0], rst_n};
   end
 
-  // the reset takes effect one edge after the port falls and ends two edges after it
-  // rises; scan controls the reset directly in test mode
-  assign rst = test_mode ? !rst_n : !(stage[0] && stage[1]);
+  // scan controls the reset directly in test mode
+  assign rst = test_mode ? !rst_n : !stage[1];
 
 endmodule

@@ -267,13 +267,18 @@ module ring_node
   assign response_value = packet_write ? written_value : read_value;
 
   // output register, two cycles behind the input port
+  logic out_valid;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      out_valid <= in_valid;
     end
   end
+
+  // nothing leaves in a cycle with the reset asserted
+  assign ring_out_valid = out_valid && !ring_rst;
 
   always_ff @(posedge ring_clk) begin
     if (first_byte && addressed_here) begin
