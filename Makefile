@@ -1,0 +1,211 @@
+include tools/tools.mk
+
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP := retimer
+CONFIG := signoff/retimer.toml
+
+SYNTH_DIR := build/synth
+PNR_DIR := build/pnr
+EQUIV_DIR := build/equiv
+EARLY_DIR := build/signoff/retimer.early
+BENCH_DIR := build/signoff/retimer.bench
+
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml design.json
+FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings.tcl)
+
+# checks added to the first signoff step once the bench passes them
+BENCH_CHECKS ?= lock,design,bench
+
+PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps
+# A stage's stamp is the hash of its inputs' content and of its command, and is replaced only when that hash
+# changes, so a stage is remade when what it reads changes and not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','\'',$(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_RUN))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/area.txt
+
+# layout
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
+	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -n 40 $(PNR_DIR)/1_floorplan.log; exit 1; }
+
+pdn: $(PNR_DIR)/2_pdn.odb
+
+$(PNR_DIR)/2_pdn.sha: $(PNR_DIR)/1_floorplan.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/pdn.tcl FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha
+	$(PNR_ENV) $(PNR) flow/pdn.tcl > $(PNR_DIR)/2_pdn.log 2>&1 || { tail -n 40 $(PNR_DIR)/2_pdn.log; exit 1; }
+
+place: $(PNR_DIR)/3_place.odb
+
+$(PNR_DIR)/3_place.sha: $(PNR_DIR)/2_pdn.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha
+	$(PNR_ENV) $(PNR) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -n 40 $(PNR_DIR)/3_place.log; exit 1; }
+
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+	@test -s $@ || { echo "$@ was not written by the placement stage"; exit 1; }
+
+# constraints and taps on the placed design
+early: $(EARLY_DIR)/passed
+
+$(EARLY_DIR).sha: $(PNR_DIR)/3_place.def $(CONSTRAINTS) $(SIGNOFF_CONFIG) FORCE
+	$(call stamp,$(SIGNOFF) run $(CONFIG) --early)
+
+$(EARLY_DIR)/passed: $(EARLY_DIR).sha
+	rm -f $@
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(EARLY_DIR) --early $(PNR_DIR)/3_place.def
+	touch $@
+
+# equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR).sha: $(PNR_DIR)/3_place.v $(SYNTH_DIR)/$(TOP).v $(RTL) tools/equiv.yaml tools/drop_output.py FORCE
+	$(call stamp,$(EQUIV_REF) $(EQUIV_NETLIST) $(EQUIV_JOB))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REF,$(realpath build)/equiv) > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	$(call EQUIV_NETLIST,$(realpath build)/equiv,$(PNR_DIR)/3_place.v)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_JOB,$(EQUIV_DIR))
+	$(call EQUIV_RUN,$(realpath build)/equiv) || { tail -n 20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -n 1 $(EQUIV_DIR)/equiv.log
+	touch $@
+
+# floorplan rules on the placed design
+check-floorplan: $(PNR_DIR)/3_place.def
+	$(PYTHON) checks/floorplan_check.py $(PNR_DIR)
+
+# project checks, written to build/checks
+CHECK_DIR := build/checks
+CHECK_NETLIST ?= $(PNR_DIR)/3_place.v
+CHECK_CHAINS ?= $(dir $(CHECK_NETLIST))scan_chains.txt
+CHECK_DEF ?= $(PNR_DIR)/3_place.def
+BUMPS ?= $(PNR_DIR)/bumps.txt
+POWER_SOURCES ?= signoff/power_sources.toml
+IR_DIR ?= build/signoff/$(TOP)/ir
+SIM_TIMEOUT_S ?= 600
+MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+CELL_MODELS := $(CHECK_DIR)/models/cells.v
+CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+NETLIST_MODELS = $(PYTHON) checks/cell_models.py --platform $(PLATFORM_DIR) --netlist $(CHECK_NETLIST) --also $(MACRO_MODELS)
+
+# a simulation passes on exit 0 with its pass line: $(1) command, $(2) log, $(3) pass line
+define sim_check
+	timeout $(SIM_TIMEOUT_S) $(1) > $(2) 2>&1; status=$$?; tail -n 12 $(2); test $$status -eq 0 && grep -q '^$(3)' $(2)
+endef
+
+.PHONY: check-scan check-xprop check-slvt check-ir check-bist power-sources check-power-sources
+
+$(CELL_MODELS): checks/cell_models.py
+	$(PYTHON) checks/cell_models.py --platform $(PLATFORM_DIR) --out $@
+
+SCAN_SIM = $(call SIM_NETLIST_RUN,scan_shift_tb,$(call SIM_INCLUDE,$(CHECK_DIR)/scan) $(CELL_MODELS) $(MACRO_MODELS) \
+	$(CHECK_NETLIST) checks/scan_shift_tb.sv)
+
+check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan
+	$(NETLIST_MODELS)
+	$(PYTHON) checks/scan_chains.py $(CHECK_CHAINS) $(CHECK_NETLIST) --out $(CHECK_DIR)/scan/scan_chains.svh
+	$(call sim_check,$(SCAN_SIM),$(CHECK_DIR)/scan/shift.log,SCAN SHIFT PASS)
+
+# files named in XPROP_REPLACE stand in for the RTL files of the same name
+XPROP_REPLACE ?=
+XPROP_RTL = $(filter-out $(addprefix rtl/,$(notdir $(XPROP_REPLACE))),$(RTL)) $(XPROP_REPLACE)
+XPROP_SIM = $(call SIM_RUN,xprop_tb,$(CELL_MODELS) $(MACRO_MODELS) $(XPROP_RTL) checks/xprop_tb.sv)
+
+check-xprop: $(XPROP_RTL) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/xprop
+	$(call sim_check,$(XPROP_SIM),$(CHECK_DIR)/xprop/xprop.log,XPROP PASS)
+
+check-slvt: $(CHECK_DEF)
+	$(PYTHON) checks/slvt_share.py $(CHECK_DEF) --lef $(CHECK_LEFS) --limit 28
+
+# The sign-off solves the grid at its typical corner's supply, and the limit is 3% of the slow corner's.
+IR_SOLVED_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_*.lib*))
+IR_LIMIT_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*))
+
+check-ir:
+	$(PYTHON) checks/ir_map.py $(IR_DIR) --solved-lib $(IR_SOLVED_LIB) --limit-lib $(IR_LIMIT_LIB) --scale 1.25 \
+		--limit-pct 3 --out $(CHECK_DIR)/ir
+
+# a clean run, then one stuck bit in a trajectory buffer macro and one in a field bank macro
+BIST_MACROS ?= $(MACRO_MODELS)
+BIST_ARGS ?=
+BIST_STUCK_MODELS := tests/cases/bist_stuck_bit/fakeram_256x128.sv tests/cases/bist_stuck_bit/fakeram_256x64.sv
+BIST_SIM = $(call SIM_NETLIST_RUN,bist_tb,$(call SIM_DEFINE,STUCK_BIT=37) $(CELL_MODELS) $(1) $(CHECK_NETLIST) \
+	checks/bist_tb.sv $(2))
+
+check-bist: $(CHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/bist
+	$(NETLIST_MODELS)
+	$(call sim_check,$(call BIST_SIM,$(BIST_MACROS),$(BIST_ARGS)),$(CHECK_DIR)/bist/clean.log,BIST CHECK PASS)
+	$(call sim_check,$(call BIST_SIM,$(BIST_STUCK_MODELS),'+stuck_macro=u_buffer.macro[3]' \
+		'+expect_fail=u_buffer.macro[3]'),$(CHECK_DIR)/bist/stuck_buffer.log,BIST CHECK PASS)
+	$(call sim_check,$(call BIST_SIM,$(BIST_STUCK_MODELS),'+stuck_macro=bank[4]' '+expect_fail=bank[4]'),$(CHECK_DIR)/bist/stuck_bank.log,BIST CHECK PASS)
+
+# sign-off feed points from the bump list of the power grid stage
+power-sources:
+	$(PYTHON) checks/power_sources.py $(BUMPS) --out $(POWER_SOURCES)
+
+check-power-sources:
+	$(PYTHON) checks/power_sources.py $(BUMPS) --check $(POWER_SOURCES)
+
+# bench and the checks of the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
+
+# continuous integration, stopping at the first failure
+CI_STEPS := bench synth floorplan pdn place early equiv check-floorplan
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			echo "ci: $$step failed in $$(( $$(date +%s) - start )) s"; echo "$$passed passed, 1 failed"; exit 1; \
+		fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha $(BENCH_DIR)
+
+FORCE:
