@@ -289,4 +289,14 @@ module field_bank
     expect_pending <= bist_expect;
   end
 
+  // the BIST select may take 12 cycles to reach the macro pins (a multicycle path
+  // in the bist mode), so no macro enable may be active within 12 cycles after a change
+  for (genvar k = 1; k <= BIST_QUIET_CYCLES; k++) begin : g_quiet
+    enable_after_select: assert property (@(posedge clk) disable iff (rst) sram_ce |-> bist_select == $past(bist_select, k));
+  end
+
+  // the ingest writes only band slots that no lane reads
+  band_slot: assert property (@(posedge clk) disable iff (rst)
+    write_pending && (grant_lane != '0) |-> functional_address[7:5] != write_address_held[7:5]);
+
 endmodule

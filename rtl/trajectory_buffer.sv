@@ -1,4 +1,6 @@
-module trajectory_buffer #(
+module trajectory_buffer
+  import retimer_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic                 clk,
@@ -150,6 +152,12 @@ module trajectory_buffer #(
         bist_mismatch[m] <= compare_pending && macro_read_data[m] != {64{compare_expect}};
       end
     end
+  end
+
+  // the BIST select may take 12 cycles to reach the macro pins (a multicycle path
+  // in the bist mode), so no macro enable may be active within 12 cycles after a change
+  for (genvar k = 1; k <= BIST_QUIET_CYCLES; k++) begin : g_quiet
+    enable_after_select: assert property (@(posedge clk) disable iff (rst) (macro_ce != '0) |-> bist_select == $past(bist_select, k));
   end
 
 endmodule

@@ -962,4 +962,24 @@ module trajectory_lane
     end
   end
 
+  // a candidate whose lookups never wait is scored within 16 cycles of its first issue
+  for (genvar i = 0; i < SLOTS; i++) begin : g_bound
+    logic issued_first;
+    logic issued_next;
+    logic issued_past;
+    logic returned;
+    logic scored;
+
+    assign issued_first = request_valid && (request_tag == 4'(i)) && (request_field == FIELD_CURRENT);
+    assign issued_next = request_valid && (request_tag == 4'(i)) && (request_field == FIELD_NEXT);
+    assign issued_past = request_valid && (request_tag == 4'(i)) && (request_field == FIELD_PAST);
+    assign returned = (return_valid[0] && (return_tag[3:0] == 4'(i))) || (return_valid[1] && (return_tag[7:4] == 4'(i)));
+    assign scored = (score2_valid[0] && score2_final[0] && (score2_slot[0] == 4'(i)))
+                 || (score2_valid[1] && score2_final[1] && (score2_slot[1] == 4'(i)));
+
+    issue_to_score: assert property (@(posedge clk) disable iff (rst)
+      $past(issued_first, 16) && $past(issued_next, 12) && $past(issued_past, 8) && $past(returned, 6)
+      |-> scored || $past(scored, 1) || $past(scored, 2) || $past(scored, 3));
+  end
+
 endmodule
