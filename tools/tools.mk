@@ -1,5 +1,5 @@
 SYNTH := gatesyn
-PNR := laypnr -exit -no_init -threads $(THREADS)
+PNR = laypnr -exit -no_init -threads $(THREADS)
 EQUIV := eqcheck
 SIM := poppy
 
