@@ -19,8 +19,10 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml design.json
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings.tcl)
 
-# checks added to the first signoff step once the bench passes them
-BENCH_CHECKS ?= lock,design,bench
+# the bench passes, so its mutants and coverage are checked with it; they repeat the runs many times and get
+# most of the machine
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_JOBS ?= 12
 
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR)
@@ -188,7 +190,7 @@ check-power-sources:
 
 # bench and the checks of the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
+	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
 
 # continuous integration, stopping at the first failure
 CI_STEPS := bench synth floorplan pdn place early equiv check-floorplan

@@ -54,8 +54,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 # crossings between clk and ring_clk
 # The clocks are asynchronous. The committed set is held stable while its request toggle passes a three-flop
 # synchronizer, and status, reset states and toggles cross as single bits into two-flop synchronizers, so each
-# crossing path is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
+# crossing path is bounded to one core period and has no hold check. In scan shift the core period is the
+# tester's 10 ns, which also bounds the reset ports that test_mode routes straight into the ring domain.
+set crossing_bound [get_property [get_clocks clk] period]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

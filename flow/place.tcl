@@ -25,6 +25,9 @@ global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
+
+# setup repair with ideal clocks; the clock tree stage repairs again on the real tree
+repair_timing -setup
 global_connect
 
 # legal placement
