@@ -11,12 +11,15 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $def_file
 
-# macros, pins and the density of the cells, which are too small to draw one by one at this scale
+# macros, pins and signal wires; a placed design without wires shows its cell density instead, since the cells
+# are too small to draw one by one at this scale
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Tracks/*" visible false
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(HEATMAP)] && $::env(HEATMAP)} {
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 gui::fit
 
 # a fresh session has no window size yet, so the area is given
