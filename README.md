@@ -10,8 +10,7 @@ survivors of two block rows, and an 8-bit register ring carries configuration, s
 ![Layout](doc/layout.png)
 
 The picture (drawn by `flow/picture.tcl`) is the layout after placement at commit 7b1cca1 (run `place-2`),
-shaded by cell density; the notch in the northeast holds
-the neighbouring interpolator.
+shaded by cell density. The notch in the northeast holds the neighbouring interpolator.
 
 **The block is not signed off.** The design is at the stage of its first placed netlist. Routing, GDS and the
 whole sign-off are open, as are the items in `signoff/pending`.
