@@ -402,3 +402,26 @@ Budgets
 
 Static drop scales with current, so the drop at 1.25 times the workload's power is the sign-off drop
 multiplied by 1.25, and 3% at that point is 2.4% at the workload's own power.
+
+Derivation of the main sizes
+----------------------------
+
+Outline. The first full synthesis at four lanes gave 7,464 um^2 of standard cells. Swapping 12,078 flip-flops
+for scan flip-flops adds 881 um^2 and the taps 188 um^2, so with the macros' 11,236 um^2 the L must hold
+19,769 um^2 at 53%, which is 37,300 um^2. That gives ``Hd = sqrt(37,300 / 1.125) = 182.1`` um and ``Wd = 1.5
+Hd = 273.1`` um before snapping to the row and site grid (273.0 x 182.0 um built). ``Hd`` is above 171 um, so
+the bank tier is a south strip.
+
+Cycle budget. Of the 943 ps period, 28 ps go to setup uncertainty and the 5% late derate takes about 45 ps of
+a path that fills the cycle, so logic and wire have about 870 ps. A macro read takes 218 ps plus its 10%
+derate before the read-word select, and a macro input needs 50 ps of setup, so the crossbar hop from a lane's
+request register to the macro pins has about 0.45 ns after the clock tree's skew.
+
+Bank load. Each block takes 36 lookups, and ``LANES`` lanes finish ``LANES/36`` blocks a cycle at best, so the
+six banks serve ``LANES`` lookups a cycle, 0.67 of their cycles at four lanes. The ingest writes a word of four
+records a cycle in bursts, three field rows of ``ceil(S/4)`` words for each output row, which at ``S = 256``
+is 192 writes against the roughly 2,700 cycles of a row, about 1% of the banks' cycles.
+
+IR split. Static drop is proportional to current, so the 3% at 1.25 times the workload's power is 2.4% at the
+workload's own power, which is the sign-off limit. The block is one level, so nothing of the 3% is given to
+another level.
