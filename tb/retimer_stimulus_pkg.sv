@@ -169,12 +169,14 @@ package retimer_stimulus_pkg;
     int id;
     frame_data data;
     beat_t beats[$];
+    bit malformed;
 
     function new(int id, frame_data data);
       int beats_per_row;
 
       this.id = id;
       this.data = data;
+      malformed = 0;
       beats_per_row = (data.stored + 3) / 4;
       for (int row = 0; row < data.set.height; row++)
         for (int field = 0; field < 3; field++)
@@ -228,6 +230,7 @@ package retimer_stimulus_pkg;
 
     // malformed input
     function void insert_stray(int position, bit start, int field);
+      malformed = 1;
       beats.insert(position, stimulus::stray_beat(id, start, field));
     endfunction
 
@@ -235,6 +238,7 @@ package retimer_stimulus_pkg;
       int position;
       int beats_per_row;
 
+      malformed = 1;
       position = find_beat(row, field, index);
       beats_per_row = (data.stored + 3) / 4;
       beats[position].last = 1;
@@ -246,6 +250,7 @@ package retimer_stimulus_pkg;
 
     function void drop_last(int row, int field);
       int position;
+      malformed = 1;
       position = find_beat(row, field, (data.stored + 3) / 4 - 1);
       beats[position].last = 0;
     endfunction

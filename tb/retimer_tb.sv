@@ -66,6 +66,13 @@ module retimer_tb;
   // the March test writes and reads every word of a 256-word macro at least once
   localparam int BIST_MIN_CYCLES = 512;
 
+  // a beat with band room waits only behind the ingest write in its bank and the one ahead of it, and a bank
+  // serves an ingest write within 8 cycles.
+  localparam int READY_STALL_LIMIT = 16;
+
+  // sustained block interval, as a ratio to the stall-free 36 / lanes cycles
+  localparam real WORKLOAD_RATIO_LIMIT = 1.25;
+
   // clocks
   real clk_period_ns = 0.943;
   real clk_high_ns = 0.472;
@@ -153,6 +160,15 @@ module retimer_tb;
   int last_frame = 0;
   longint beats_taken = 0;
 
+  // input stall watch
+  beat_t offered_beat;
+  bit offered = 0;
+  bit ready_watch = 0;
+  bit bist_hold = 0;
+  int stall_cycles = 0;
+  int longest_stall = 0;
+  int stall_total = 0;
+
   // input driver
   beat_t input_queue[$];
   bit input_flush = 0;
@@ -216,6 +232,7 @@ module retimer_tb;
              candidate_count[1], candidate_count[2], candidate_count[3], candidate_count[4], candidate_count[5],
              candidate_count[6], candidate_count[7], candidate_count[8], candidate_count[9], candidate_count[10],
              candidate_count[11]);
+    $display("input held with band room: longest %0d cycles, %0d cycles in all", longest_stall, stall_total);
     $display("run %s: %0d errors, %0d core cycles, %0d ring cycles, %0.1f ns", test_name, errors, core_cycle,
              ring_cycle, $realtime);
     if (errors == 0) begin
@@ -280,8 +297,10 @@ module retimer_tb;
           height = int'({shadow[5][1:0], shadow[4]});
           commit_refused = width + 2 * margin > 256 || height == 0;
         end
-        if (data[1])
+        if (data[1]) begin
           bist_requests++;
+          bist_hold = 1;
+        end
       end
       default: ;
     endcase
@@ -344,6 +363,30 @@ module retimer_tb;
       window_results++;
   endfunction
 
+  // a result of row w-5 shows that the lanes have finished rows 0 to w-5, which is all that row w waits for.
+  // The first beat of a frame waits for every row of the previous frame.
+  function automatic bit band_room(beat_t beat);
+    frame_tx tx;
+    int earlier;
+
+    if (beat.stray || !frames.exists(beat.frame))
+      return 0;
+    tx = frames[beat.frame];
+    if (tx.malformed)
+      return 0;
+    if (beat.row == 0 && beat.field == 0 && beat.index == 0) begin
+      earlier = previous_frame[beat.frame];
+      if (earlier == 0 || aborted.exists(earlier) || frames[earlier].malformed)
+        return 0;
+      return delivered[earlier] == frames[earlier].results();
+    end
+    if (!frame_start_cycle.exists(beat.frame))
+      return 0;
+    if (beat.row < 5)
+      return 1;
+    return delivered[beat.frame] > (beat.row - 5) * tx.data.set.width;
+  endfunction
+
   function automatic void core_monitor();
     bit quiet;
 
@@ -355,6 +398,8 @@ module retimer_tb;
       if (!core_quiet)
         discard_results();
       core_quiet = 1;
+      ready_watch = 0;
+      stall_cycles = 0;
       if (in_tready !== 1'b0)
         fail($sformatf("in_tready is %b while the core is in reset", in_tready));
       if (out_tvalid !== 1'b0)
@@ -379,6 +424,20 @@ module retimer_tb;
                        {out_tlast, out_tuser, out_tdata}));
     previous_stalled = out_tvalid === 1'b1 && out_tready === 1'b0;
     previous_output = {out_tlast, out_tuser, out_tdata};
+
+    // a beat with band room is not held back beyond the bank waits
+    if (in_tvalid === 1'b1 && in_tready !== 1'b1 && offered && ready_watch && !bist_hold
+        && band_room(offered_beat)) begin
+      stall_cycles++;
+      stall_total++;
+      if (stall_cycles > longest_stall)
+        longest_stall = stall_cycles;
+      if (stall_cycles == READY_STALL_LIMIT + 1)
+        fail($sformatf("frame %0d row %0d field %0d beat %0d offered with band room and not taken for %0d cycles",
+                       offered_beat.frame, offered_beat.row, offered_beat.field, offered_beat.index, stall_cycles));
+    end else begin
+      stall_cycles = 0;
+    end
 
     if (out_tvalid === 1'b1) begin
       if ($isunknown({out_tdata, out_tlast, out_tuser}))
@@ -512,8 +571,11 @@ module retimer_tb;
 
     beats_taken++;
     last_progress_cycle = core_cycle;
+    ready_watch = 1;
     if (beat.stray || !frames.exists(beat.frame))
       return;
+    if (beat.row == 0 && beat.field == 0 && beat.index == 0)
+      bist_hold = 0;
 
     // the band holds eight rows, so row w waits for the results of row w-8 at least
     width = frames[beat.frame].data.set.width;
@@ -548,6 +610,7 @@ module retimer_tb;
       if (input_queue.size() == 0 || gap > 0) begin
         if (gap > 0)
           gap--;
+        offered = 0;
         in_tvalid = 0;
         in_tdata = {stimulus::random_word(), stimulus::random_word(), stimulus::random_word(), stimulus::random_word()};
         in_tlast = stimulus::random_word() % 2;
@@ -555,6 +618,8 @@ module retimer_tb;
         continue;
       end
       beat = input_queue[0];
+      offered_beat = beat;
+      offered = 1;
       in_tdata = beat.data;
       in_tlast = beat.last;
       in_tuser = beat.user;
@@ -999,6 +1064,7 @@ module retimer_tb;
     frame_tx tx;
 
     bit [7:0] lane_count;
+    real ratio;
 
     set = make_set(200, 8, 0, 0, 22, 21, 32, 64);
     configure(set);
@@ -1017,9 +1083,11 @@ module retimer_tb;
       fail("throughput window never closed");
     if (window_results != (set.height - 2) * set.width)
       fail($sformatf("%0d handshakes in the window, expected %0d", window_results, (set.height - 2) * set.width));
-    $display("block interval ratio %0.4f (%0d cycles, %0d blocks, %0d lanes)",
-             real'(window_end_cycle - window_start_cycle) * lanes / (36.0 * (set.height - 2) * set.width),
+    ratio = real'(window_end_cycle - window_start_cycle) * lanes / (36.0 * (set.height - 2) * set.width);
+    $display("block interval ratio %0.4f (%0d cycles, %0d blocks, %0d lanes)", ratio,
              window_end_cycle - window_start_cycle, (set.height - 2) * set.width, lanes);
+    if (ratio > WORKLOAD_RATIO_LIMIT)
+      fail($sformatf("block interval ratio %0.4f above %0.2f", ratio, WORKLOAD_RATIO_LIMIT));
     $display("FIGURE cycles %0d", window_end_cycle - window_start_cycle);
     $display("FIGURE blocks %0d", (set.height - 2) * set.width);
     $display("FIGURE lanes %0d", lanes);
@@ -1083,6 +1151,7 @@ module retimer_tb;
   task automatic run_ring_reset();
     frame_set_t set;
     frame_set_t other;
+    frame_set_t cut;
     frame_tx first;
     frame_tx second;
     frame_tx third;
@@ -1145,6 +1214,29 @@ module retimer_tb;
 
     // the core kept its set through the ring resets
     wait_results();
+    second = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(second);
+    wait_results();
+
+    // a commit that a ring reset cuts off while the core clock is held. The toggle has returned to zero, where the
+    // core last saw it, so the core keeps its set and never takes the reset values as a new one.
+    cut = make_set(12, 1, 0, 0, 5, 9, 30, 70);
+    write_set(cut);
+    @(negedge clk);
+    clk_enable = 0;
+    ring_write(REG_CONTROL, 8'h01);
+    read_status(response);
+    if (!response[STATUS_TRANSIT])
+      fail($sformatf("status %h: no set in transit while the core clock is held", response));
+    ring_reset_assert();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (6)
+      @(posedge ring_clk);
+    clk_enable = 1;
+    wait_transit();
+    expect_register(REG_WIDTH, 8'd239);
     second = new_frame(set, STYLE_MIXED, 90, 5);
     send_frame(second);
     wait_results();
