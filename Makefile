@@ -211,3 +211,113 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha $(BENCH_DIR)
 
 FORCE:
+
+# clock tree, routing, final layout and its views
+BACK_END := flow/timing.tcl
+MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+GDS_PYTHON ?= $(PYTHON_EXE)
+OPENROAD ?= openroad
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc .lef _views.sdc _ss.spef _ff.spef)
+
+.PHONY: cts route finish gds views eco picture
+
+cts: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/4_cts.sha: $(PNR_DIR)/3_place.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/cts.tcl $(BACK_END) FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha
+	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_DIR)/4_cts.log 2>&1 || { tail -n 40 $(PNR_DIR)/4_cts.log; exit 1; }
+
+route: $(PNR_DIR)/5_route.odb
+
+$(PNR_DIR)/5_route.sha: $(PNR_DIR)/4_cts.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/route.tcl $(BACK_END) FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha
+	$(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -n 40 $(PNR_DIR)/5_route.log; exit 1; }
+
+finish: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl $(BACK_END) FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
+	$(PNR_ENV) $(PNR) flow/finish.tcl > $(PNR_DIR)/final.log 2>&1 || { tail -n 40 $(PNR_DIR)/final.log; exit 1; }
+
+$(FINAL_FILES): $(PNR_DIR)/final.odb
+	@test -s $@ || { echo "$@ was not written by the finishing stage"; exit 1; }
+
+# GDS of the final layout, the macros without a layout of their own left as black boxes
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
+BLACK_BOXES = $(foreach macro,$(MACROS),$(if $(wildcard $(PLATFORM_DIR)/gds/$(macro).gds),,$(macro)))
+GDS_RUN = $(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) $(addprefix --black-box ,$(BLACK_BOXES)) \
+	--top $(TOP) --out $(PNR_DIR)/final.gds
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds.sha: $(PNR_DIR)/final.def flow/gds.py FORCE
+	$(call stamp,$(GDS_RUN))
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha
+	$(GDS_RUN) > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+
+# timing views, one session a corner
+views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib $(PNR_DIR)/final.lef
+
+$(PNR_DIR)/views.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final_views.sdc $(FLOW_SETUP) flow/views.tcl $(BACK_END) FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/views.sha
+	CORNER=$* $(PNR_ENV) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views_$*.log; exit 1; }
+
+# timing repair on the final layout, with sign-off's parasitics where a run left them
+eco: $(PNR_DIR)/eco.odb
+
+$(PNR_DIR)/eco.sha: $(PNR_DIR)/final.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/eco.tcl $(BACK_END) \
+		$(wildcard $(SIGNOFF_PARASITICS)/*.spef) FORCE
+	$(call stamp,SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.sha
+	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+		|| { tail -n 40 $(PNR_DIR)/eco.log; exit 1; }
+
+$(PNR_DIR)/eco.def: $(PNR_DIR)/eco.odb
+	@test -s $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+
+# picture of the final layout
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -gui -no_splash flow/picture.tcl
+
+picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png.sha: $(PNR_DIR)/final.def flow/picture.tcl FORCE
+	$(call stamp,$(PICTURE_RUN))
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.png.sha
+	$(PICTURE_RUN) > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+# sign-off of the final layout, then the project's own checks on it; every step runs and the target fails
+# if any of them failed
+SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir
+
+.PHONY: signoff
+
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+	@failed=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
+	for check in $(FINAL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_DEF=$(PNR_DIR)/final.def \
+			CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt IR_DIR=$(SIGNOFF_DIR)/ir \
+			|| { failed=1; echo "signoff: $$check failed"; }; \
+	done; \
+	exit $$failed

@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file delete $report_dir/cts_slack.txt
 
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+
 # clock gates of the macros
 # The tree builder starts a gated branch early, so that the macro behind the gate meets the registers, and that
 # leaves the gate's enable about 80 ps short against the gate's own setup. Each such gate is taken off the clock
 # for the tree and hung after it on the tree net two levels above the nearest leaf: the enable then comes near a
 # register's latency, and the macro, a gate and a buffer further on, is clocked within about 20 ps of the
-# registers. A gate on the leaf itself puts the macro 60 to 90 ps late and doubles the hold buffers at its inputs.
+# registers. A gate on the leaf itself put the macros 70 to 100 ps late and took four times the hold buffers.
 set macro_gates {}
 foreach gate [get_cells -filter "is_clock_gate == 1" *] {
   set loads [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -only_cells]
@@ -25,8 +28,8 @@ foreach gate [get_cells -filter "is_clock_gate == 1" *] {
 puts "[llength $macro_gates] clock gates of macros are left out of the tree"
 
 # clock tree
-# The platform prices clock wires at the mean of all layers; the tree is routed on M5 and above, which have a
-# third of that resistance.
+# The platform prices clock wires at 51 ohm/um, while the tree's trunks run on M4 to M7; M5, at 19 ohm/um, is
+# nearer to them.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -118,11 +121,28 @@ load_scenes
 estimate_parasitics -placement
 report_scenes tree $report_dir/cts_slack.txt
 
+# trees of constant ports
+# Case analysis holds these ports in every mode, so the timer sees no slew on their buffer trees, and setup
+# repair would shrink them for area. Each tree is repaired for slew with the case analysis lifted, with room
+# for the wires to come, and is then kept as it is in this and the later stages.
+set slew_margin 20
+set constant_ports [with_constants_free {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}]
+foreach port $constant_ports {
+  set cells [buffer_tree [get_nets -of_objects $port]]
+  if {[llength $cells]} {
+    set_dont_touch $cells
+  }
+  puts "[get_name $port] is held in every mode; its tree of [llength $cells] cells is repaired and kept"
+}
+
 # timing repair at both corners and in every mode
 set setup_margin 0
-set hold_margin 10
+set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin
-# the kit's hold buffers are kept from other repairs, but give hold repair a third of the cells
+# Hold repair may use the kit's delay cells, which the dont-use list bars elsewhere; after the tree they cut the
+# hold cells by about a quarter.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

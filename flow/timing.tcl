@@ -1,5 +1,5 @@
 proc corner_libraries {corner} {
-  global lib_dir bank_macro buffer_macro
+  global lib_dir
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach name [list \
@@ -11,9 +11,13 @@ proc corner_libraries {corner} {
       lappend files $lib_dir/asap7sc7p5t_$name
     }
   }
-  # the macros have a typical view only, which serves both corners
-  lappend files $lib_dir/$bank_macro.lib $lib_dir/$buffer_macro.lib
   return $files
+}
+
+# the macros have a typical view only, which serves both corners
+proc scene_libraries {corner} {
+  global lib_dir bank_macro buffer_macro
+  return [concat [corner_libraries $corner] $lib_dir/$bank_macro.lib $lib_dir/$buffer_macro.lib]
 }
 
 # modes from the constraint files beside the main one, the main one first
@@ -28,24 +32,27 @@ proc mode_files {} {
   return $files
 }
 
+# The libraries of another corner are read after the slow ones, which keep the pins and functions.
+proc read_corner_libraries {corner} {
+  if {$corner eq "SS" || [info exists ::libraries_read($corner)]} return
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+  set ::libraries_read($corner) 1
+}
+
 # Every mode is timed at the slow and the fast corner in one session, so that each repair sees all of them.
-# The fast libraries are read after the slow ones, which keep the pins and functions.
 proc load_scenes {{corners {ss ff}}} {
   global report_dir
-  if {"ff" in $corners && ![info exists ::fast_libraries_read]} {
-    foreach file [corner_libraries FF] {
-      if {![string match *fakeram* $file]} {
-        read_liberty $file
-      }
-    }
-    set ::fast_libraries_read 1
+  foreach corner $corners {
+    read_corner_libraries [string toupper $corner]
   }
   set ::scene_names {}
   foreach file [mode_files] {
     set mode [file rootname [file tail $file]]
     set_mode $mode
     foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries [string toupper $corner]]
+      define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries [string toupper $corner]]
       lappend ::scene_names ${mode}_$corner
     }
   }
@@ -60,6 +67,10 @@ proc load_scenes {{corners {ss ff}}} {
     close $log
     if {[llength $unmatched]} {
       fail "constraints of mode $mode that match nothing:\n[join $unmatched \n]"
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
     }
   }
   set_mode [file rootname [file tail [lindex [mode_files] 0]]]
@@ -113,20 +124,18 @@ proc rise_latency {pin scene clock} {
 # scene. Sign-off holds port registers to 5% of the period or 30 ps from the mean, whichever is more; the
 # return value is the worst excess over that bar.
 proc check_clock_balance {file} {
-  set register_pins [dict create]
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    dict set register_pins [get_full_name [get_property $pin instance]] $pin
-  }
   set macro_pins {}
   set sinks [dict create]
-  dict for {name pin} $register_pins {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    if {[$master isBlock]} {
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
       lappend macro_pins $pin
-    } elseif {![string match ICG* [$master getName]]} {
-      dict set sinks $name $pin
+    } elseif {![get_property $cell is_clock_gate]} {
+      dict set sinks [get_full_name $cell] $pin
     }
   }
+
+  # ports that case analysis holds in every mode start no path
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_name $port] ni {scan_en test_mode}} {
@@ -180,6 +189,67 @@ proc check_clock_balance {file} {
     }
   }
   close $out
-  puts [string trim [read [open $file]]]
+  set out [open $file]
+  puts [string trim [read $out]]
+  close $out
   return $worst
+}
+
+# ports that case analysis holds in every mode, each with its value in every mode
+proc constant_ports {} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    set values {}
+    foreach file [mode_files] {
+      set mode [file rootname [file tail $file]]
+      set_mode $mode
+      with_output_to_variable text [list report_constant $port]
+      if {![regexp {case=([01])} $text -> value]} {
+        set values {}
+        break
+      }
+      lappend values $mode $value
+    }
+    if {[llength $values]} {
+      lappend ports [list $port $values]
+    }
+  }
+  set_mode [file rootname [file tail [lindex [mode_files] 0]]]
+  return $ports
+}
+
+# The timer gives no slew to nets that case analysis holds, while sign-off checks their limits too. The script
+# runs with that case analysis lifted in every mode.
+proc with_constants_free {script} {
+  set ports [constant_ports]
+  foreach entry $ports {
+    lassign $entry port values
+    foreach {mode value} $values {
+      set_mode $mode
+      unset_case_analysis $port
+    }
+  }
+  set_mode [file rootname [file tail [lindex [mode_files] 0]]]
+  uplevel 1 $script
+  foreach entry $ports {
+    lassign $entry port values
+    foreach {mode value} $values {
+      set_mode $mode
+      set_case_analysis $value $port
+    }
+  }
+  set_mode [file rootname [file tail [lindex [mode_files] 0]]]
+  return [lmap entry $ports {lindex $entry 0}]
+}
+
+proc buffer_tree {net} {
+  set cells {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend cells $cell
+      lappend cells {*}[buffer_tree [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $cells
 }

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+read_design 5_route
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+load_scenes
+
+# layout and netlist
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+write_abstract_lef $build_dir/final.lef
+
+# constraints of the main mode, with the tree's latency in the port budgets
+set main_mode [file rootname [file tail [lindex [mode_files] 0]]]
+write_sdc -mode $main_mode $build_dir/final.sdc
+
+# The timing views count the clock port's driving cell into every arc, so they are written from a copy
+# without the driving cells.
+set source [open $build_dir/final.sdc]
+set target [open $build_dir/final_views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+# parasitics
+# The platform has one set of extraction rules, so both corners get the same parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {ss ff} {
+  write_spef $build_dir/final_$corner.spef
+}
+read_spef $build_dir/final_ss.spef
+
+# reports by mode and corner
+file delete $report_dir/final_slack.txt
+report_scenes final $report_dir/final_slack.txt
+foreach scene $::scene_names {
+  set file $report_dir/final_$scene.rpt
+  report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 > $file
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $file
+  report_clock_skew -scenes $scene -digits 1 >> $file
+}
+with_constants_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.txt
+}
+set port_skew [check_clock_balance $report_dir/final_clocks.txt]
+if {$port_skew > 0} {
+  puts [format "WARNING: a port register is %.1f ps past the port skew bar" $port_skew]
+}
+report_design_area
