@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -217,7 +217,6 @@ BACK_END := flow/timing.tcl
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GDS_PYTHON ?= $(PYTHON_EXE)
 OPENROAD ?= openroad
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc .lef _views.sdc _ss.spef _ff.spef)
 
 .PHONY: cts route finish gds views eco picture
@@ -240,7 +239,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha
 
 finish: $(PNR_DIR)/final.odb
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl $(BACK_END) FORCE
+$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl $(BACK_END) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
@@ -277,19 +276,14 @@ $(PNR_DIR)/views.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final_views.sdc $(FLOW_SET
 $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/views.sha
 	CORNER=$* $(PNR_ENV) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views_$*.log; exit 1; }
 
-# timing repair on the final layout, with sign-off's parasitics where a run left them
-eco: $(PNR_DIR)/eco.odb
+# a scripted ECO round on the routed database for the last violations
+eco: $(PNR_DIR)/6_eco.odb
 
-$(PNR_DIR)/eco.sha: $(PNR_DIR)/final.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/eco.tcl $(BACK_END) \
-		$(wildcard $(SIGNOFF_PARASITICS)/*.spef) FORCE
-	$(call stamp,SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR))
+$(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/eco.tcl $(BACK_END) FORCE
+	$(call stamp,$(PNR_ENV) $(PNR))
 
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.sha
-	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
-		|| { tail -n 40 $(PNR_DIR)/eco.log; exit 1; }
-
-$(PNR_DIR)/eco.def: $(PNR_DIR)/eco.odb
-	@test -s $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha
+	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 || { tail -n 40 $(PNR_DIR)/6_eco.log; exit 1; }
 
 # picture of the final layout
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png \

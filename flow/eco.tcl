@@ -1,30 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/timing.tcl
 
-# The round always starts from the final layout, so that it can be run again with the same result.
-read_design final
+# The round starts from the routed database and is written as a stage of its own, so that the finishing stage
+# and the sign-off see the repaired layout and a rebuild gives the same result.
+read_design 5_route
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 load_scenes
 file delete $report_dir/eco_slack.txt
 
-# parasitics: sign-off's own where a run left them, else those of the finishing stage
-set signoff_parasitics [env_or SIGNOFF_PARASITICS ""]
-foreach corner {ss ff} {
-  set spef_of($corner) $build_dir/final_$corner.spef
-}
-if {$signoff_parasitics ne ""} {
-  foreach {corner name} {ss SS ff FF} {
-    if {[file exists $signoff_parasitics/$name.spef]} {
-      set spef_of($corner) $signoff_parasitics/$name.spef
-    }
-  }
-}
+# parasitics extracted by the routing stage; the platform has one set of extraction rules for both corners
 foreach scene $::scene_names {
-  set corner [lindex [split $scene _] end]
-  puts "parasitics of $scene: $spef_of($corner)"
-  read_spef -corner $scene $spef_of($corner)
+  read_spef -corner $scene $build_dir/5_route.spef
 }
 report_scenes before $report_dir/eco_slack.txt
 
@@ -54,7 +42,24 @@ foreach inst [$block getInsts] {
 # On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
 set hold_margin 5
+set slew_margin 15
 global_route -start_incremental
+# Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
+# extraction gives some long nets more than this one.
+set constant_trees {}
+foreach entry [constant_ports] {
+  set cells [buffer_tree [get_nets -of_objects [lindex $entry 0]]]
+  if {[llength $cells]} {
+    unset_dont_touch $cells
+    lappend constant_trees [lindex $entry 0]
+  }
+}
+with_constants_free {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+foreach port $constant_trees {
+  set_dont_touch [buffer_tree [get_nets -of_objects $port]]
+}
 repair_timing -setup -setup_margin $setup_margin
 # hold repair may use the kit's delay cells, as after the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -89,7 +94,26 @@ dict for {name pins} $after {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
+# so do the signal nets that the routing stage left with a violation
+set drc_nets {}
+set report [open $report_dir/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && $name ni $drc_nets} {
+      lappend drc_nets $name
+    }
+  }
+}
+close $report
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again, [llength $drc_nets] of them for the routing stage's violations"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Fill goes in ahead of detailed routing, as in the routing stage, so that the router sees the decap cells.
@@ -107,11 +131,10 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 global_connect
 
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
+write_db $build_dir/6_eco.odb
 
 # timing on extracted wires, after the layout is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+write_spef $build_dir/6_eco.spef
+read_spef $build_dir/6_eco.spef
 report_scenes eco $report_dir/eco_slack.txt

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/timing.tcl
-read_design 5_route
+read_design 6_eco
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1

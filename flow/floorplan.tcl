@@ -117,10 +117,20 @@ foreach row [$block getRows] {
 # notch keep-out
 set notch [list $corner_x $corner_y $die_width $die_height]
 create_blockage -region $notch
+# The pin layer that meets a notch edge at right angles keeps a gap of end-of-line spacing from that edge, since
+# the router ends a pin's wire at the pin's outer end, which lies on the edge. Wires of that layer cross the gap
+# only as stubs, so nothing of the block runs along the notch.
+set notch_gap 0.1
 foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    create_obstruction -region $notch -layer [$layer getName]
+  if {[$layer getType] ne "ROUTING"} continue
+  set name [$layer getName]
+  set region $notch
+  if {$name eq $pin_layer_horizontal} {
+    set region [list [expr {$corner_x + $notch_gap}] $corner_y $die_width $die_height]
+  } elseif {$name eq $pin_layer_vertical} {
+    set region [list $corner_x [expr {$corner_y + $notch_gap}] $die_width $die_height]
   }
+  create_obstruction -region $region -layer $name
 }
 
 # macros by query
@@ -291,36 +301,8 @@ foreach bus {in_tdata ring_in_data ring_out_data scan_in scan_out} {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_min_tracks -min_distance_in_tracks
 
-# pin order for integration
-set pin_file [open $build_dir/pin_order.txt w]
-puts $pin_file "# port edge layer x_um y_um, along each edge from its start"
-set listed {}
-foreach bterm [$block getBTerms] {
-  set bpin [lindex [$bterm getBPins] 0]
-  if {$bpin eq ""} continue
-  set box [lindex [$bpin getBoxes] 0]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {[$box xMin] == 0} {
-    set edge west
-    set key $y
-  } elseif {[$box yMin] == 0} {
-    set edge south
-    set key $x
-  } elseif {$output_edge eq "vertical"} {
-    set edge notch_west
-    set key $y
-  } else {
-    set edge notch_south
-    set key $x
-  }
-  lappend listed [list $edge $key [$bterm getName] [[$box getTechLayer] getName] $x $y]
-}
-foreach entry [lsort -index 0 [lsort -real -index 1 $listed]] {
-  lassign $entry edge key name layer x y
-  puts $pin_file [format "%-18s %-12s %s %9.3f %9.3f" $name $edge $layer $x $y]
-}
-close $pin_file
+# pin order for integration; written again by the power grid stage if that moves a pin
+write_pin_order $build_dir/pin_order.txt
 
 source $flow_dir/scan_insert.tcl
 

@@ -140,7 +140,41 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# straps clear of the pins
+# A strap that runs into the die's edge beside a pin of its layer leaves the router no room to turn the pin's
+# wire. Each such pin gets a keep-out on its layer, reaching a micron and a half into the die and the clearance
+# to either side, for the time that the grid is built: the grid ends its straps short of it. The keep-outs are
+# then taken away, so that they bind only the grid.
+set strap_clearance 0.3
+set pin_reach 1.5
+set strap_layers {M5 M6 M7}
+set keepouts {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $strap_layers} continue
+      set x0 [um [$box xMin]]
+      set y0 [um [$box yMin]]
+      set x1 [um [$box xMax]]
+      set y1 [um [$box yMax]]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set region [list [expr {$x0 - $strap_clearance}] $y0 [expr {$x1 + $strap_clearance}] [expr {$y1 + $pin_reach}]]
+      } else {
+        set region [list $x0 [expr {$y0 - $strap_clearance}] [expr {$x1 + $pin_reach}] [expr {$y1 + $strap_clearance}]]
+      }
+      lappend keepouts [odb::dbObstruction_create $block $layer {*}[lmap value $region {dbu $value}]]
+    }
+  }
+}
+puts "pins kept clear of the straps: [llength $keepouts]"
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # bump pads
 # Bumps stand on a 50 um lattice from (25, 25); the block owns those whose centre lies over the L, and VDD takes

@@ -87,3 +87,35 @@ proc fail {message} {
   puts "ERROR: $message"
   exit 1
 }
+
+# pin order for integration: each signal pin with its edge, layer and centre, along each edge from its start
+proc write_pin_order {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set corner_x [expr {[$die xMax] / 2}]
+  set out [open $file w]
+  puts $out "# port edge layer x_um y_um, along each edge from its start"
+  set listed {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} continue
+    set box [lindex [$bpin getBoxes] 0]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box xMin] == [$die xMin]} {
+      lappend listed [list west $y [$bterm getName] [[$box getTechLayer] getName] $x $y]
+    } elseif {[$box yMin] == [$die yMin]} {
+      lappend listed [list south $x [$bterm getName] [[$box getTechLayer] getName] $x $y]
+    } elseif {[$box xMax] == $corner_x} {
+      lappend listed [list notch_west $y [$bterm getName] [[$box getTechLayer] getName] $x $y]
+    } else {
+      lappend listed [list notch_south $x [$bterm getName] [[$box getTechLayer] getName] $x $y]
+    }
+  }
+  foreach entry [lsort -index 0 [lsort -real -index 1 $listed]] {
+    lassign $entry edge key name layer x y
+    puts $out [format "%-18s %-12s %s %9.3f %9.3f" $name $edge $layer $x $y]
+  }
+  close $out
+}
