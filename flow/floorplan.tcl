@@ -189,14 +189,22 @@ set buffer_pair_width [expr {2 * $buffer_width + $buffer_channel}]
 switch $tier_form {
   south_strip {
     set buffer_x [snap_down [expr {$corner_x - $egress_strip - $buffer_pair_width}] $site_width]
-    set buffer_y [snap_down [expr {($corner_y + $die_height) / 2 - $buffer_height}] $macro_grid]
+    # The pairs stand one above the other with a gap of two halos: the lowest pin of the upper macros lies
+    # 48 nm above their edge, nearer than the wide-metal spacing of 72 nm to the lower macros' obstruction,
+    # so abutted macros leave that pin's wire in a spacing fault.
+    set buffer_y [snap_down [expr {($corner_y + $die_height) / 2 - $buffer_height - $buffer_stack_gap / 2}] \
+      $macro_grid]
     if {$buffer_y < $tier_y + $bank_height + $macro_halo} {
       fail "trajectory buffer meets the bank tier"
     }
+    set upper_y [snap_up [expr {$buffer_y + $buffer_height + $buffer_stack_gap}] $macro_grid]
+    if {$upper_y + $buffer_height > $die_height - $core_margin_y} {
+      fail "trajectory buffer reaches past the core"
+    }
     place_pair [lindex $buffers 0] [lindex $buffers 1] $buffer_x $buffer_y $buffer_channel
-    place_pair [lindex $buffers 2] [lindex $buffers 3] $buffer_x [expr {$buffer_y + $buffer_height}] $buffer_channel
+    place_pair [lindex $buffers 2] [lindex $buffers 3] $buffer_x $upper_y $buffer_channel
     set output_edge vertical
-    set output_centre [expr {$buffer_y + $buffer_height}]
+    set output_centre [expr {($buffer_y + $upper_y + $buffer_height) / 2}]
   }
   west_leg {
     set buffer_x [snap_down [expr {$corner_x - $egress_strip - 2 * $buffer_pair_width}] $site_width]

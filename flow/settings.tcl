@@ -19,6 +19,8 @@ set bank_channel 12.0
 set buffer_channel 12.0
 set egress_strip 10.0
 set macro_halo 1.08
+# vertical gap between stacked macros: two halos
+set buffer_stack_gap 2.16
 set macro_grid 0.048
 
 # taps
