@@ -237,10 +237,21 @@ def notch_of(design):
     return ((x0 + x1) / 2, (y0 + y1) / 2, x1, y1)
 
 
-def check_notch(design, masters, failures):
+# The pin layer that meets a notch edge at right angles may leave a strip along that edge open, for the pins'
+# wire ends; the strip may be no wider than this, an end-of-line spacing of the upper layers.
+NOTCH_GAP_LIMIT = 0.2
+
+
+def check_notch(design, masters, failures, settings):
     notch = notch_of(design)
+    gap = settings.get("notch_gap", 0.0)
+    if gap > NOTCH_GAP_LIMIT:
+        failures.add("notch", f"the notch keep-out leaves {gap} um open at its edges, over {NOTCH_GAP_LIMIT} um")
+    gap_x = {settings.get("pin_layer_horizontal"): gap}
+    gap_y = {settings.get("pin_layer_vertical"): gap}
     blocked = {kind for kind, box in design.blockages
-               if box[0] <= notch[0] + 1e-3 and box[1] <= notch[1] + 1e-3
+               if box[0] <= notch[0] + gap_x.get(kind, 0.0) + 1e-3
+               and box[1] <= notch[1] + gap_y.get(kind, 0.0) + 1e-3
                and box[2] >= notch[2] - 1e-3 and box[3] >= notch[3] - 1e-3}
     for kind in ["PLACEMENT"] + LAYER_ORDER[:9]:
         if kind not in blocked:
@@ -610,6 +621,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build_dir", help="folder with 2_pdn.def, 3_place.def and scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
@@ -622,7 +634,9 @@ def main():
         placed = Def(os.path.join(args.build_dir, "3_place.def"))
         chains_path = os.path.join(args.build_dir, "scan_chains.txt")
         check_utilisation(start, masters, settings, failures)
-        check_notch(placed, masters, failures)
+        # the notch's open strip is set in the floorplan script
+        settings["notch_gap"] = read_settings(args.floorplan)["notch_gap"]
+        check_notch(placed, masters, failures, settings)
         check_pins(placed, masters, failures)
         check_macros(placed, masters, settings, failures)
         check_scan(placed, masters, chains_path, settings, failures)

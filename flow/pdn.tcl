@@ -68,8 +68,8 @@ proc band_of {position thin dense} {
 }
 
 # straps of one layer, run by run, each run of one band with its own width and pitch
-# A run keeps a micron from its ends, so that the mesh above, which reaches half its width past the last strap
-# it meets, stays inside the die.
+# A run keeps a micron from its ends, so that the mesh above, which reaches half its width (1.0 um) past the
+# last strap it meets, stays inside the die.
 proc add_straps {layer length origin thin dense styles} {
   set margin 1.0
   set runs {}
@@ -115,16 +115,50 @@ add_straps M7 $die_width $core_x $thin_x $dense_x {
   dense {0.544 0.096 5.4}
 }
 
-# the M8 and M9 mesh puts a VDD and a VSS strap under every bump pad of the 50 um lattice
+# the M8 and M9 mesh, with a VDD and a VSS strap on M9 under every bump pad of the 50 um lattice and another
+# pair halfway between
+# With one pair every 25 um, the drop at 1.25 times the workload's power reached 3.08% of the slow corner's supply
+# on VSS, between the bumps under the notch's south edge, where the current of the east lanes and the crossbar
+# flows sideways through the mesh. The pairs now stand every 12.5 um. Wider straps (2.0 um, the layers' widest)
+# were tried: they end half their width past the last strap beneath them, which put M8 into the notch.
 set mesh_width 1.6
-set mesh_spacing 4.4
-# Both straps of a pair lie left of (or under) the lattice line, so that a bump near the die's east or north edge
-# still has its own strap under its pad.
-set mesh_offset [expr {25.0 - 6.5}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 25.0 \
-  -offset [expr {$mesh_offset - $core_y}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 25.0 \
-  -offset [expr {$mesh_offset - $core_x}] -starts_with POWER
+set mesh_spacing 1.6
+set mesh_pitch 12.5
+# No mesh strap may lie near an edge of the notch or of the die that it runs along: a strap of one layer ends
+# half its width past the farthest strap of the other layer that it meets, so the M9 straps' positions decide
+# where M8 ends at the x edges, and the M8 straps' positions where M9 ends at the y edges. Each strap keeps its
+# own width and 0.3 um from those edges. The M9 pairs, which carry the bumps, lie under the 16 um pads of the
+# lattice; the M8 pairs go where the y edges leave room. Both positions repeat every pitch.
+proc mesh_clear {centre edges pitch width spacing} {
+  set margin 0.3
+  foreach edge $edges {
+    foreach strap_centre [list $centre [expr {$centre + $width + $spacing}]] {
+      set offset [expr {fmod($edge - $strap_centre + 100 * $pitch, $pitch)}]
+      if {$offset < $width + $margin || $offset > $pitch - $width - $margin} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc mesh_centre {low high edges pitch width spacing} {
+  for {set centre $low} {$centre + 1.5 * $width + $spacing <= $high + 1e-6} {set centre [expr {$centre + 0.05}]} {
+    if {[mesh_clear $centre $edges $pitch $width $spacing]} {
+      return $centre
+    }
+  }
+  fail "no position of the mesh between $low and $high um keeps clear of the edges $edges"
+}
+set m9_centre [mesh_centre [expr {25.0 - 8.0 + $mesh_width / 2}] [expr {25.0 + 8.0}] [list $corner_x $die_width] \
+  $mesh_pitch $mesh_width $mesh_spacing]
+set m8_centre [mesh_centre [expr {$mesh_width / 2}] [expr {2 * $mesh_width + $mesh_spacing + $mesh_pitch}] \
+  [list $corner_y $die_height] $mesh_pitch $mesh_width $mesh_spacing]
+puts [format "mesh: first VDD strap on M9 centred at x %.2f um, on M8 at y %.2f um, pitch %.1f um" $m9_centre \
+  $m8_centre $mesh_pitch]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {$m8_centre - $core_y}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {$m9_centre - $core_x}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
