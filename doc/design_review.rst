@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working concrete cases through
-it. A second reading later added cases D1 to D5. Each row gives the failing case against the plan as first
+The plan's review worked concrete cases through it before design work and found R1 to R12; a second reading
+of the plan added D1 to D5. Each row gives the failing case against the plan as first
 written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) unless marked otherwise.
 
@@ -125,4 +125,5 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        multiplexer bits is never timed, and the first March writes can take functional addresses.
      - Every macro enable is held low for 12 cycles around each select change, and the ``bist`` mode times
        the select under a multicycle path of 12.
-     - ``bist`` mode timing, quiet-interval assertion in ``memory_bist``
+     - ``bist`` mode timing, quiet-interval assertions ``enable_after_select`` in ``field_bank`` and
+       ``trajectory_buffer``

@@ -36,4 +36,64 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 20,145
 
-Records: ``placement.rst`` (``place-1`` and ``place-2``), ``lookup_model.rst``, ``trial_synthesis.rst``.
+   * - ``place-3``
+     - 499cc54 and 5766492 (same placement)
+     - placement with setup repair
+     - +49.3
+     - 0
+     - +6.3
+     - 
+     - 
+     - 20,166
+   * - ``route-1``
+     - 8fbd9e3 with the stages of 0c368b6
+     - detailed route, extracted
+     - +20.6
+     - 0
+     - +28.7 (FF +11.1)
+     - 0 (332 edges into the reserve)
+     - 142
+     - 20,308 (after the tree)
+   * - ``route-2``
+     - ce4f12a
+     - GDS, after the ECO round
+     - +19.6
+     - 0
+     - +35.3 (FF +14.8)
+     - 0 (321 edges into the reserve)
+     - 2
+     - 20,327
+   * - ``signoff-1``
+     - ce4f12a (layout of ``route-2``)
+     - full sign-off: FAIL on routing alone
+     - +25.0
+     - 
+     - +34.9 (FF +11.6)
+     - 
+     - 2 (router), 0 (DRC deck)
+     - 
+   * - ``route-3``
+     - 499cc54
+     - GDS, after the ECO round
+     - +39.8
+     - 0
+     - +35.3 (FF +14.4)
+     - 0 (113 edges into the reserve)
+     - 0
+     - 20,390
+   * - ``route-4``
+     - 5766492
+     - GDS, after the ECO round
+     - +17.8
+     - 0
+     - +29.8 (FF +13.2)
+     - 0 (128 edges into the reserve)
+     - 0
+     - 20,360
+
+From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
+also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
+global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
+
+Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
+``route-4``), ``signoff.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.

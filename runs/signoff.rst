@@ -1,0 +1,174 @@
+Sign-off runs
+=============
+
+Each run is ``make signoff``: the sign-off command on the final layout in every mode (``func``, ``shift``,
+``bist``) and corner (SS, TT, FF), then the project's own checks. Figures that rest on the SRAM macros' timing
+and power (typical-only Liberty, power from the specification's estimates) are estimates.
+
+``signoff-1``: FAIL on routing alone
+------------------------------------
+
+Layout of run ``route-2`` (commit ce4f12a), sign-off 1.6d with ``-j 4``, 78 minutes. Verdict::
+
+   SIGNOFF FAIL retimer (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The one failing item::
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 2 in routing/violations.txt: _012082_ and
+         inst:u_buffer.macro[0].u_sram.u_macro at 97.762 136.488 um, _012978_ and
+         inst:u_buffer.macro[1].u_sram.u_macro at 109.786 136.488 um
+
+These are the two faults that the router had left at the abutted buffer macros (``runs/routing.rst``); the gap
+between the stacked pairs (commit 499cc54) removes them.
+
+Figures (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - ``func``
+     - +25.0 ps
+     - +34.9 ps
+     - +178.6 ps
+     - +23.9 ps
+     - +229.5 ps
+     - +11.6 ps
+   * - ``bist``
+     - +25.0 ps
+     - +34.9 ps
+     - +178.6 ps
+     - +23.9 ps
+     - +229.5 ps
+     - +11.6 ps
+   * - ``shift``
+     - +897.5 ps
+     - +34.9 ps
+     - +1,239.1 ps
+     - +23.9 ps
+     - +1,433.5 ps
+     - +11.6 ps
+
+- Power at the workload: 69.9 mW (macros 39.8, sequential 16.6, combinational 7.2, clock 6.3, leakage 1.3).
+- Static IR drop at the workload's power: worst 2.22% (15.51 mV, VSS) against 2.4%; the sign-off passed.
+- DRC: 0 violations judged on 107 of 532 windows; 136,183 markers in the 14 rules that stock blocks break too.
+  LVS: pass, with the macros as black boxes.
+- 58,099 placed cells (the ten macros apart), cell area 8,904 um^2, utilization 41.1% of the core, 561 mm of
+  wire, 689,963 vias.
+- Bench: 37,686 cycles for 4,000 blocks at 4 lanes (``block_interval_ratio`` 1.047); coverage 98.8% of lines
+  and of branches; mutants 100%, control mutants 85% (17 of 20).
+- Notes of the run: the ``bist`` mode's multicycle paths (``constraints/bist.sdc`` lines 28 and 29) are not
+  proved by the command and rest on the RTL assertions of the select's quiet interval; 88 of 37,464 compare
+  points of the ``rtl`` check rest on 20,000 random cycles, not on a proof.
+
+The project's checks then ran; the make of the floorplan check rebuilt the placed design from scripts that had
+changed in the meantime, so those results are not of this layout and are not recorded. The IR map check, run
+by hand on this run's ``ir/`` folder, gave at 1.25 times the workload's power::
+
+   VDD: worst 15.07 mV (2.15% of 0.7 V) at the workload's power, 18.83 mV (2.99% of 0.63 V) at 1.25 times,
+        within the limit
+   VSS: worst 15.51 mV (2.22% of 0.7 V) at the workload's power, 19.39 mV (3.08% of 0.63 V) at 1.25 times,
+        over the limit
+
+The worst spot lies in the south leg just under the notch's south edge (186, 81 um), between bumps, where the
+east lanes' and the crossbar's current flows sideways through the M8 and M9 mesh. The mesh then had one VDD and
+VSS pair every 25 um; it now has one every 12.5 um (commit 5766492).
+
+``signoff-2``: PASS
+-------------------
+
+Layout of run ``route-4`` (commit 5766492), ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, sign-off
+1.6d, 44 minutes, then the project's checks. Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Excerpt of the console::
+
+   PASS  routing      6 of 6 items passed, 1378 s
+   PASS  slack        54 of 54 items passed, 1323 s
+           note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 146 points of power.sources; VSS at the 70 points of
+           power.sources
+   PASS  drc          3 of 3 items passed, 2529 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 161850 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2635 s
+   PASS  goals        1 of 1 items passed, 0 s
+
+Figures (``report.json``; ``runs/signoff.csv`` holds the ones that the command records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - ``func``
+     - +24.9 ps
+     - +31.4 ps
+     - +235.8 ps
+     - +22.3 ps
+     - +292.5 ps
+     - +14.0 ps
+   * - ``bist``
+     - +24.9 ps
+     - +31.4 ps
+     - +235.8 ps
+     - +22.3 ps
+     - +292.5 ps
+     - +14.0 ps
+   * - ``shift``
+     - +1,342.5 ps
+     - +31.4 ps
+     - +1,545.7 ps
+     - +22.3 ps
+     - +1,660.5 ps
+     - +14.0 ps
+
+- Power at the workload: 69.5 mW (macros 39.8, sequential 16.6, combinational 6.8, clock 6.3, leakage 1.3),
+  over the bench's steady window of 35.5 us.
+- Static IR drop at the workload's power: worst 1.59% (11.12 mV, VSS) against 2.4% (2.22% in ``signoff-1``).
+- Routing: 0 router faults. DRC: 0 in the judged rules. LVS: pass, with the macros as black boxes.
+- 58,383 placed cells (the ten macros apart), cell area 8,936 um^2, utilization 41.2% of the core, 530 mm of
+  wire, 672,064 vias; 50,982 cells and 12,081 registers after synthesis; 70 crossings.
+- Bench: 37,686 cycles for 4,000 blocks at 4 lanes (``block_interval_ratio`` 1.047); coverage 98.8% of lines
+  and of branches; mutants 30 of 30, control mutants 17 of 20. The three survivors: ``rtl/field_bank.sv:164``
+  (``queue_count[l] == 2'd2`` stuck at 1), ``rtl/trajectory_buffer.sv:99`` (macro 2's ``we`` stuck at 1) and
+  ``rtl/field_bank.sv:107`` (``grant_lane != '0`` stuck at 0 in the priority update).
+
+The project's checks on the final layout and netlist, all passing::
+
+   power sources: signoff/power_sources.toml equals a fresh generation from build/pnr/bumps.txt (8 VDD, 8 VSS
+     bumps, 216 points)
+   floorplan check passed
+   core outputs sampled 1927 times, ring_out_valid 178 times, 0 unknown
+   XPROP PASS
+   SLVT share 4.21% of instances, within the 28% limit
+   scan chains: 12081 registers, every scan register of the netlist in one chain
+   chain 0 on clk: 1703 registers, inverting, 256 bits compared, 0 mismatches   (chains 1 to 5 alike)
+   chain 6 on clk: 1704 registers, not inverting, 256 bits compared, 0 mismatches
+   chain 7 on ring_clk: 159 registers, inverting, 256 bits compared, 0 mismatches
+   SCAN SHIFT PASS
+   BIST CHECK PASS: passed
+   BIST CHECK PASS: failed on macro 9      (u_buffer.macro[3], bit 37 stuck at 0)
+   BIST CHECK PASS: failed on macro 4      (bank[4], bit 37 stuck at 0)
+   VDD: worst 6.92 mV (0.99% of 0.7 V) at the workload's power, 8.65 mV (1.37% of 0.63 V) at 1.25 times,
+        within the limit
+   VSS: worst 11.12 mV (1.59% of 0.7 V) at the workload's power, 13.89 mV (2.21% of 0.63 V) at 1.25 times,
+        within the limit
+
+The IR maps at 1.25 times the workload's power are ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` (drawn by
+``checks/ir_map.py`` from this run's ``ir/`` folder).
