@@ -89,10 +89,15 @@ review or a failing test.
 
 ## Known weaknesses
 
-- Three control mutants survive the bench (17 of 20 are killed, against a bar of 14): a stuck queue-count
-  comparison in `field_bank` that leaves a queue entry unused, a stuck write enable of trajectory-buffer macro 2,
-  and a stuck condition of the round-robin priority update in `field_bank`, which changes only the order of
-  grants. No test of the bench kills them yet.
+- Three control mutants survive the bench (17 of 20 are killed, against a bar of 14), and no test kills them
+  yet. `rtl/field_bank.sv:164` (`queue_count[l] == 2'd2` stuck at 1) also writes the second queue entry when
+  the queue holds one record and is served, where that entry is unused, so by this reading it changes no
+  output. `rtl/trajectory_buffer.sv:99` (macro 2's write enable stuck at 1) turns each read of that macro
+  into a read and a write of the same word; it shows only with a macro model whose read data is not valid after
+  a write, which is not the model that the sign-off bench uses. `rtl/field_bank.sv:107` (the round-robin
+  priority update stuck off) leaves fixed priority, which the interface does not see, since it leaves the
+  order of two lanes on one bank free; the bench may not look inside the design, so the test that would
+  catch it is an RTL assertion of the round-robin order in `field_bank`, which is not written.
 - The equivalence checks take an x of the reference as a don't-care; the reference writes x where the RTL
   indexes past the end of an array and for x constants. Where such an index could be reached, the netlist's
   value there is not compared.
@@ -126,7 +131,8 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
-against the RTL and the floorplan check (`checks/floorplan_check.py`), in about 15 minutes. It needs the tools
+against the RTL and the floorplan check (`checks/floorplan_check.py`), in 12.6 minutes at commit 70d64ba
+(fresh clone, empty HOME). It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
 eight threads (`THREADS`), so that they repeat exactly.
