@@ -91,9 +91,28 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0
      - 20,360
 
+   * - ``signoff-2``
+     - 5766492 (layout of ``route-4``)
+     - full sign-off: PASS, own checks pass
+     - +24.9
+     - 
+     - +31.4 (FF +14.0)
+     - 
+     - 0 (router), 0 (DRC deck)
+     - 
+   * - ``signoff-3``
+     - b41d778, fresh clone
+     - clean ``make signoff``: PASS, same figures
+     - +24.9
+     - 
+     - +31.4 (FF +14.0)
+     - 
+     - 0 (router), 0 (DRC deck)
+     - 
+
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-3``), ``lookup_model.rst``, ``trial_synthesis.rst``.

@@ -172,3 +172,16 @@ The project's checks on the final layout and netlist, all passing::
 
 The IR maps at 1.25 times the workload's power are ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` (drawn by
 ``checks/ir_map.py`` from this run's ``ir/`` folder).
+
+``signoff-3``: PASS from a clean checkout
+-----------------------------------------
+
+A fresh clone of commit b41d778 (no ``build/``), ``make signoff SIGNOFF_JOBS=8``: synthesis to GDS, the full
+sign-off and the project's checks, 52 minutes in all. Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 22 of 22 items: every figure that ``signoff-2`` recorded in ``runs/signoff.csv`` came out the
+same, so the layout rebuilds exactly from the committed files. (``lock`` did not apply in that clone, which sat
+outside the folder that holds the locked limits; ``signoff-2`` compared them and passed.) The project's checks
+all passed with the figures of ``signoff-2`` (IR at 1.25 times: VDD 1.37%, VSS 2.21% of 0.63 V).

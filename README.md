@@ -16,8 +16,9 @@ signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds
 **The block signs off.** `make signoff` on the layout of commit 5766492 (run `signoff-2`) ended in `SIGNOFF
 PASS retimer: 28 passed` in every mode and corner, and every one of the project's own checks passed on the
 final layout and netlist. No item is pending, so there is no `signoff/pending`. The earlier full run
-(`signoff-1`, commit ce4f12a) failed on two routing faults, which the floorplan then removed
-(`runs/signoff.rst`). RTL freeze is declared below. What the sign-off and the checks leave out is listed under
+(`signoff-1`, commit ce4f12a) failed on two routing faults, which the floorplan then removed; a clean
+`make signoff` in a fresh clone of commit b41d778 (`signoff-3`, 52 minutes) passed again with the same recorded
+figures (`runs/signoff.rst`). RTL freeze is declared below. What the sign-off and the checks leave out is listed under
 Known weaknesses.
 
 ## Targets and results
