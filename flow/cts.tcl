@@ -42,20 +42,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
 # each gate goes back on its own clock's tree
-proc leaf_drivers {clock} {
-  set drivers {}
-  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      }
-    }
-  }
-  return [lsort -unique $drivers]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -63,6 +49,38 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Registers behind a register clock gate see the clock only while their group loads, so a macro's gate is
+# hung only on the free part of the tree.
+proc free_tree_driver {inst} {
+  set driver $inst
+  while {$driver ne ""} {
+    if {[is_gate $driver]} {
+      return 0
+    }
+    set input [$driver getFirstInput]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set driver [driver_of [$input getNet]]
+  }
+  return 1
+}
+
+proc leaf_drivers {clock} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      lappend drivers $driver
+    }
+  }
+  return [lmap driver [lsort -unique $drivers] {expr {[free_tree_driver $driver] ? $driver : [continue]}}]
 }
 
 set gate_levels_up 2
@@ -87,7 +105,7 @@ foreach entry $macro_gates {
   for {set level 0} {$level < $gate_levels_up} {incr level} {
     set net [[$driver getFirstInput] getNet]
     set upper [driver_of $net]
-    if {$upper eq "" || [[$upper getMaster] getType] ne "CORE"} break
+    if {$upper eq "" || [[$upper getMaster] getType] ne "CORE" || [is_gate $upper]} break
     set driver $upper
   }
   $iterm connect $net
