@@ -297,6 +297,33 @@ $(PNR_DIR)/final.png.sha: $(PNR_DIR)/final.def flow/picture.tcl FORCE
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.png.sha
 	$(PICTURE_RUN) > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
+# worst paths of the final layout
+# The sign-off ranks the paths and the router times them again for depth and wire delay. The record names the
+# run and commit of the layout, so both must be given.
+WORST_PATHS_SIGNOFF ?= build/signoff/$(TOP)
+WORST_PATHS_DIR ?= build/paths
+WORST_PATHS_RECORD ?= runs/worst_paths.rst
+WORST_PATHS_MODES ?= func bist
+WORST_PATHS_RUN ?=
+WORST_PATHS_COMMIT ?=
+WORST_PATHS_SELECT = $(PYTHON) flow/worst_paths.py $(1) --signoff $(WORST_PATHS_SIGNOFF) --modes $(WORST_PATHS_MODES)
+WORST_PATHS_TIMER = CORNER=$(1) PATH_DELAY=$(2) MODES="$(WORST_PATHS_MODES)" BUILD_DIR=$(WORST_PATHS_DIR) \
+	LAYOUT_DIR=$(PNR_DIR) THREADS=$(THREADS) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) flow/worst_paths.tcl \
+	> $(WORST_PATHS_DIR)/timer_$(1).log 2>&1 || { tail -n 40 $(WORST_PATHS_DIR)/timer_$(1).log; exit 1; }
+
+.PHONY: worst-paths
+
+worst-paths:
+	@test -n "$(WORST_PATHS_RUN)" -a -n "$(WORST_PATHS_COMMIT)" || \
+		{ echo "worst-paths: give WORST_PATHS_RUN and WORST_PATHS_COMMIT of the layout"; exit 1; }
+	rm -rf $(WORST_PATHS_DIR)
+	mkdir -p $(WORST_PATHS_DIR)
+	$(call WORST_PATHS_SELECT,select) --out $(WORST_PATHS_DIR)
+	$(call WORST_PATHS_TIMER,SS,max)
+	$(call WORST_PATHS_TIMER,FF,min)
+	$(call WORST_PATHS_SELECT,record) --paths $(WORST_PATHS_DIR) --run $(WORST_PATHS_RUN) \
+		--commit $(WORST_PATHS_COMMIT) --out $(WORST_PATHS_RECORD)
+
 # sign-off of the final layout, then the project's own checks on it; every step runs and the target fails
 # if any of them failed
 SIGNOFF_DIR := build/signoff/$(TOP)
