@@ -147,6 +147,7 @@ eight threads (`THREADS`), so that they repeat exactly.
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placed design |
 | `make signoff` | the full sign-off and the project's own checks on the final layout |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid's bump list |
+| `make worst-paths WORST_PATHS_RUN=... WORST_PATHS_COMMIT=...` | `runs/worst_paths.rst`, the worst setup and hold paths of the final layout by unit, depth and wire share, after `make signoff` |
 
 ## Layout of the repository
 
