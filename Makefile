@@ -297,6 +297,20 @@ $(PNR_DIR)/final.png.sha: $(PNR_DIR)/final.def flow/picture.tcl FORCE
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.png.sha
 	$(PICTURE_RUN) > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
+# placement picture, standard cells coloured by unit
+PLACEMENT_PICTURE_RUN = $(GDS_PYTHON) flow/placement.py --def $(PNR_DIR)/final.def \
+	$(addprefix --lef ,$(PLATFORM_LEFS)) --out $(PNR_DIR)/placement.png
+
+.PHONY: placement-picture
+
+placement-picture: $(PNR_DIR)/placement.png
+
+$(PNR_DIR)/placement.png.sha: $(PNR_DIR)/final.def flow/placement.py FORCE
+	$(call stamp,$(PLACEMENT_PICTURE_RUN))
+
+$(PNR_DIR)/placement.png: $(PNR_DIR)/placement.png.sha
+	$(PLACEMENT_PICTURE_RUN) > $(PNR_DIR)/placement.log 2>&1 || { tail -n 20 $(PNR_DIR)/placement.log; exit 1; }
+
 # sign-off of the final layout, then the project's own checks on it; every step runs and the target fails
 # if any of them failed
 SIGNOFF_DIR := build/signoff/$(TOP)
