@@ -13,6 +13,10 @@ The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the rout
 commit 5766492: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, the
 signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring interpolator.
 
+The placement picture `doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same
+layout with the standard cells coloured by unit, the ten macros and the pins by interface. Registers keep their RTL
+names, and the logic with generated names is assigned to the unit that most of the registers on its nets belong to.
+
 **The block signs off.** `make signoff` on the layout of commit 5766492 (run `signoff-2`) ended in `SIGNOFF
 PASS retimer: 28 passed` in every mode and corner, and every one of the project's own checks passed on the
 final layout and netlist. No item is pending, so there is no `signoff/pending`. The earlier full run
@@ -144,6 +148,7 @@ eight threads (`THREADS`), so that they repeat exactly.
 | `make floorplan pdn place` | `build/pnr/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `3_place.def` |
 | `make cts route eco finish` | `4_cts.odb`, `5_route.odb`, `6_eco.odb`, `final.odb` and the final files |
 | `make gds views picture` | the hand-off views above and `final.png` |
+| `make placement-picture` | `build/pnr/placement.png`, the cells coloured by unit |
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placed design |
 | `make signoff` | the full sign-off and the project's own checks on the final layout |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid's bump list |
