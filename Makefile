@@ -276,6 +276,15 @@ $(PNR_DIR)/views.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final_views.sdc $(FLOW_SET
 $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/views.sha
 	CORNER=$* $(PNR_ENV) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views_$*.log; exit 1; }
 
+# hand-off views against the netlist, the pin order and the constraints, after make gds views
+VIEWS_DIR ?= $(PNR_DIR)
+PIN_ORDER ?= $(VIEWS_DIR)/pin_order.txt
+
+.PHONY: check-views
+
+check-views:
+	$(PYTHON) checks/views_check.py $(VIEWS_DIR) --pin-order $(PIN_ORDER) --top $(TOP)
+
 # a scripted ECO round on the routed database for the last violations
 eco: $(PNR_DIR)/6_eco.odb
 
