@@ -1,0 +1,552 @@
+Integration
+===========
+
+The retimer is delivered as one flat hard block, ``retimer``, for an L-shaped slot of the chip. The picture
+interpolator stands in the notch of the L and takes the results from the notch's west edge, the motion
+estimator feeds the west edge, and the register ring, the clock, the resets and the test ports enter on the
+south edge. The block has no level below it. Its function, ports and registers are given in the Interface
+document, and its structure, clocks and floorplan in the Specification.
+
+Every figure below comes from run ``signoff-2``, the full sign-off of layout ``route-4`` at commit 5766492,
+unless its table names another run. The design rules and budgets (periods, port budgets, lattice, layers) are
+not run figures and stay as they are when the layout is redone.
+
+Hand-off views
+--------------
+
+``make gds views`` builds the layout from the checkout and writes the views into ``build/pnr/``. The finishing
+stage writes the DEF, netlist, abstract, constraints and parasitics, the ``gds`` target merges the cells'
+layouts into the DEF, and the ``views`` target writes one timing view for each corner, each in a session with
+only that corner loaded. The pin order comes from the floorplan stage and the bump list from the power grid
+stage. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and the
+constraints (see Views check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - File
+     - Holds
+     - Leaves out
+   * - ``final.gds``
+     - the routed block with the standard cells' layouts, database unit 0.25 nm
+     - the SRAM macros, which the kit has without layout. ``fakeram_256x128`` and ``fakeram_256x64`` are empty
+       cells (black boxes), and DRC and LVS of the block treat them as such.
+   * - ``final.lef``
+     - abstract of the block: outline, 242 signal pins, the VDD and VSS pins on M9 under the bump pads,
+       obstructions on M1 to M9, Pad and the threshold-voltage implant layers
+     - the L as such: the outline is the 3:2 rectangle, with the notch as an obstruction on every layer. The
+       gaps between the obstructions over the L are not free for the chip (see Outline and routing).
+   * - ``retimer_ss.lib``, ``retimer_ff.lib``
+     - extracted timing models at SS and FF: pin capacitances, setup and hold arcs of the inputs, clock to
+       output arcs of the outputs, and on each clock the early and late clock tree paths, the minimum pulse
+       width and the minimum period
+     - power, the ``shift`` and ``bist`` modes, and the macros' own corners (their arcs come from the macros'
+       typical Liberty with 10% derate in both views). Each output carries its arc twice, with the early times
+       in the group that has an ``sdf_cond``.
+   * - ``final.v``
+     - flat netlist of 58,383 standard cells and the ten macros, ports as in the Interface document
+     - taps, fill and decap cells, and the supply nets
+   * - ``final_ss.spef``, ``final_ff.spef``
+     - parasitics of every signal net of the final layout
+     - corner-specific extraction: the kit has one set of rules, so the two files are identical
+   * - ``final.sdc``
+     - constraints of the ``func`` mode after the clock tree: propagated clocks, the port budgets against a
+       reference register, the driving cell and load of every port, the case analysis
+     - the ``shift`` and ``bist`` modes. ``final_views.sdc`` is the same file without the driving cells, from
+       which the timing views are written.
+   * - ``final.def``
+     - the placed and routed block with its blockages
+     - the cells' layouts, which the GDS adds
+   * - ``pin_order.txt``
+     - every signal pin with its edge, layer and centre, along each edge from its start
+     - the supply pins, which are in ``bumps.txt`` and the abstract
+
+Outline and routing
+-------------------
+
+The outline is a 3:2 rectangle less its north-east quarter. The notch belongs to the chip, which places the
+picture interpolator there, and so do the lattice points of bumps over it. The block keeps out of the notch
+entirely: it has no rows, cells, straps, pins or wires there, and the notch carries a placement blockage and a
+routing obstruction on every layer. Inside the L the block keeps its cells 0.216 um from the west and east die
+edges and 0.27 um from the south and north die edges, and its M8 and M9 straps clear of the notch and die
+edges.
+
+.. list-table:: Outline, layout of ``signoff-2``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die (the rectangle)
+     - 273.024 x 181.980 um, 49,685 um^2
+   * - notch
+     - x from 136.512 to 273.024 um, y from 90.990 to 181.980 um, 12,421 um^2
+   * - L
+     - 37,264 um^2
+
+Signals of the block use M1 to M7, and M8 and M9 carry the supply mesh only. Both cover the whole L, so the
+chip routes nothing across the L on M1 to M9, because the timing and the power grid were signed off without any
+wire above the block. The abstract obstructs the drawn shapes of each layer and leaves gaps between them, so
+the chip must add a routing blockage of its own on M1 to M9 over the L. Above M9 the block draws nothing, and
+the chip uses the Pad layer over the L for the block's bump pads.
+
+Signal pins are 0.5 um long and stand on the edges below. The output pins face the interpolator across the
+notch's west edge, beside the trajectory buffer.
+
+.. list-table:: Pins, layout of ``signoff-2``
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Pitch
+   * - ingest (``in_*``)
+     - west
+     - M4
+     - 134
+     - 0.192 um
+   * - output (``out_*``)
+     - notch, west edge
+     - M4
+     - 68
+     - 0.384 um
+   * - ``clk``, ``rst_n``
+     - south, at the middle bank channel
+     - M5
+     - 2
+     - 0.192 um
+   * - ring (``ring_*``)
+     - south, west part
+     - M5
+     - 20
+     - 0.192 um
+   * - test (``scan_*``, ``test_mode``)
+     - south, east part
+     - M5
+     - 18
+     - 0.192 um
+
+Power
+-----
+
+Bumps stand on a 50 um lattice from (25, 25) um, and the block owns those whose centre lies over the L. VDD
+takes the points whose lattice indices add up to an even number and VSS the others, so the rails alternate in
+both directions. Each bump lands on a 16 um pad, under which the block's M9 mesh runs (1.6 um straps, a VDD
+and a VSS strap every 12.5 um on M8 and M9). The abstract gives the parts of the straps of the bump's own net
+under the pad as a supply pin. The supply is 0.7 V (0.63 V at SS).
+
+The currents below are the static currents that leave each pad in the sign-off's IR analysis at the workload's
+power, found by adding the currents of the grid branches that leave the pad's feed points. They scale with
+power, so 1.25 times the workload draws 1.25 times each.
+
+.. list-table:: Bumps and their currents at the workload's power, ``signoff-2``
+   :header-rows: 1
+
+   * - Bump centre (um)
+     - Net
+     - Current (mA)
+   * - 25, 25
+     - VDD
+     - 7.00
+   * - 25, 75
+     - VSS
+     - 9.92
+   * - 25, 125
+     - VDD
+     - 9.01
+   * - 25, 175
+     - VSS
+     - 4.39
+   * - 75, 25
+     - VSS
+     - 13.94
+   * - 75, 75
+     - VDD
+     - 16.94
+   * - 75, 125
+     - VSS
+     - 11.65
+   * - 75, 175
+     - VDD
+     - 6.91
+   * - 125, 25
+     - VDD
+     - 18.24
+   * - 125, 75
+     - VSS
+     - 19.69
+   * - 125, 125
+     - VDD
+     - 12.48
+   * - 125, 175
+     - VSS
+     - 8.89
+   * - 175, 25
+     - VSS
+     - 17.66
+   * - 175, 75
+     - VDD
+     - 16.20
+   * - 225, 25
+     - VDD
+     - 12.54
+   * - 225, 75
+     - VSS
+     - 13.19
+   * - all 8 VDD, all 8 VSS
+     - 
+     - 99.34 each
+
+The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
+
+The sign-off solves the grid statically at the workload's power with ideal supplies at the bump pads. Static
+drop is proportional to current, so the drop at 1.25 times the power is the sign-off drop times 1.25. The limit
+is 3% per rail at that point, taken of the slow corner's 0.63 V (18.9 mV), which is stricter than 3% of 0.7 V.
+The drops of the levels add, so the package, the bumps and whatever the chip puts between them and the block's
+pads must stay within what the block leaves of the limit, per rail, at 1.25 times the block's workload power.
+
+.. list-table:: Static IR drop, ``signoff-2``
+   :header-rows: 1
+
+   * - Rail
+     - At the workload
+     - At 1.25 times
+     - Left to the chip's levels
+   * - VDD
+     - 6.92 mV (0.99% of 0.7 V)
+     - 8.65 mV (1.37% of 0.63 V)
+     - 10.25 mV (1.63% of 0.63 V)
+   * - VSS
+     - 11.12 mV (1.59% of 0.7 V)
+     - 13.89 mV (2.21% of 0.63 V)
+     - 5.01 mV (0.79% of 0.63 V)
+
+The worst drops lie near the south edge, on VSS at (206.0, 0.8) um and on VDD at (186.5, 2.7) um.
+
+The block draws 69.5 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
+its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the sequential cells 16.6, the
+combinational cells 6.8 and the clock tree 6.3, and 1.3 mW is leakage. Glitch power is left out. The macros'
+figures are estimates, each the specification's power of the macro plus what its Liberty gives, mostly clock
+energy.
+
+.. list-table:: Macro power, ``signoff-2``
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Estimate each
+     - From the Liberty, each
+     - Total
+   * - ``fakeram_256x128``
+     - 6
+     - 3.0 mW
+     - 2.01 mW
+     - 30.06 mW
+   * - ``fakeram_256x64``
+     - 4
+     - 2.0 mW
+     - 0.44 mW
+     - 9.75 mW
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 0.943 ns
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Every crossing between them is a synchronizer or data held stable under a
+synchronized request. Setup is timed with
+28 ps of uncertainty and hold with 8 ps, with 5% derate early and late (10% on the macros).
+
+The timing views model the clock tree from the clock port to the registers as an early and a late clock tree
+path, each a table against the transition at the port. Their setup, hold and output arcs count from the clock
+port, so a chip timed with the views needs no reference register for the ports.
+
+.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``signoff-2``
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - Early path
+     - Late path
+     - Skew (late less early)
+     - Minimum period
+   * - ``retimer_ss``
+     - ``clk``
+     - 172.8 ps
+     - 232.6 ps
+     - 59.8 ps
+     - 925.2 ps
+   * - ``retimer_ss``
+     - ``ring_clk``
+     - 86.0 ps
+     - 92.4 ps
+     - 6.4 ps
+     - 1,006.6 ps
+   * - ``retimer_ff``
+     - ``clk``
+     - 109.8 ps
+     - 154.7 ps
+     - 44.9 ps
+     - 525.0 ps
+   * - ``retimer_ff``
+     - ``ring_clk``
+     - 57.5 ps
+     - 63.1 ps
+     - 5.6 ps
+     - 490.6 ps
+
+The port budgets (see Ports) count from the mean clock arrival at the block's registers rather than from the
+clock port. In ``final.sdc`` each budget names as its reference the clock pin of a register that arrives at that
+mean. Sign-off holds every port register within 5% of the period or 30 ps, whichever is more, of the mean. Its
+figures include the driving cell that the constraints put on the clock port.
+
+.. list-table:: Mean clock arrival at the registers, ``signoff-2``
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+     - Farthest port register from the mean (SS)
+   * - ``clk``
+     - 215.1 ps
+     - 134.0 ps
+     - 22.5 ps, against 47.2 ps
+   * - ``ring_clk``
+     - 119.8 ps
+     - 73.2 ps
+     - 2.4 ps, against 500 ps
+
+Ports
+-----
+
+Each budget is the time outside the block: for an input the delay from the clock edge to the port, for an
+output the time that the receiver needs after the port. Minimum delays are 0 everywhere, so hold is checked
+against a receiver or driver with no delay of its own. The budgets in ps are the same in every mode, except
+those of the scan chains, which follow the period, and of the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - ingest
+     - ``in_tdata``, ``in_tvalid``, ``in_tlast``, ``in_tuser`` in, ``in_tready`` out
+     - ``clk``
+     - 470 ps in and out
+   * - output
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser`` out, ``out_tready`` in
+     - ``clk``
+     - 330 ps in and out
+   * - ring
+     - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - ``ring_clk``
+     - 4 ns in and out
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
+     - ``clk``
+     - 40% of the period (4 ns in ``shift``)
+   * - scan chain 7
+     - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``ring_clk``
+     - 40% of the period (4 ns)
+   * - resets
+     - ``rst_n``, ``ring_rst_n`` in
+     - ``clk``, ``ring_clk``
+     - at most 943 ps to its synchronizer, with no hold check, and 4 ns in ``shift``
+   * - test controls
+     - ``scan_en``, ``test_mode`` in
+     - 
+     - held at 0 in ``func`` and ``bist`` and at 1 in ``shift``
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input, the clock ports included, and a load of 5 fF on
+every output. The timing views are written without the driving cells, so that the chip's own drivers take
+their place.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, taken into the domain by two flip-flops. A domain's ready
+and valid outputs are low from the second rising edge of its clock after the port falls, its logic is reset from
+the third, and it leaves reset on the third rising edge after the port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n`` (core)
+     - clears the band, the lanes, the trajectory buffer, the output stream and the error flags, and drops the
+       core's register set and the frame in progress. ``in_tready`` and ``out_tvalid`` are low. Afterwards the
+       ring node sends its committed set again, ``in_tready`` rises once that set has arrived, and results
+       start again with the next frame.
+   * - ``ring_rst_n`` (ring)
+     - sets the ring registers to their reset values and holds ``ring_out_valid`` low, so no packet passes to
+       the next node of the ring. The core keeps its register set and finishes the frame in progress. Status is
+       sent again afterwards.
+
+The chip must follow this sequence:
+
+1. Run ``clk`` and ``ring_clk`` whenever a reset is asserted or released. The resets are synchronous and
+   act only on clock edges.
+2. Hold ``scan_en`` and ``test_mode`` low in functional use. ``test_mode`` high bypasses both reset
+   synchronizers.
+3. At power-up assert both resets and hold each low over at least two rising edges of its own clock, so that the
+   first flip-flop of its synchronizer takes it even when the port changes near an edge. The resets may be
+   released in either order. The testbench holds both for 60 ns and releases the ring reset first.
+4. Configure the block over the ring before the first frame: write the registers 0x02 to 0x08, then
+   ``commit`` (bit 0 of ``CONTROL``), and wait until ``STATUS`` bit 1 (set in transit) reads 0. The core
+   adopts the set at the next start of frame.
+5. After a core reset alone, the estimator drops the frame in progress and starts the next one with
+   ``in_tuser[2]``. Beats without a start of frame are taken and dropped, and set ``bad_beat``.
+6. Reset the ring of every node together, or send no packet through the block while its ring reset is
+   asserted and for two ``ring_clk`` edges after, because those packets are dropped.
+
+Test
+----
+
+The block has eight scan chains of the kit's scan flip-flops, stitched in layout, and a memory BIST of all ten
+macros, started over the register ring. The macros are in no chain.
+
+For shift, ``scan_en`` and ``test_mode`` are held high, and both clocks run at 100 MHz. Chains 0 to 6 shift on
+``clk`` and chain 7 on ``ring_clk``, so no chain crosses a domain. A bit entered on ``scan_in[k]`` at one rising
+edge appears on ``scan_out[k]`` after the chain's length in edges, inverted where the chain has an odd length,
+since each flip-flop passes its complement. With ``test_mode`` high the reset ports act directly and the tester
+drives them on the chains' clocks.
+
+.. list-table:: Scan chains of the netlist of ``signoff-2``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - In, out
+     - Output
+   * - 0 to 5
+     - ``clk``
+     - 1,703 each
+     - ``scan_in[k]``, ``scan_out[k]``
+     - inverted
+   * - 6
+     - ``clk``
+     - 1,704
+     - ``scan_in[6]``, ``scan_out[6]``
+     - not inverted
+   * - 7
+     - ``ring_clk``
+     - 159
+     - ``scan_in[7]``, ``scan_out[7]``
+     - inverted
+
+The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-2`` with no
+mismatch.
+
+The BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on every word of all ten
+macros at once, at the core clock, in 2,560 cycles of operations and about 40 cycles of quiet time and settling
+around the BIST select. It is run over the ring as follows:
+
+1. Write ``CONTROL`` with ``bist_start`` (bit 1): the packet 0x41, 0x01, 0x02.
+2. The test waits until the core is idle: the ingest waits for a start of frame, every row of the last frame
+   has been sent and the output stream is empty. Until then ``STATUS`` bit 2 reads as pending, and
+   ``in_tready`` stays low at the next start of frame. Results of the frame in progress are all delivered.
+3. Read ``STATUS`` (packet 0x81, 0x10, 0x00) until bit 3 (done) is set. Bit 4 is set when a macro failed.
+4. Only then read ``BIST_FAIL_LOW`` (0x11, macros 0 to 7) and ``BIST_FAIL_HIGH`` (0x12, bits 1 and 0 for
+   macros 9 and 8). Macros 0 to 5 are the field banks (past 0 and 1, current 2 and 3, next 4 and 5) and 6 to 9
+   the trajectory buffer (pair 0 low and high, pair 1 low and high).
+
+After the test the band is empty and the ingest waits for a start of frame. The BIST check ran the test on
+``final.v`` through the ring with these results:
+
+.. list-table:: BIST on the netlist of ``signoff-2``
+   :header-rows: 1
+
+   * - Macros
+     - ``STATUS``
+     - ``BIST_FAIL_LOW``
+     - ``BIST_FAIL_HIGH``
+   * - all good
+     - 0x08
+     - 0x00
+     - 0x00
+   * - bit 37 of macro 4 (``bank[4]``) stuck at 0
+     - 0x18
+     - 0x10
+     - 0x00
+   * - bit 37 of macro 9 (``u_buffer.macro[3]``) stuck at 0
+     - 0x18
+     - 0x00
+     - 0x02
+
+Views check
+-----------
+
+``make check-views`` reads ``final.v``, ``final.lef``, ``retimer_ss.lib``, ``retimer_ff.lib`` and ``final.sdc``
+from ``build/pnr`` (``VIEWS_DIR``) and the pin order (``PIN_ORDER``). It fails on any mismatch and on any
+input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
+
+.. list-table:: Views check on the views of ``signoff-2``, check of commit ee63ae4
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Comparison
+     - Read
+     - Result
+   * - ports of the netlist against the abstract
+     - 22 ports, 242 bits (157 in, 85 out) in ``final.v``, 242 signal pins and VDD and VSS with 8 ports each
+       in ``final.lef``
+     - names, directions and bus widths match
+   * - ports of the netlist against each timing view
+     - 242 pins and 7 buses in each view, VDD and VSS as supply pins
+     - names, directions and bus widths match in both
+   * - pins of the abstract against the pin order
+     - 242 pins in ``pin_order.txt``
+     - edge, layer and centre match within 1 nm: west M4 134, notch west edge M4 68, south M5 40
+   * - clocks and arcs of the constrained ports against each timing view
+     - clocks ``clk`` and ``ring_clk``, 153 inputs and 85 outputs with delays, ``scan_en`` and ``test_mode``
+       held by case analysis
+     - both clocks are clock pins, and in both views every constrained port has its arcs from its clock's port:
+       153 setup, 151 hold (the resets have no hold check), 85 clock to output
+
+The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions.
+
+Open items
+----------
+
+- The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
+  views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
+  boxes.
+- The abstract obstructs the notch on every layer, Pad included. A chip tool that honours it cannot place the
+  interpolator in the notch until the notch's obstructions are removed or the abstract is cut to the L.
+- The abstract leaves gaps between the shapes of M1 to M9 over the L, which the chip must close with a
+  blockage of its own (see Outline and routing).
+- Both timing views give 0.70 V and 25 C as their nominal conditions. Only the file name and library name tell
+  the corner.
+- The timing views and ``final.sdc`` cover the ``func`` mode only. The ``shift`` and ``bist`` modes are timed in
+  sign-off from the project's constraints, which are not hand-off views.
+- Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
+  checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
+- The DRC deck ran on 107 of the die's 532 windows, and 161,850 markers in 14 rules that stock blocks break too
+  were not judged. The kit has no antenna rules.
+- One set of extraction rules serves both corners.
+- The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged. The
+  bump currents come from the sign-off's current file as described under Power, not from a check of the project.
