@@ -150,6 +150,16 @@ module field_bank
     assign take = grant_lane[l];
     assign arrive = request_valid[l] && !(take && (queue_count[l] == 2'd0));
 
+    // an entry changes only with a request or a queued entry at the head
+    logic queue_clk;
+
+    clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (head_valid[l] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_count[l] <= 2'd0;
@@ -158,7 +168,7 @@ module field_bank
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (take && (queue_count[l] != 2'd0)) begin
         queue_entry[l][0] <= (arrive && (queue_count[l] == 2'd1)) ? incoming[l] : queue_entry[l][1];
         if (arrive && (queue_count[l] == 2'd2)) begin
@@ -232,10 +242,20 @@ module field_bank
     end
   end
 
+  // the accept from the crossbar is late, so the entries open with any held result
+  logic output_clk;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (inflight_valid | output_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_output
     localparam int NEXT = (e + 1 < OUTPUT_DEPTH) ? e + 1 : e;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
       if (inflight_valid && (fill == 2'(e))) begin
         output_entry[e] <= arriving;
       end else if (pop) begin
@@ -264,7 +284,16 @@ module field_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      ((write_valid && !write_pending) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_valid && !write_pending) begin
       write_address_held <= write_address;
       write_data_held <= write_data;

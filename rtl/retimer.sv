@@ -193,6 +193,7 @@ module retimer
     ) u_lane (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .row_start       (row_start),
       .row_index       (row_index),
       .row_pair        (row_pair),

@@ -6,6 +6,7 @@ module trajectory_lane
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  row_start,
   input  logic [9:0]            row_index,
   input  logic                  row_pair,
@@ -57,7 +58,16 @@ module trajectory_lane
   assign start_height = row_config[CFG_HEIGHT +: 10];
   assign rows_below = start_height - row_index - 10'd1;
 
-  always_ff @(posedge clk) begin
+  logic row_clk;
+
+  clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (row_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (row_start) begin
       row_base <= row_index[2:0];
       width_m1 <= row_config[CFG_WIDTH_M1 +: 8];
@@ -162,6 +172,7 @@ module trajectory_lane
   logic [2:0]  candidate_slot;
   logic        first_load;
   logic        take_first;
+  logic        block_load;
 
   assign candidate_dx = clamp_small(6'(offset_x(generator_k)), block_low_step, block_high_step);
   assign candidate_dy = clamp_small(6'(offset_y(generator_k)), 6'(row_low), 6'(row_high));
@@ -170,6 +181,7 @@ module trajectory_lane
   assign candidate_slot = row_base + 3'(candidate_y);
 
   assign first_load = generator_active && (!first_valid || take_first);
+  assign block_load = generator_prime || (first_load && (generator_k == 4'(CANDIDATES - 1)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,13 +212,7 @@ module trajectory_lane
       generator_column <= 9'(LANE);
       generator_k <= 4'd0;
       generator_block <= 1'b0;
-    end else if (generator_prime || (first_load && (generator_k == 4'(CANDIDATES - 1)))) begin
-      block_column <= generator_column[7:0];
-      block_centre <= next_centre;
-      block_window_low <= next_centre + 8'(next_low_step);
-      block_window_high <= next_centre + 8'(next_high_step);
-      block_low_step <= next_low_step;
-      block_high_step <= next_high_step;
+    end else if (block_load) begin
       generator_column <= generator_column + 9'(LANES);
       if (!generator_prime) begin
         generator_k <= 4'd0;
@@ -217,7 +223,38 @@ module trajectory_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a block is loaded only while the generator runs
+  logic block_clk;
+
+  clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (generator_prime | generator_active | rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (!row_start && block_load) begin
+      block_column <= generator_column[7:0];
+      block_centre <= next_centre;
+      block_window_low <= next_centre + 8'(next_low_step);
+      block_window_high <= next_centre + 8'(next_high_step);
+      block_low_step <= next_low_step;
+      block_high_step <= next_high_step;
+    end
+  end
+
+  // first_load needs generator_active, which is the gate's enable
+  logic first_clk;
+
+  clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (generator_active | rst),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (first_load) begin
       first_k <= generator_k;
       first_block <= generator_block;
@@ -328,7 +365,16 @@ module trajectory_lane
   logic [7:0]        window_low [2];
   logic [7:0]        window_high [2];
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      ((first_valid && (first_k == 4'd0)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (take_first && (first_k == 4'd0)) begin
       window_low[first_block] <= first_window_low;
       window_high[first_block] <= first_window_high;
@@ -597,8 +643,18 @@ module trajectory_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+  // the scorer's data registers load only behind a valid stage
+  for (genvar p = 0; p < 2; p++) begin : g_score1_load
+    logic score1_clk;
+
+    clock_gate u_gate_score1 (
+      .clk         (clk),
+      .enable      (return_held[p] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (score1_clk)
+    );
+
+    always_ff @(posedge score1_clk) begin
       score1_final[p] <= port_stage[p] == STAGE_PAST;
       score1_slot[p] <= return_slot[p];
       score1_k[p] <= port_k[p];
@@ -647,7 +703,16 @@ module trajectory_lane
     assign distance_x = diff_x[11] ? 12'(-diff_x) : 12'(diff_x);
     assign distance_y = diff_y[9] ? 10'(-diff_y) : 10'(diff_y);
 
-    always_ff @(posedge clk) begin
+    logic score2_clk;
+
+    clock_gate u_gate_score2 (
+      .clk         (clk),
+      .enable      (score1_valid[p] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (score2_clk)
+    );
+
+    always_ff @(posedge score2_clk) begin
       score2_final[p] <= score1_final[p];
       score2_slot[p] <= score1_slot[p];
       score2_k[p] <= score1_k[p];
@@ -713,8 +778,17 @@ module trajectory_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_scored_load
+    logic scored_clk;
+
+    clock_gate u_gate_scored (
+      .clk         (clk),
+      .enable      ((score2_valid[p] && score2_final[p]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (scored_clk)
+    );
+
+    always_ff @(posedge scored_clk) begin
       scored_block[p] <= score2_block[p];
       scored_rank[p] <= '{invalid: !score2_valid_chain[p],
                           cost: (score2_total[p] > 13'd4095) ? 12'd4095 : score2_total[p][11:0],
@@ -766,12 +840,6 @@ module trajectory_lane
     always_ff @(posedge clk) begin
       if (allocate[i]) begin
         slot_stage[i] <= STAGE_FIRST;
-        slot_k[i] <= first_k;
-        slot_block[i] <= first_block;
-        slot_x[i] <= first_x;
-        slot_y[i] <= first_y;
-        slot_low_step[i] <= first_low_step;
-        slot_high_step[i] <= first_high_step;
         older[i] <= slot_busy;
       end else begin
         for (int p = 0; p < 2; p++) begin
@@ -785,8 +853,39 @@ module trajectory_lane
       end
     end
 
+    // candidate, loaded when the slot is allocated
+    logic allocate_clk;
+
+    clock_gate u_gate_allocate (
+      .clk         (clk),
+      .enable      ((first_valid && free_pick[i]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      if (allocate[i]) begin
+        slot_k[i] <= first_k;
+        slot_block[i] <= first_block;
+        slot_x[i] <= first_x;
+        slot_y[i] <= first_y;
+        slot_low_step[i] <= first_low_step;
+        slot_high_step[i] <= first_high_step;
+      end
+    end
+
+    // lookup results and pending lookup, loaded when a record returns to the slot
+    logic lookup_clk;
+
+    clock_gate u_gate_lookup (
+      .clk         (clk),
+      .enable      (port_hit[0][i] | port_hit[1][i] | partial_hit[0][i] | partial_hit[1][i] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (lookup_clk)
+    );
+
     // record the vector and flags of the current-field record
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lookup_clk) begin
       for (int p = 0; p < 2; p++) begin
         if (port_hit[p][i] && (port_stage[p] == STAGE_FIRST)) begin
           slot_vx[i] <= port_lookup_vx[p];
@@ -804,7 +903,7 @@ module trajectory_lane
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lookup_clk) begin
       for (int p = 0; p < 2; p++) begin
         if (port_hit[p][i] && !port_taken[p]) begin
           slot_pending_bank[i] <= port_bank[p];
@@ -861,7 +960,17 @@ module trajectory_lane
       end
     end
 
-    always_ff @(posedge clk) begin
+    // the count holds without a match, so the context loads only with a match or a new block
+    logic context_clk;
+
+    clock_gate u_gate_context (
+      .clk         (clk),
+      .enable      (match0 | match1 | (first_valid && (first_k == 4'd0) && (first_block == 1'(b))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
       if (take_first && (first_k == 4'd0) && (first_block == 1'(b))) begin
         context_column[b] <= first_column;
         context_count[b] <= 4'd0;
@@ -900,7 +1009,16 @@ module trajectory_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic final_clk;
+
+  clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      (output_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
     if (output_load) begin
       final_column <= context_column[output_context];
       final_rank <= context_rank[output_context];
@@ -940,7 +1058,16 @@ module trajectory_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic survivor_clk;
+
+  clock_gate u_gate_survivor (
+    .clk         (clk),
+    .enable      (survivor_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (survivor_clk)
+  );
+
+  always_ff @(posedge survivor_clk) begin
     if (survivor_load) begin
       survivor_column <= final_column;
       survivor_data <= survivor;
