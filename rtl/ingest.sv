@@ -5,6 +5,7 @@ module ingest
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic [127:0]           in_tdata,
   input  logic                   in_tvalid,
   output logic                   in_tready,
@@ -82,7 +83,17 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every gate is also open in reset, so that the registers behind it see the synchronous reset.
+  logic input_clk;
+
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (input_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (input_load) begin
       input_data <= in_tdata;
       input_last <= in_tlast;
@@ -110,8 +121,16 @@ module ingest
   // held while a beat waits at the start of a frame, so that the set is still the
   // one adopted when the row control takes it over a cycle later
   logic offered_load;
+  logic offered_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_offered (
+    .clk         (clk),
+    .enable      (offered_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (offered_clk)
+  );
+
+  always_ff @(posedge offered_clk) begin
     if (offered_load) begin
       offered_config <= config_next;
       next_last_beat <= offered_stored_width_m1[8] ? 6'd63 : offered_stored_width_m1[7:2];
@@ -208,9 +227,7 @@ module ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_START;
-      frame_config <= '0;
       last_beat <= 6'd0;
-      last_row <= 10'd0;
       row <= 10'd0;
       field <= 2'd0;
       beat <= 6'd0;
@@ -222,10 +239,26 @@ module ingest
       if (consume && frame_start) begin
         last_beat <= next_last_beat;
       end
-      if (frame_begun) begin
-        frame_config <= offered_config;
-        last_row <= offered_config[CFG_HEIGHT +: 10] - 10'd1;
-      end
+    end
+  end
+
+  // set of the open frame
+  logic frame_clk;
+
+  clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_begun || rst),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (rst) begin
+      frame_config <= '0;
+      last_row <= 10'd0;
+    end else if (frame_begun) begin
+      frame_config <= offered_config;
+      last_row <= offered_config[CFG_HEIGHT +: 10] - 10'd1;
     end
   end
 
@@ -303,7 +336,16 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_load) begin
       write_field <= field;
       write_bank <= beat[0];
@@ -426,13 +468,9 @@ module ingest
     end
 
     if (can_start) begin
-      row_index <= rows_started;
-      row_pair <= next_pair;
       rows_started <= rows_started + 10'd1;
       flight_age <= '0;
       flight_settled <= 1'b0;
-      flight_first <= rows_started == 10'd0;
-      flight_pair <= next_pair;
     end else if (flight_age != '1) begin
       flight_age <= flight_age + 1'b1;
     end else begin
@@ -452,6 +490,25 @@ module ingest
       rows_written <= 10'd0;
       rows_started <= 10'd0;
       rows_finished <= 10'd0;
+    end
+  end
+
+  // row handed to the lanes
+  logic start_clk;
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (can_start || rst),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (can_start) begin
+      row_index <= rows_started;
+      row_pair <= next_pair;
+      flight_first <= rows_started == 10'd0;
+      flight_pair <= next_pair;
     end
   end
 
@@ -479,7 +536,18 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens on any entry or finished row. The exact load depends on row_ready_ready, which the layer
+  // unit forms from its own state, and is left to the conditions inside.
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_valid[0] || row_finished || rst),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_pop) begin
       if (queue_valid[1]) begin
         queue_pair[0] <= queue_pair[1];

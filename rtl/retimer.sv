@@ -137,6 +137,7 @@ module retimer
   ingest #(.LANES(LANES)) u_ingest (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .in_tdata          (in_tdata),
     .in_tvalid         (in_tvalid),
     .in_tready         (in_tready),
