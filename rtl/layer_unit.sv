@@ -3,6 +3,7 @@ module layer_unit
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   row_ready_valid,
   output logic                   row_ready_ready,
   input  logic                   row_ready_pair,
@@ -70,26 +71,13 @@ module layer_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       reading <= 1'b0;
-      row_first <= 1'b0;
-      width_m1 <= 8'd0;
-      cost_limit <= 8'd0;
-      conf_limit <= 8'd0;
       column <= 8'd0;
       buffer_read_valid <= 1'b0;
-      buffer_read_pair <= 1'b0;
-      buffer_read_column <= 8'd0;
-      read_last <= 1'b0;
-      read_first <= 1'b0;
       pair_release <= 1'b0;
       pair_release_pair <= 1'b0;
     end else begin
       if (row_ready_valid && row_ready_ready) begin
         reading <= 1'b1;
-        row_first <= row_ready_first;
-        width_m1 <= row_ready_config[CFG_WIDTH_M1 +: 8];
-        cost_limit <= row_ready_config[CFG_COST_LIMIT +: 8];
-        conf_limit <= row_ready_config[CFG_CONF_LIMIT +: 8];
-        buffer_read_pair <= row_ready_pair;
         column <= 8'd0;
       end else if (issue) begin
         column <= column + 8'd1;
@@ -99,15 +87,58 @@ module layer_unit
       end
 
       buffer_read_valid <= issue;
-      if (issue) begin
-        buffer_read_column <= column;
-        read_last <= column == width_m1;
-        read_first <= row_first && column == 8'd0;
-      end
 
       // the pair is free once its last survivor has been read
       pair_release <= buffer_read_valid && read_last;
       pair_release_pair <= buffer_read_pair;
+    end
+  end
+
+  // row settings
+  logic row_clk;
+
+  clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      ((row_ready_valid && row_ready_ready) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (rst) begin
+      row_first <= 1'b0;
+      width_m1 <= 8'd0;
+      cost_limit <= 8'd0;
+      conf_limit <= 8'd0;
+      buffer_read_pair <= 1'b0;
+    end else if (row_ready_valid && row_ready_ready) begin
+      row_first <= row_ready_first;
+      width_m1 <= row_ready_config[CFG_WIDTH_M1 +: 8];
+      cost_limit <= row_ready_config[CFG_COST_LIMIT +: 8];
+      conf_limit <= row_ready_config[CFG_CONF_LIMIT +: 8];
+      buffer_read_pair <= row_ready_pair;
+    end
+  end
+
+  // read address
+  logic read_clk;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (issue || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      buffer_read_column <= 8'd0;
+      read_last <= 1'b0;
+      read_first <= 1'b0;
+    end else if (issue) begin
+      buffer_read_column <= column;
+      read_last <= column == width_m1;
+      read_first <= row_first && column == 8'd0;
     end
   end
 
@@ -127,6 +158,18 @@ module layer_unit
       return_last <= read_last;
       return_first <= read_first;
     end
+  end
+
+  logic capture_clk;
+
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (return_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (return_valid) begin
       capture_data <= buffer_read_data[SURVIVOR_BITS-1:0];
       capture_last <= return_last;
@@ -177,7 +220,16 @@ module layer_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (capture_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (capture_valid) begin
       queue_data[write_pointer] <= result;
       queue_last[write_pointer] <= capture_last;

@@ -347,6 +347,7 @@ module retimer
   layer_unit u_layer (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .row_ready_valid    (row_ready_valid),
     .row_ready_ready    (row_ready_ready),
     .row_ready_pair     (row_ready_pair),
