@@ -1,6 +1,7 @@
 module egress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        result_valid,
   output logic        result_ready,
   input  logic [63:0] result_data,
@@ -59,7 +60,17 @@ module egress (
 
   assign load = output_free && (skid_valid || take);
 
-  always_ff @(posedge clk) begin
+  // The gate leaves out output_free, since out_tready arrives late from the port, and opens also in a stall.
+  logic output_clk;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (skid_valid || take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load) begin
       if (skid_select) begin
         out_tdata <= skid_data;
@@ -69,7 +80,7 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (rst) begin
       out_tlast <= 1'b0;
       out_tuser <= 1'b0;
@@ -84,7 +95,16 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (take) begin
       skid_data <= result_data;
       skid_last <= result_last;

@@ -372,6 +372,7 @@ module retimer
   egress u_egress (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result_data  (result_data),
