@@ -61,6 +61,7 @@ module retimer
   ring_node #(.LANES(LANES)) u_ring (
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
+    .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),

@@ -5,6 +5,7 @@ module ring_node
 ) (
   input  logic                   ring_clk,
   input  logic                   ring_rst,
+  input  logic                   scan_en,
   input  logic                   ring_in_valid,
   input  logic [7:0]             ring_in_data,
   output logic                   ring_out_valid,
@@ -86,10 +87,25 @@ module ring_node
     if (ring_rst) begin
       packet_ours <= 1'b0;
       packet_write <= 1'b0;
-      register_address <= 8'd0;
     end else if (first_byte) begin
       packet_ours <= addressed_here;
       packet_write <= in_data[7:6] == COMMAND_WRITE;
+    end
+  end
+
+  // register address on the second byte
+  logic address_clk;
+
+  clock_gate u_gate_address (
+    .clk         (ring_clk),
+    .enable      ((in_valid && in_position == 2'd1) || ring_rst),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (ring_rst) begin
+      register_address <= 8'd0;
     end else if (in_valid && in_position == 2'd1) begin
       register_address <= in_data;
     end
@@ -110,8 +126,16 @@ module ring_node
   logic [5:0] phase;
   logic [7:0] cost_limit;
   logic [7:0] conf_limit;
+  logic       shadow_clk;
 
-  always_ff @(posedge ring_clk) begin
+  clock_gate u_gate_shadow (
+    .clk         (ring_clk),
+    .enable      (write_access || ring_rst),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (ring_rst) begin
       width <= RESET_WIDTH;
       margin <= RESET_MARGIN;
@@ -172,8 +196,6 @@ module ring_node
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      committed_config <= {RESET_CONF_LIMIT, RESET_COST_LIMIT, RESET_PHASE, RESET_HEIGHT_HIGH,
-                           RESET_HEIGHT_LOW, RESET_MARGIN, RESET_WIDTH};
       commit_queued <= 1'b0;
       flip_pending <= 1'b0;
       commit_refused <= 1'b0;
@@ -186,7 +208,6 @@ module ring_node
       if (commit_queued && !in_transit) begin
         commit_queued <= 1'b0;
         if (shadow_acceptable) begin
-          committed_config <= shadow_config;
           commit_refused <= 1'b0;
           flip_pending <= 1'b1;
         end else begin
@@ -200,6 +221,26 @@ module ring_node
       if (flip_pending) begin
         flip_pending <= 1'b0;
         config_request <= !config_request;
+      end
+    end
+  end
+
+  logic committed_clk;
+
+  clock_gate u_gate_committed (
+    .clk         (ring_clk),
+    .enable      (commit_queued || ring_rst),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    if (ring_rst) begin
+      committed_config <= {RESET_CONF_LIMIT, RESET_COST_LIMIT, RESET_PHASE, RESET_HEIGHT_HIGH,
+                           RESET_HEIGHT_LOW, RESET_MARGIN, RESET_WIDTH};
+    end else if (commit_queued && !in_transit) begin
+      if (shadow_acceptable) begin
+        committed_config <= shadow_config;
       end
     end
   end
