@@ -5,6 +5,7 @@ module config_sync
   input  logic                   rst,
   input  logic                   ring_clk,
   input  logic                   ring_rst,
+  input  logic                   scan_en,
   input  logic [CONFIG_BITS-1:0] committed_config,
   input  logic                   config_request,
   output logic                   config_acknowledge_ring,
@@ -67,15 +68,32 @@ module config_sync
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b0;
-      config_next <= '0;
       config_valid <= 1'b0;
       config_needed <= 1'b1;
     end else if (request_core != request_seen) begin
       request_seen <= request_core;
       if (!ring_in_reset) begin
-        config_next <= committed_config;
         config_valid <= 1'b1;
         config_needed <= 1'b0;
+      end
+    end
+  end
+
+  logic config_clk;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (request_core != request_seen || rst),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      config_next <= '0;
+    end else if (request_core != request_seen) begin
+      if (!ring_in_reset) begin
+        config_next <= committed_config;
       end
     end
   end

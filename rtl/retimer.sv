@@ -93,6 +93,7 @@ module retimer
     .rst                     (rst),
     .ring_clk                (ring_clk),
     .ring_rst                (ring_rst),
+    .scan_en                 (scan_en),
     .committed_config        (committed_config),
     .config_request          (config_request),
     .config_acknowledge_ring (config_acknowledge),
