@@ -3,6 +3,7 @@ module memory_bist
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              bist_start,
   input  logic              core_idle,
   output logic              bist_active,
@@ -89,14 +90,12 @@ module memory_bist
       bist_select <= 1'b0;
       bist_ce <= 1'b0;
       bist_we <= 1'b0;
-      bist_address <= 8'd0;
       bist_data <= 1'b0;
       bist_compare <= 1'b0;
       bist_expect <= 1'b0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_failed <= 1'b0;
-      fail_sticky <= '0;
     end else begin
       bist_ce <= 1'b0;
       bist_we <= 1'b0;
@@ -141,14 +140,12 @@ module memory_bist
             element <= 3'd0;
             count <= 8'd0;
             second_operation <= 1'b0;
-            fail_sticky <= '0;
           end
         end
 
         MARCH: begin
           bist_ce <= 1'b1;
           bist_we <= step_write;
-          bist_address <= element_down ? ~count : count;
           bist_data <= step_value;
           bist_compare <= !step_write;
           bist_expect <= step_value;
@@ -206,6 +203,31 @@ module memory_bist
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // march address and fail bits
+  logic march_clk;
+
+  clock_gate u_gate_march (
+    .clk         (clk),
+    .enable      (state == SETTLE || state == MARCH || state == DRAIN || rst),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk) begin
+    if (rst) begin
+      bist_address <= 8'd0;
+      fail_sticky <= '0;
+    end else begin
+      if (state == SETTLE && quiet_count == QUIET_COUNT_BITS'(BIST_QUIET_CYCLES - 1)) begin
+        fail_sticky <= '0;
+      end
+
+      if (state == MARCH) begin
+        bist_address <= element_down ? ~count : count;
+      end
 
       if (state == MARCH || state == DRAIN) begin
         fail_sticky <= fail_sticky | bist_mismatch;
@@ -214,7 +236,16 @@ module memory_bist
   end
 
   // result held without reset, so the ring never samples it while it changes
-  always_ff @(posedge clk) begin
+  logic fail_clk;
+
+  clock_gate u_gate_fail (
+    .clk         (clk),
+    .enable      (state == RESULT || rst),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
     if (state == RESULT) begin
       bist_fail <= fail_sticky;
     end

@@ -391,6 +391,7 @@ module retimer
   memory_bist u_bist (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .bist_start    (bist_start),
     .core_idle     (ingest_idle && egress_empty),
     .bist_active   (bist_active),
