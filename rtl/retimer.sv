@@ -61,6 +61,7 @@ module retimer
   ring_node #(.LANES(LANES)) u_ring (
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
+    .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
@@ -92,6 +93,7 @@ module retimer
     .rst                     (rst),
     .ring_clk                (ring_clk),
     .ring_rst                (ring_rst),
+    .scan_en                 (scan_en),
     .committed_config        (committed_config),
     .config_request          (config_request),
     .config_acknowledge_ring (config_acknowledge),
@@ -137,6 +139,7 @@ module retimer
   ingest #(.LANES(LANES)) u_ingest (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .in_tdata          (in_tdata),
     .in_tvalid         (in_tvalid),
     .in_tready         (in_tready),
@@ -347,6 +350,7 @@ module retimer
   layer_unit u_layer (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .row_ready_valid    (row_ready_valid),
     .row_ready_ready    (row_ready_ready),
     .row_ready_pair     (row_ready_pair),
@@ -371,6 +375,7 @@ module retimer
   egress u_egress (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result_data  (result_data),
@@ -387,6 +392,7 @@ module retimer
   memory_bist u_bist (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .bist_start    (bist_start),
     .core_idle     (ingest_idle && egress_empty),
     .bist_active   (bist_active),
