@@ -19,7 +19,25 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
-write_abstract_lef $build_dir/final.lef
+
+# abstract
+# The router's abstract obstructs the notch on every layer and leaves gaps between the drawn shapes over the L.
+# It is cut to the L and closed over the L on each routing layer in use, with every pin cleared by the spacing
+# that its layer asks of a wide shape, so that the chip can place in the notch and route to the pins alone.
+write_abstract_lef $report_dir/final_drawn.lef
+set die [$block getDieArea]
+set notch [list [um [expr {[$die xMax] / 2}]] [um [expr {[$die yMax] / 2}]] [um [$die xMax]] [um [$die yMax]]]
+set clearances {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend clearances [$layer getName]=[um [$layer getSpacing [$die dx] [$die dx]]]
+  }
+}
+if {[catch {exec [env_or PYTHON python3] $flow_dir/abstract_lef.py $report_dir/final_drawn.lef $build_dir/final.lef \
+    --notch {*}$notch --clearance {*}$clearances 2>@1} message]} {
+  fail "abstract: $message"
+}
+puts $message
 
 # constraints of the main mode, with the tree's latency in the port budgets
 set main_mode [file rootname [file tail [lindex [mode_files] 0]]]
