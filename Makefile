@@ -217,7 +217,7 @@ BACK_END := flow/timing.tcl
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GDS_PYTHON ?= $(PYTHON_EXE)
 OPENROAD ?= openroad
-FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc .lef _views.sdc _ss.spef _ff.spef)
+FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc _shift.sdc _bist.sdc .lef _views.sdc _ss.spef _ff.spef)
 
 .PHONY: cts route finish gds views eco picture
 

@@ -39,9 +39,13 @@ if {[catch {exec [env_or PYTHON python3] $flow_dir/abstract_lef.py $report_dir/f
 }
 puts $message
 
-# constraints of the main mode, with the tree's latency in the port budgets
+# constraints of each mode, with the tree's latency in the port budgets
 set main_mode [file rootname [file tail [lindex [mode_files] 0]]]
 write_sdc -mode $main_mode $build_dir/final.sdc
+foreach file [lrange [mode_files] 1 end] {
+  set mode [file rootname [file tail $file]]
+  write_sdc -mode $mode $build_dir/final_$mode.sdc
+}
 
 # The timing views count the clock port's driving cell into every arc, so they are written from a copy
 # without the driving cells.
