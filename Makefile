@@ -188,6 +188,15 @@ power-sources:
 check-power-sources:
 	$(PYTHON) checks/power_sources.py $(BUMPS) --check $(POWER_SOURCES)
 
+# current of each bump in the sign-off's IR run
+BUMP_SIGNOFF ?= build/signoff/$(TOP)
+
+.PHONY: bump-currents
+
+bump-currents:
+	$(PYTHON) checks/bump_currents.py $(BUMP_SIGNOFF) --sources $(POWER_SOURCES) --bumps $(BUMPS) \
+		--out $(CHECK_DIR)/bump_currents.rst
+
 # bench and the checks of the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
