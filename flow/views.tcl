@@ -56,7 +56,8 @@ foreach file [corner_libraries [string toupper $corner]] {
     set reference [list $conditions $supply $name]
     set reference_file $file
   } elseif {[list $conditions $supply] ne [lrange $reference 0 1]} {
-    fail "conditions of $file ($conditions, VDD $supply) differ from those of $reference_file ([lrange $reference 0 1])"
+    fail "conditions of $file ($conditions, VDD $supply) differ from those of $reference_file\
+      ([lrange $reference 0 1])"
   }
 }
 lassign $reference conditions supply name
@@ -72,8 +73,13 @@ foreach key {nom_process nom_temperature nom_voltage} {
 if {[regsub -line {^(\s*voltage_map\(\s*"?VDD"?\s*,\s*)[^)]+\)} $text "\\1$supply)" text] != 1} {
   fail "$view_file: no single voltage_map of VDD"
 }
-set group [format "  operating_conditions (%s) {\n    process : %s;\n    temperature : %s;\n    voltage : %s;\n  }\n  default_operating_conditions : %s;" \
-  $name [dict get $conditions process] [dict get $conditions temperature] [dict get $conditions voltage] $name]
+set group [join [list \
+  "  operating_conditions ($name) \{" \
+  "    process : [dict get $conditions process];" \
+  "    temperature : [dict get $conditions temperature];" \
+  "    voltage : [dict get $conditions voltage];" \
+  "  \}" \
+  "  default_operating_conditions : $name;"] "\n"]
 if {[regsub -line {^\s*voltage_map\(\s*"?VSS"?[^\n]*$} $text "&\n$group" text] != 1} {
   fail "$view_file: no single voltage_map of VSS"
 }
