@@ -21,6 +21,9 @@ only that corner loaded. The pin order comes from the floorplan stage and the bu
 stage. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and the
 constraints (see Views check).
 
+The abstract, the constraints of the three modes and the timing views below are those of run ``views-1``, the
+finishing stage and the views stage of commit ad3a7bd on the routed layout of ``route-4``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 42 36
@@ -33,14 +36,16 @@ constraints (see Views check).
      - the SRAM macros, which the kit has without layout. ``fakeram_256x128`` and ``fakeram_256x64`` are empty
        cells (black boxes), and DRC and LVS of the block treat them as such.
    * - ``final.lef``
-     - abstract of the block: outline, 242 signal pins, the VDD and VSS pins on M9 under the bump pads,
-       obstructions on M1 to M9, Pad and the threshold-voltage implant layers
-     - the L as such: the outline is the 3:2 rectangle, with the notch as an obstruction on every layer. The
-       gaps between the obstructions over the L are not free for the chip (see Outline and routing).
+     - abstract of the block: the 3:2 rectangle as its size and the L as two rectangles on the ``OVERLAP``
+       layer, 242 signal pins, the VDD and VSS pins on M9 under the bump pads, M1 to M9 obstructed over the
+       whole L but for the pins and their clearance, and the threshold-voltage implants
+     - the notch, which is free on every layer, and the Pad layer, which carries no obstruction (see Outline
+       and routing)
    * - ``retimer_ss.lib``, ``retimer_ff.lib``
-     - extracted timing models at SS and FF: pin capacitances, setup and hold arcs of the inputs, clock to
-       output arcs of the outputs, and on each clock the early and late clock tree paths, the minimum pulse
-       width and the minimum period
+     - extracted timing models at SS (0.63 V, 100 C, operating conditions ``PVT_0P63V_100C``) and FF (0.77 V,
+       0 C, ``PVT_0P77V_0C``), as the kit's libraries of the corner state them: pin capacitances, setup and
+       hold arcs of the inputs, clock to output arcs of the outputs, and on each clock the early and late clock
+       tree paths, the minimum pulse width and the minimum period
      - power, the ``shift`` and ``bist`` modes, and the macros' own corners (their arcs come from the macros'
        typical Liberty with 10% derate in both views). Each output carries its arc twice, with the early times
        in the group that has an ``sdf_cond``.
@@ -50,11 +55,12 @@ constraints (see Views check).
    * - ``final_ss.spef``, ``final_ff.spef``
      - parasitics of every signal net of the final layout
      - corner-specific extraction: the kit has one set of rules, so the two files are identical
-   * - ``final.sdc``
-     - constraints of the ``func`` mode after the clock tree: propagated clocks, the port budgets against a
-       reference register, the driving cell and load of every port, the case analysis
-     - the ``shift`` and ``bist`` modes. ``final_views.sdc`` is the same file without the driving cells, from
-       which the timing views are written.
+   * - ``final.sdc``, ``final_shift.sdc``, ``final_bist.sdc``
+     - constraints of the ``func``, ``shift`` and ``bist`` modes after the clock tree: propagated clocks, the
+       port budgets against a reference register, the driving cell and load of every port, the case analysis,
+       and in ``bist`` the multicycle paths from the BIST select
+     - scan capture, which is no mode of its own. ``final_views.sdc`` is ``final.sdc`` without the driving
+       cells, from which the timing views are written.
    * - ``final.def``
      - the placed and routed block with its blockages
      - the cells' layouts, which the GDS adds
@@ -86,9 +92,48 @@ edges.
 
 Signals of the block use M1 to M7, and M8 and M9 carry the supply mesh only. Both cover the whole L, so the
 chip routes nothing across the L on M1 to M9, because the timing and the power grid were signed off without any
-wire above the block. The abstract obstructs the drawn shapes of each layer and leaves gaps between them, so
-the chip must add a routing blockage of its own on M1 to M9 over the L. Above M9 the block draws nothing, and
-the chip uses the Pad layer over the L for the block's bump pads.
+wire above the block. The abstract states this. M1 to M9 are obstructed over the whole L, and only the pins are
+left open, each with the spacing that its layer asks of a wide shape around it (0.072 um on M4 and M5, 1 um
+on M9), so that the chip's wire or via can land on the pin. Nothing of the abstract lies in the notch. Above M9
+the block draws nothing, and the chip uses the Pad layer over the L for the block's bump pads.
+
+The finishing stage writes the router's abstract first and then rewrites its obstructions
+(``flow/abstract_lef.py``): the implant shapes are clipped to the L, each routing layer that the block uses is
+closed over the L around its pins, and the L is given as two rectangles on the ``OVERLAP`` layer, as LEF
+describes a block that is not a rectangle. The kit's technology LEF has its ``OVERLAP`` layer commented out.
+A reader without that layer drops the outline with a warning and keeps every other obstruction, because the
+outline is written last. The chip's technology LEF should define it.
+
+.. list-table:: Abstract of ``views-1`` against the router's abstract, read into an empty database
+   :header-rows: 1
+
+   * - Layer
+     - Router's abstract
+     - Hand-off abstract
+   * - M1 to M3, M6 to M8
+     - drawn shapes with gaps, and the notch obstructed
+     - the L as two rectangles
+   * - M4, M5
+     - drawn shapes with gaps, and the notch obstructed
+     - the L less 202 and 40 pin clearances (406 and 43 rectangles)
+   * - M9
+     - drawn straps with gaps, and the notch obstructed
+     - the L less the 24 supply pin shapes and their clearance (37 rectangles)
+   * - Pad
+     - the notch
+     - nothing
+   * - implants
+     - 25,843 shapes, all on the L
+     - the same shapes
+   * - ``OVERLAP``
+     - nothing
+     - the L as two rectangles
+
+Both abstracts of ``views-1`` were read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an
+empty OpenROAD database. The pins of the two, 266 shapes of 244 pins, are equal. No obstruction of the
+hand-off abstract overlaps the notch, and on each of M1 to M9 the part of the L that it leaves open equals the
+pins with their clearance, clipped to the L. KLayout reads it too and finds no shape in the notch apart from
+the outline box that it draws from the size.
 
 Signal pins are 0.5 um long and stand on the edges below. The output pins face the interpolator across the
 notch's west edge, beside the trajectory buffer.
@@ -137,66 +182,115 @@ and a VSS strap every 12.5 um on M8 and M9). The abstract gives the parts of the
 under the pad as a supply pin. The supply is 0.7 V (0.63 V at SS).
 
 The currents below are the static currents that leave each pad in the sign-off's IR analysis at the workload's
-power, found by adding the currents of the grid branches that leave the pad's feed points. They scale with
+power. ``make bump-currents`` (``checks/bump_currents.py``) reads the branch currents of the analysis from the
+sign-off folder, assigns each feed point of ``signoff/power_sources.toml`` to the bump whose strap under the pad
+holds it, and adds the currents of the grid branches that leave the fed nodes. The bumps are numbered as in
+the power grid stage's bump list. It fails on a line that it
+cannot read, on a feed point of no bump and on a rail whose bumps do not carry the analysis' power over its
+supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale with
 power, so 1.25 times the workload draws 1.25 times each.
 
 .. list-table:: Bumps and their currents at the workload's power, ``signoff-2``
    :header-rows: 1
 
-   * - Bump centre (um)
-     - Net
+   * - Bump
+     - Rail
+     - x (um)
+     - y (um)
      - Current (mA)
-   * - 25, 25
+   * - 1
      - VDD
+     - 25
+     - 25
      - 7.00
-   * - 25, 75
+   * - 2
      - VSS
+     - 25
+     - 75
      - 9.92
-   * - 25, 125
+   * - 3
      - VDD
+     - 25
+     - 125
      - 9.01
-   * - 25, 175
+   * - 4
      - VSS
+     - 25
+     - 175
      - 4.39
-   * - 75, 25
+   * - 5
      - VSS
+     - 75
+     - 25
      - 13.94
-   * - 75, 75
+   * - 6
      - VDD
+     - 75
+     - 75
      - 16.94
-   * - 75, 125
+   * - 7
      - VSS
+     - 75
+     - 125
      - 11.65
-   * - 75, 175
+   * - 8
      - VDD
+     - 75
+     - 175
      - 6.91
-   * - 125, 25
+   * - 9
      - VDD
+     - 125
+     - 25
      - 18.24
-   * - 125, 75
+   * - 10
      - VSS
+     - 125
+     - 75
      - 19.69
-   * - 125, 125
+   * - 11
      - VDD
+     - 125
+     - 125
      - 12.48
-   * - 125, 175
+   * - 12
      - VSS
+     - 125
+     - 175
      - 8.89
-   * - 175, 25
+   * - 13
      - VSS
+     - 175
+     - 25
      - 17.66
-   * - 175, 75
+   * - 14
      - VDD
+     - 175
+     - 75
      - 16.20
-   * - 225, 25
+   * - 15
      - VDD
+     - 225
+     - 25
      - 12.54
-   * - 225, 75
+   * - 16
      - VSS
+     - 225
+     - 75
      - 13.19
-   * - all 8 VDD, all 8 VSS
-     - 
-     - 99.34 each
+   * - all 8
+     - VDD
+     -
+     -
+     - 99.34
+   * - all 8
+     - VSS
+     -
+     -
+     - 99.34
+
+The bumps of each rail carry 99.34 mA, against 69.5 mW over 0.7 V (99.29 mA) in the analysis' own report,
+which gives the power to three digits.
 
 The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
 
@@ -504,7 +598,7 @@ Views check
 from ``build/pnr`` (``VIEWS_DIR``) and the pin order (``PIN_ORDER``). It fails on any mismatch and on any
 input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
 
-.. list-table:: Views check on the views of ``signoff-2``, check of commit ee63ae4
+.. list-table:: Views check on the views of ``views-1``, check of commit ee63ae4
    :header-rows: 1
    :widths: 32 34 34
 
@@ -527,7 +621,11 @@ input that it cannot read, and it fails on the small faulty block in ``tests/cas
      - both clocks are clock pins, and in both views every constrained port has its arcs from its clock's port:
        153 setup, 151 hold (the resets have no hold check), 85 clock to output
 
-The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions.
+The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It
+reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``views-1`` it passes as
+well. With ``final_shift.sdc`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in both
+views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
+have none.
 
 Open items
 ----------
@@ -535,18 +633,15 @@ Open items
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
   views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
   boxes.
-- The abstract obstructs the notch on every layer, Pad included. A chip tool that honours it cannot place the
-  interpolator in the notch until the notch's obstructions are removed or the abstract is cut to the L.
-- The abstract leaves gaps between the shapes of M1 to M9 over the L, which the chip must close with a
-  blockage of its own (see Outline and routing).
-- Both timing views give 0.70 V and 25 C as their nominal conditions. Only the file name and library name tell
-  the corner.
-- The timing views and ``final.sdc`` cover the ``func`` mode only. The ``shift`` and ``bist`` modes are timed in
-  sign-off from the project's constraints, which are not hand-off views.
+- The abstract gives the L on the ``OVERLAP`` layer, which the kit's technology LEF leaves undefined. The
+  chip's technology LEF must define it, or its tools take the outline as the 3:2 rectangle. The notch is free
+  of obstructions either way.
+- The timing views cover the ``func`` mode only. The ``shift`` and ``bist`` modes are handed off as constraints
+  (``final_shift.sdc``, ``final_bist.sdc``), with which a chip times the block from ``final.v`` and its
+  parasitics.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
 - The DRC deck ran on 107 of the die's 532 windows, and 161,850 markers in 14 rules that stock blocks break too
   were not judged. The kit has no antenna rules.
 - One set of extraction rules serves both corners.
-- The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged. The
-  bump currents come from the sign-off's current file as described under Power, not from a check of the project.
+- The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged.

@@ -109,6 +109,15 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 0 (router), 0 (DRC deck)
      - 
+   * - ``views-1``
+     - ad3a7bd (routed layout of ``route-4``)
+     - finishing stage and timing views again, for the hand-off views
+     - +17.8
+     - 0
+     - +29.8 (FF +13.2)
+     - 
+     - 
+     - 20,360
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
@@ -116,3 +125,4 @@ global router keeps 25% of each edge in reserve, and edges that use part of it a
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
 ``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-3``), ``lookup_model.rst``, ``trial_synthesis.rst``.
+``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

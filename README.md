@@ -123,10 +123,13 @@ review or a failing test.
 
 `make gds views` writes, in `build/pnr/`: `final.gds` (the cells' layouts merged in by KLayout, the SRAM macros
 as their LEF abstracts, since the kit has no layout of them), `final.def`, `final.v` (netlist without taps and
-fill), `final.lef` (abstract), `final.sdc` (the `func` constraints after the clock tree), `final_ss.spef` and
-`final_ff.spef` (one set of extraction rules serves both corners), `retimer_ss.lib` and `retimer_ff.lib`
-(timing views, each written in a session with only its own corner loaded, from constraints without the driving
-cells), and `pin_order.txt` (every signal pin with its edge, layer and position).
+fill), `final.lef` (abstract, obstructed on M1 to M9 over the L but for the pins, the notch free, the L on the
+`OVERLAP` layer), `final.sdc`, `final_shift.sdc` and `final_bist.sdc` (the `func`, `shift` and `bist`
+constraints after the clock tree), `final_ss.spef` and `final_ff.spef` (one set of extraction rules serves both
+corners), `retimer_ss.lib` and `retimer_ff.lib` (timing views of the `func` mode at the corner's own operating
+conditions, each written in a session with only its own corner loaded, from constraints without the driving
+cells), and `pin_order.txt` (every signal pin with its edge, layer and position). The Integration document
+describes them.
 
 ## Building
 
@@ -152,6 +155,7 @@ eight threads (`THREADS`), so that they repeat exactly.
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placed design |
 | `make signoff` | the full sign-off and the project's own checks on the final layout |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid's bump list |
+| `make bump-currents` | `build/checks/bump_currents.rst`, the current of each bump in the sign-off's IR run, after `make signoff` |
 | `make worst-paths WORST_PATHS_RUN=... WORST_PATHS_COMMIT=...` | `runs/worst_paths.rst`, the worst setup and hold paths of the final layout by unit, depth and wire share, after `make signoff` |
 
 ## Layout of the repository
