@@ -248,7 +248,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha
 
 finish: $(PNR_DIR)/final.odb
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl $(BACK_END) FORCE
+$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl flow/abstract_lef.py $(BACK_END) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
