@@ -188,6 +188,15 @@ power-sources:
 check-power-sources:
 	$(PYTHON) checks/power_sources.py $(BUMPS) --check $(POWER_SOURCES)
 
+# current of each bump in the sign-off's IR run
+BUMP_SIGNOFF ?= build/signoff/$(TOP)
+
+.PHONY: bump-currents
+
+bump-currents:
+	$(PYTHON) checks/bump_currents.py $(BUMP_SIGNOFF) --sources $(POWER_SOURCES) --bumps $(BUMPS) \
+		--out $(CHECK_DIR)/bump_currents.rst
+
 # bench and the checks of the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
@@ -217,7 +226,7 @@ BACK_END := flow/timing.tcl
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GDS_PYTHON ?= $(PYTHON_EXE)
 OPENROAD ?= openroad
-FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc .lef _views.sdc _ss.spef _ff.spef)
+FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc _shift.sdc _bist.sdc .lef _views.sdc _ss.spef _ff.spef)
 
 .PHONY: cts route finish gds views eco picture
 
@@ -239,7 +248,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha
 
 finish: $(PNR_DIR)/final.odb
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl $(BACK_END) FORCE
+$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl flow/abstract_lef.py $(BACK_END) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
