@@ -59,8 +59,13 @@ Units
      - ``clock_gate`` (``ICGx1_ASAP7_75t_R``), ``synchronizer``, ``reset_synchronizer``, ``sram_256x128``,
        ``sram_256x64``
 
-``LANES`` is the sizing parameter, planned at 4 and allowed from 3 to 5. Lane ``l`` evaluates the output
-columns ``j`` with ``j mod LANES = l``.
+``LANES`` is the sizing parameter, planned at 4 and accepted from 3 to 6. Lane ``l`` evaluates the output
+columns ``j`` with ``j mod LANES = l``. The six single-port banks serve ``LANES`` lookups a cycle, so their load
+grows with the lane count. The lookup cycle model gives a block interval ratio of 1.011, 1.019, 1.038 and 1.153
+at 3, 4, 5 and 6 lanes with ten slots, the banks busy 0.88 of their cycles at six lanes, where 13% of the issue
+cycles are lost waiting for credits. Every accepted count meets the ratio's bar of 1.25, so the size decides:
+the count nearest 50,000 placed instances is 4 (Trial synthesis and lane count record). Each further lane
+adds about 9,750 cells, and 5 and 6 lanes were not synthesized.
 
 Lookup pipeline
 ---------------
@@ -281,6 +286,57 @@ Each domain has its own active-low reset port, synchronized by two flip-flops in
 has a synchronous reset or none, because the kit's scan flip-flops have no asynchronous reset. ``test_mode``
 bypasses the reset synchronizers. Every clock gate is open while its domain's reset is asserted, so gated
 flip-flops see the reset, and takes ``scan_en`` as its test enable.
+
+Register groups that load under one enable and hold their value between loads are clocked through their own
+clock gate. The enable is the group's load condition where that comes from registers through a few gates.
+Where the condition is late, such as the lanes' issue select, the crossbar's accept or the ``out_tready``
+port, the gate opens on a registered condition that includes every load, and the exact condition stays as
+the registers' own enable. A gate sits ahead of its registers in the clock tree, so its enable has less time
+than a register's data input. Every enable is ORed with its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated groups
+     - Gate opens on
+   * - ``trajectory_lane``
+     - row context; block window registers; first lookup register; the two block windows; scorer stages 1, 2
+       and 3 for each return port; each slot's candidate registers and its lookup and pending registers; each
+       block context; finished block; survivor register
+     - row start; generator running; first lookup valid; a returned record, a valid stage 1 or a final stage
+       2; a valid first lookup with the slot as the free slot; a returned record or a partial cost for the
+       slot; a scored candidate of the block or a new block; the finished block's load; the survivor load
+   * - ``field_bank``
+     - each lane's request queue; the three read entries; the ingest entry
+     - a request or a queued entry of the lane; a read in flight or a held entry; an offered write while
+       the entry is free
+   * - ``ingest``
+     - input beat; write beat; offered register set; frame set; row start registers; queued sets
+     - their load flags; the frame start; a row start; a queued set or a finished row
+   * - ``layer_unit``
+     - row registers; read registers; capture register; the four queue entries
+     - a row accepted; a read issued; returned data; captured data
+   * - ``egress``
+     - output register; skid register
+     - a held skid entry or a result taken; a result taken
+   * - ``ring_node``
+     - shadow registers; committed set; register address
+     - a write access; a queued commit; the address byte
+   * - ``config_sync``
+     - core copy of the register set
+     - a new request toggle
+   * - ``memory_bist``
+     - march address and sticky fails; fail register
+     - the march states; the result state
+   * - wrappers
+     - each macro's clock
+     - the macro's chip enable
+
+The rest stays on the free clock: state machines, valid bits, counters and credits (few bits each, on the
+control paths, and mostly changing in every busy cycle), registers that load in every cycle (the request
+registers, the return registers, the ingest's room and start limits and its write delay line, the ring's
+data registers), synchronizers and the crossing capture registers.
 
 The committed register set crosses from ``ring_clk`` to ``clk`` as held data. The ring node flips a request
 toggle only after the set is stable, the core captures the set when the toggle, synchronized by three

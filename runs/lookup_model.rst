@@ -381,6 +381,40 @@ waits. Eight slots stop the first lookups in those cycles. The 4-bit tag covers 
 
 The lane counts whose ratio is at most 1.20 are 3, 4 and 5.
 
+Six lanes
+---------
+
+The statement of work accepts up to six lanes, so six were run too, with ten slots:
+
+.. code-block:: sh
+
+   python3 model/lookup_model.py --lanes 6 --slots 10 --seed 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cycles per block
+     - Ratio
+     - Bank load (max)
+     - Issue to score, worst
+     - Issue cycles lost
+     - Lost, no credit
+     - Requests that waited
+   * - 6
+     - 6.916
+     - 1.153
+     - 0.883 (0.893)
+     - 66
+     - 13.2%
+     - 9.8%
+     - 74%
+
+Six lanes keep the banks busy 88% of their cycles. Three requests in four wait in a bank queue, and the lanes
+lose a tenth of their issue cycles for want of a credit, so the ratio rises from 1.038 at five lanes to 1.153.
+That is still within the selection rule's 1.20 and the workload's bar of 1.25, so six lanes are not ruled out
+by the banks. They are ruled out by size, at about 9,750 cells a lane over four.
+
 Limits
 ------
 
