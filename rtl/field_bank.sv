@@ -299,4 +299,16 @@ module field_bank
   band_slot: assert property (@(posedge clk) disable iff (rst)
     write_pending && (grant_lane != '0) |-> functional_address[7:5] != write_address_held[7:5]);
 
+  // lanes on one bank take turns
+  for (genvar l = 0; l < LANES; l++) begin : g_turns
+    round_robin: assert property (@(posedge clk) disable iff (rst)
+      grant_lane[l] && $past(grant_lane[l]) |-> (lane_request & ~grant_lane) == '0);
+  end
+
+  // two credits a lane, so a request never finds its queue full
+  for (genvar l = 0; l < LANES; l++) begin : g_room
+    queue_room: assert property (@(posedge clk) disable iff (rst)
+      request_valid[l] |-> queue_count[l] != 2'(QUEUE_DEPTH));
+  end
+
 endmodule
