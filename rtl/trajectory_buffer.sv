@@ -160,4 +160,10 @@ module trajectory_buffer
     enable_after_select: assert property (@(posedge clk) disable iff (rst) (macro_ce != '0) |-> bist_select == $past(bist_select, k));
   end
 
+  // a macro is written only by a granted lane or the BIST
+  for (genvar m = 0; m < 4; m++) begin : g_write
+    write_source: assert property (@(posedge clk) disable iff (rst)
+      macro[m].u_sram.ce && macro[m].u_sram.we |-> bist_select || (write_valid && write_pair == m[1]));
+  end
+
 endmodule
