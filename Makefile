@@ -17,7 +17,8 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml design.json
-FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings.tcl)
+SETTINGS ?= flow/settings.tcl
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SETTINGS)
 
 # the bench passes, so its mutants and coverage are checked with it; they repeat the runs many times and get
 # most of the machine
@@ -25,7 +26,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS ?= 12
 
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS)
 
 .PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:

@@ -29,8 +29,14 @@ class Failures:
         return sum(1 for item in self.items if item[0] == check)
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
@@ -206,9 +212,29 @@ def component_box(component, masters):
     return (x, y, x + width, y + height)
 
 
+def corner_of(settings):
+    return settings["notch_corner_x"], settings["notch_corner_y"]
+
+
+def l_area_of(settings):
+    width, height = settings["die_width"], settings["die_height"]
+    corner_x, corner_y = corner_of(settings)
+    return width * height - (width - corner_x) * (height - corner_y)
+
+
+def check_outline(design, settings, failures):
+    x0, y0, x1, y1 = design.die
+    width, height = settings["die_width"], settings["die_height"]
+    if x0 != 0 or y0 != 0 or abs(x1 - width) > 1e-3 or abs(y1 - height) > 1e-3:
+        failures.add("outline", f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, the settings give {width:.3f} x "
+                                f"{height:.3f} um")
+    corner_x, corner_y = corner_of(settings)
+    if not (0 < corner_x < width and 0 < corner_y < height):
+        failures.add("outline", f"notch corner ({corner_x:.3f}, {corner_y:.3f}) is not inside the die")
+
+
 def check_utilisation(start, masters, settings, failures):
-    x0, y0, x1, y1 = start.die
-    l_area = 0.75 * (x1 - x0) * (y1 - y0)
+    l_area = l_area_of(settings)
     area = 0.0
     unknown = set()
     for component in start.components.values():
@@ -227,14 +253,11 @@ def check_utilisation(start, masters, settings, failures):
     if abs(utilisation - target) > tolerance:
         failures.add("utilisation", f"{100 * utilisation:.2f}% of the L, target {100 * target:.1f}% "
                                     f"+- {100 * tolerance:.1f} points")
-    aspect = (x1 - x0) / (y1 - y0)
-    if abs(aspect - settings["outline_aspect"]) > 0.01:
-        failures.add("outline", f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, not {settings['outline_aspect']}:1")
 
 
-def notch_of(design):
+def notch_of(design, settings):
     x0, y0, x1, y1 = design.die
-    return ((x0 + x1) / 2, (y0 + y1) / 2, x1, y1)
+    return (*corner_of(settings), x1, y1)
 
 
 # The pin layer that meets a notch edge at right angles may leave a strip along that edge open, for the pins'
@@ -243,7 +266,7 @@ NOTCH_GAP_LIMIT = 0.2
 
 
 def check_notch(design, masters, failures, settings):
-    notch = notch_of(design)
+    notch = notch_of(design, settings)
     gap = settings.get("notch_gap", 0.0)
     if gap > NOTCH_GAP_LIMIT:
         failures.add("notch", f"the notch keep-out leaves {gap} um open at its edges, over {NOTCH_GAP_LIMIT} um")
@@ -285,9 +308,9 @@ def check_notch(design, masters, failures, settings):
             break
 
 
-def edge_of(box, design):
+def edge_of(box, design, settings):
     x0, y0, x1, y1 = design.die
-    corner_x, corner_y = (x0 + x1) / 2, (y0 + y1) / 2
+    corner_x, corner_y = corner_of(settings)
     tolerance = 1e-3
     if box[0] <= x0 + tolerance:
         return "west"
@@ -298,25 +321,25 @@ def edge_of(box, design):
     if box[3] >= y1 - tolerance:
         return "north"
     if abs(box[2] - corner_x) <= tolerance and box[1] >= corner_y - tolerance:
-        return "notch"
+        return "notch_west"
     if abs(box[3] - corner_y) <= tolerance and box[0] >= corner_x - tolerance:
-        return "notch"
+        return "notch_south"
     return "inside"
 
 
-def check_pins(design, masters, failures):
+def check_pins(design, masters, settings, failures):
     x0, y0, x1, y1 = design.die
-    corner_x = (x0 + x1) / 2
+    corner_x, _ = corner_of(settings)
     banks = [component_box(component, masters) for component in design.components.values()
              if component["master"] == "fakeram_256x128" and component["placed"]]
     tier_low = min((box[0] for box in banks), default=x0)
     tier_high = max((box[2] for box in banks), default=x1)
     rules = [
-        (r"^in_", "west", None),
-        (r"^out_", "notch", None),
-        (r"^ring_", "south", (x0, corner_x)),
-        (r"^(scan_|test_mode$)", "south", (corner_x, x1)),
-        (r"^(clk|rst_n)$", "south", (tier_low, tier_high)),
+        (r"^in_", {"west"}, None),
+        (r"^out_", {"notch_west", "notch_south"}, None),
+        (r"^ring_", {"south"}, (x0, corner_x)),
+        (r"^(scan_|test_mode$)", {"south"}, (corner_x, x1)),
+        (r"^(clk|rst_n)$", {"south"}, (tier_low, tier_high)),
     ]
     for name, pin in sorted(design.pins.items()):
         if pin["special"]:
@@ -329,10 +352,10 @@ def check_pins(design, masters, failures):
             failures.add("pins", f"{name} belongs to no interface")
             continue
         for layer, box in pin["shapes"]:
-            edge = edge_of(box, design)
+            edge = edge_of(box, design, settings)
             centre = (box[0] + box[2]) / 2
-            if edge != rule[1]:
-                failures.add("pins", f"{name} is on the {edge} edge, not the {rule[1]} edge")
+            if edge not in rule[1]:
+                failures.add("pins", f"{name} is on the {edge} edge, not the {' or '.join(sorted(rule[1]))} edge")
             elif rule[2] and not rule[2][0] <= centre <= rule[2][1]:
                 failures.add("pins", f"{name} at x {centre:.3f} is outside {rule[2][0]:.1f} to {rule[2][1]:.1f} um")
 
@@ -340,8 +363,8 @@ def check_pins(design, masters, failures):
 def check_macros(design, masters, settings, failures):
     x0, y0, x1, y1 = design.die
     height = y1 - y0
-    corner_x, corner_y = (x0 + x1) / 2, (y0 + y1) / 2
-    notch = notch_of(design)
+    corner_x, corner_y = corner_of(settings)
+    notch = notch_of(design, settings)
     macros = {name: component for name, component in design.components.items()
               if masters.get(component["master"], {}).get("class") == "BLOCK"}
     if len(macros) != 10:
@@ -400,7 +423,7 @@ def check_macros(design, masters, settings, failures):
                 failures.add("macros", f"a bank channel is {width:.3f} um, not {settings['bank_channel']}")
     elif height >= settings["smallest_tier_height"]:
         form = "west leg"
-        expected = (0.75 * height - 100.32) / 3
+        expected = (corner_x - settings["core_margin_x"] - 100.32) / 3
         for box in bank_boxes:
             if box[2] > corner_x + 1e-3 or not box[1] < corner_y < box[3]:
                 failures.add("macros", "a bank is outside the west leg or misses the corner's height")
@@ -620,7 +643,8 @@ def check_layers(design, settings, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build_dir", help="folder with 2_pdn.def, 3_place.def and scan_chains.txt")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, later ones overriding earlier "
+                        "ones (flow/settings.tcl alone by default)")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
@@ -628,16 +652,17 @@ def main():
 
     failures = Failures()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or ["flow/settings.tcl"])
         masters = read_lefs(args.platform)
         start = Def(os.path.join(args.build_dir, "2_pdn.def"))
         placed = Def(os.path.join(args.build_dir, "3_place.def"))
         chains_path = os.path.join(args.build_dir, "scan_chains.txt")
+        check_outline(placed, settings, failures)
         check_utilisation(start, masters, settings, failures)
         # the notch's open strip is set in the floorplan script
-        settings["notch_gap"] = read_settings(args.floorplan)["notch_gap"]
+        settings["notch_gap"] = read_settings([args.floorplan])["notch_gap"]
         check_notch(placed, masters, failures, settings)
-        check_pins(placed, masters, failures)
+        check_pins(placed, masters, settings, failures)
         check_macros(placed, masters, settings, failures)
         check_scan(placed, masters, chains_path, settings, failures)
         check_taps(placed, masters, settings, failures)
@@ -646,7 +671,7 @@ def main():
         print(f"FAIL: the check could not run: {error!r}")
         return 1
 
-    checks = ["utilisation", "outline", "notch", "pins", "macros", "scan", "taps", "layers"]
+    checks = ["outline", "utilisation", "notch", "pins", "macros", "scan", "taps", "layers"]
     for check in checks:
         messages = [message for name, message in failures.items if name == check]
         for message in messages[:20]:

@@ -304,8 +304,11 @@ The outline is a 3:2 rectangle of width ``Wd`` and height ``Hd`` with its northe
 area is ``0.75 Wd Hd = 1.125 Hd^2``. It is sized so that cells, taps and macros fill 53% of the L at the start
 of placement. The ten macros take 11,236 um^2. With ``A`` um^2 of standard cells after scan insertion, the L
 has ``(A + 11,236) / 0.53`` um^2, and with a nominal ``A`` of 6,500 um^2 it is 33,460 um^2, ``Hd = 172.5`` um
-and ``Wd = 258.7`` um. The floorplan script computes the outline from the synthesized area. The notch is
-covered by placement and routing blockages and has no rows, straps or pins.
+and ``Wd = 258.7`` um. The outline of the netlist in hand, derived under Derivation of the main sizes, is fixed
+in the flow settings as the die's width and height and the notch's inner corner. The floorplan stage builds it
+as given and stops with an error when cells, taps and macros fill less than 52.5% or more than 53.5% of the L,
+and the outline is then derived again. The notch is covered by placement and routing blockages and has no rows,
+straps or pins.
 
 The bank tier holds the six field banks as three facing pairs, one pair per field, with each pair's queues,
 arbiters, BIST multiplexers and read select in the channel between its two pin edges. Its form follows from
@@ -406,11 +409,40 @@ multiplied by 1.25, and 3% at that point is 2.4% at the workload's own power.
 Derivation of the main sizes
 ----------------------------
 
-Outline. The first full synthesis at four lanes gave 7,464 um^2 of standard cells. Swapping 12,078 flip-flops
-for scan flip-flops adds 881 um^2 and the taps 188 um^2, so with the macros' 11,236 um^2 the L must hold
-19,769 um^2 at 53%, which is 37,300 um^2. That gives ``Hd = sqrt(37,300 / 1.125) = 182.1`` um and ``Wd = 1.5
-Hd = 273.1`` um before snapping to the row and site grid (273.0 x 182.0 um built). ``Hd`` is above 171 um, so
-the bank tier is a south strip.
+Outline. The outline is derived from the areas in the floorplan report (``reports/floorplan.txt``) of a run on
+the netlist in hand. The taps are taken from that run too, since their area changes little with the outline.
+Rows are counted in pairs (0.54 um) and sites in pairs (0.108 um), so that the notch's corner at half the width
+and half the height lies on the row and site grid. With the figures of run ``place-3`` (commit 5766492, four
+lanes, 50,982 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Calculation
+     - Result
+   * - area ``A``
+     - cells 7,464.1 + scan growth 880.7 (12,081 flip-flops) + taps 187.9 + macros 11,235.8
+     - 19,768.5 um^2
+   * - L at 53%
+     - ``A / 0.53``
+     - 37,299 um^2
+   * - height ``Hd``
+     - ``sqrt(37,299 / 1.125) = 182.09`` um, to the nearest row pair (337.2 pairs)
+     - 181.980 um
+   * - width ``Wd``
+     - ``1.5 Hd = 272.97`` um, to the nearest site pair, a half upwards (2,527.5 pairs)
+     - 273.024 um
+   * - notch corner
+     - ``(Wd / 2, Hd / 2)``
+     - (136.512, 90.990) um
+   * - utilisation
+     - ``A / (0.75 Wd Hd) = 19,768.5 / 37,263.7``
+     - 53.05%
+
+``Hd`` is above 171 um, so the bank tier is a south strip. When a netlist change takes the utilisation out of
+its band, the floorplan stage's error gives the new area, the steps above are repeated with it, and the four
+outline figures in the settings are replaced.
 
 Cycle budget. Of the 943 ps period, 28 ps go to setup uncertainty and the 5% late derate takes about 45 ps of
 a path that fills the cycle, so logic and wire have about 870 ps. A macro read takes 218 ps plus its 10%

@@ -37,30 +37,13 @@ if {[file exists $area_report]} {
 }
 
 # outline
-# taps are counted from the row length that the L will have, at one tap per tap distance in every row
-proc outline_height {area} {
-  global target_utilisation outline_aspect
-  return [expr {sqrt($area / $target_utilisation / (0.75 * $outline_aspect))}]
-}
-set tap_master [$db findMaster $tap_cell]
-set tap_area [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set raw_height [outline_height [expr {$cell_area + $scan_growth + $macro_area + $tap_estimate}]]
-  set rows [expr {$raw_height / $row_height}]
-  set row_length [expr {0.75 * $outline_aspect * $raw_height * $rows}]
-  set tap_estimate [expr {$tap_area * ($row_length / $tap_distance + 2.0 * $rows)}]
-}
-set die_height [expr {2 * $row_height * round($raw_height / (2 * $row_height))}]
-set die_width [expr {2 * $site_width * round($outline_aspect * $die_height / (2 * $site_width))}]
-set corner_x [expr {$die_width / 2}]
-set corner_y [expr {$die_height / 2}]
-set l_area [expr {0.75 * $die_width * $die_height}]
-
-puts [format "cells %.1f um2, scan growth %.1f um2 over %d flops, taps about %.1f um2, macros %.1f um2" \
-  $cell_area $scan_growth $flop_count $tap_estimate $macro_area]
-puts [format "outline %.3f x %.3f um (exact height %.3f), L %.1f um2, die %.1f um2" \
-  $die_width $die_height $raw_height $l_area [expr {$die_width * $die_height}]]
+set corner_x $notch_corner_x
+set corner_y $notch_corner_y
+set l_area [expr {$die_width * $die_height - ($die_width - $corner_x) * ($die_height - $corner_y)}]
+puts [format "cells %.1f um2, scan growth %.1f um2 over %d flops, macros %.1f um2" \
+  $cell_area $scan_growth $flop_count $macro_area]
+puts [format "outline %.3f x %.3f um, notch corner %.3f %.3f, L %.1f um2, die %.1f um2" \
+  $die_width $die_height $corner_x $corner_y $l_area [expr {$die_width * $die_height}]]
 
 # bank tier form
 if {$die_height >= $south_tier_height} {
@@ -70,24 +53,7 @@ if {$die_height >= $south_tier_height} {
 } elseif {$die_height >= $smallest_tier_height} {
   set tier_form west_leg_south_buffer
 } else {
-  set smallest [expr {2 * $row_height * ceil($smallest_tier_height / (2 * $row_height))}]
-  set smallest_width [expr {2 * $site_width * ceil($outline_aspect * $smallest / (2 * $site_width))}]
-  set smallest_l [expr {0.75 * $smallest * $smallest_width}]
-  set message [format "height %.3f um is under %.1f um, where no bank tier fits at %.0f%%;\
-    the smallest outline that fits is %.3f x %.3f um (L %.1f um2), at %.1f%% utilisation" \
-    $die_height $smallest_tier_height [expr {100 * $target_utilisation}] $smallest_width $smallest \
-    $smallest_l [expr {100 * ($cell_area + $scan_growth + $macro_area + $tap_estimate) / $smallest_l}]]
-  if {!$allow_smallest_outline} {
-    fail $message
-  }
-  puts "WARNING: $message; that outline is taken"
-  set target_utilisation [expr {($cell_area + $scan_growth + $macro_area + $tap_estimate) / $smallest_l}]
-  set die_height $smallest
-  set die_width $smallest_width
-  set corner_x [expr {$die_width / 2}]
-  set corner_y [expr {$die_height / 2}]
-  set l_area $smallest_l
-  set tier_form west_leg_south_buffer
+  fail [format "height %.3f um is under %.1f um, where no bank tier fits" $die_height $smallest_tier_height]
 }
 puts "bank tier: $tier_form"
 
@@ -430,6 +396,8 @@ foreach {label value} [list \
     die_width_um [format %.3f $die_width] \
     die_height_um [format %.3f $die_height] \
     die_area_um2 [format %.1f [expr {$die_width * $die_height}]] \
+    notch_corner_x_um [format %.3f $corner_x] \
+    notch_corner_y_um [format %.3f $corner_y] \
     l_area_um2 [format %.1f $l_area] \
     tier_form $tier_form \
     tier_channel_um [format %.3f $tier_channel] \
@@ -438,13 +406,17 @@ foreach {label value} [list \
     tap_cells $tap_count \
     tap_area_um2 [format %.1f $tap_total] \
     macro_area_um2 [format %.1f $macro_area] \
+    placed_area_um2 [format %.1f $placed_area] \
     utilisation [format %.4f $utilisation]] {
   puts $summary "$label $value"
   puts "$label $value"
 }
 close $summary
 if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
-  fail [format "utilisation %.4f is off the target %.2f" $utilisation $target_utilisation]
+  fail [format "utilisation %.4f (%.1f um2 over an L of %.1f um2) is outside %.3f to %.3f; the L that meets\
+    the target is %.1f um2, so the outline in the settings must be derived again" $utilisation $placed_area $l_area \
+    [expr {$target_utilisation - $utilisation_tolerance}] [expr {$target_utilisation + $utilisation_tolerance}] \
+    [expr {$placed_area / $target_utilisation}]]
 }
 
 write_db $build_dir/1_floorplan.odb

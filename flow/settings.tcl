@@ -1,18 +1,22 @@
-# outline
+# floorplan: outline
+set die_width 273.024
+set die_height 181.980
+set notch_corner_x 136.512
+set notch_corner_y 90.990
+set core_margin_x 0.216
+set core_margin_y 0.27
 set target_utilisation 0.53
-# Snapping the height to two rows and the width to two sites moves the L by up to 0.4%, and the tap count is an
-# estimate until the taps stand, so the start of placement is held to half a point of the target.
+# The outline is rounded to two rows and two sites, which moves the L by up to 0.4%, so the start of placement is
+# held to half a point of the target.
 set utilisation_tolerance 0.005
-set outline_aspect 1.5
+
+# floorplan: bank tier form by die height
 set south_tier_height 171.0
 set west_tier_height 168.0
 set smallest_tier_height 165.8
 set smallest_channel 8.0
-set allow_smallest_outline 0
-set core_margin_x 0.216
-set core_margin_y 0.27
 
-# macros
+# floorplan: macros
 set bank_macro fakeram_256x128
 set buffer_macro fakeram_256x64
 set bank_channel 12.0
@@ -23,28 +27,30 @@ set macro_halo 1.08
 set buffer_stack_gap 2.16
 set macro_grid 0.048
 
-# taps
+# floorplan: taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_reach 30
 
-# pins
+# floorplan: pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_edge_margin 2.0
 set output_pin_pitch 0.384
 set pin_min_tracks 4
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
+# floorplan: lane areas
+set placement_guides 0
+set guide_density 0.60
+set west_strip 12.0
 
 # placement
 set place_density_floor 0.50
 set place_density_margin 0.20
-set placement_guides 0
-set guide_density 0.60
-set west_strip 12.0
 set scan_chain_count 8
 set ring_chain 7
 set scan_leaf_fanout 32
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7

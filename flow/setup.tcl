@@ -1,5 +1,4 @@
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -7,6 +6,8 @@ proc env_or {name default} {
   }
   return $default
 }
+
+source [env_or SETTINGS $flow_dir/settings.tcl]
 
 set build_dir [env_or BUILD_DIR build/pnr]
 set thread_count [env_or THREADS 4]
