@@ -25,8 +25,9 @@ FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SETTINGS)
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS ?= 12
 
+PIN_ORDER ?= flow/pins.txt
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER)
 
 .PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
@@ -56,7 +57,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 # layout
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl FORCE
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl \
+		$(PIN_ORDER) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha

@@ -342,17 +342,76 @@ beside the west edge.
    :header-rows: 1
 
    * - Interface
+     - Group
      - Edge
+     - Layer
    * - ``clk``, ``rst_n``
-     - south, beside the bank tier
-   * - ingest
-     - west
-   * - output
+     - ``clock``
+     - south, in the middle bank channel
+     - M5
+   * - input stream (``in_*``)
+     - ``input_stream``
+     - west, beside the ingest
+     - M4
+   * - output stream (``out_*``)
+     - ``output_stream``
      - the notch's inner edge next to the trajectory buffer
-   * - ring
-     - south, west part
+     - M4
+   * - ring (``ring_*``)
+     - ``ring``
+     - south, west of the bank tier
+     - M5
    * - scan and test
-     - south, east part
+     - ``test``
+     - south, east of the bank tier
+     - M5
+
+Every signal pin has a fixed place, given by group in the pin order file (``flow/pins.txt``). A group line gives
+the group's name, edge, layer, the start of its first pin and the pitch. The group's pins follow one a line in
+their order along the edge, and a pin may end its line with a start of its own, from which the next pins go on.
+``a[i:j]`` stands for bits ``i`` to ``j`` of bus ``a`` in that order. Starts are in um along the edge from its
+start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Start
+     - Runs
+     - Pin layers
+   * - ``west``
+     - the die's south-west corner
+     - north
+     - horizontal
+   * - ``south``
+     - the die's south-west corner
+     - east
+     - vertical
+   * - ``north``
+     - the die's north-west corner
+     - east, to the notch
+     - vertical
+   * - ``east``
+     - the die's south-east corner
+     - north, to the notch
+     - horizontal
+   * - ``notch_west``
+     - the notch's inner corner
+     - north
+     - M4 only
+   * - ``notch_south``
+     - the notch's inner corner
+     - east
+     - M5 only
+
+The notch edges take only the layers whose notch keep-out leaves an end-of-line gap along that edge. The
+floorplan stage puts each pin's centre on the nearest track of its layer, draws the pin 0.5 um long into the die
+and stops with an error when
+
+- a port of the netlist is missing from the file, or a listed pin is no port,
+- a pin's layer does not run across its edge,
+- a pin lies within 2 um of an end of its edge, or meets the notch keep-out or a macro's 1.08 um halo,
+- two pins of one edge and layer are closer than four tracks.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
@@ -442,7 +501,9 @@ lanes, 50,982 cells):
 
 ``Hd`` is above 171 um, so the bank tier is a south strip. When a netlist change takes the utilisation out of
 its band, the floorplan stage's error gives the new area, the steps above are repeated with it, and the four
-outline figures in the settings are replaced.
+outline figures in the settings are replaced. The pin order is then revised: starts on the notch edges count
+from the notch's corner, the clock pins stand in the middle bank channel, and the ring and test groups must stay
+clear of the bank tier's halos.
 
 Cycle budget. Of the 943 ps period, 28 ps go to setup uncertainty and the 5% late derate takes about 45 ps of
 a path that fills the cycle, so logic and wire have about 870 ps. A macro read takes 218 ps plus its 10%

@@ -133,7 +133,6 @@ if {$tier_form eq "south_strip"} {
   set tier_width [expr {3 * ($pair_width + $tier_channel)}]
   set tier_x [snap_down [expr {$corner_x - $tier_width / 2}] $site_width]
   set tier_y [snap_up $core_margin_y $macro_grid]
-  set clock_x [expr {$tier_x + 1.5 * ($pair_width + $tier_channel)}]
 } else {
   set tier_x [snap_up $core_margin_x $site_width]
   set tier_channel [expr {($corner_x - $tier_x - 3 * $pair_width) / 3}]
@@ -143,7 +142,6 @@ if {$tier_form eq "south_strip"} {
   set tier_channel [snap_down $tier_channel $site_width]
   set tier_width [expr {3 * ($pair_width + $tier_channel)}]
   set tier_y [snap_down [expr {$corner_y - $bank_height / 2}] $macro_grid]
-  set clock_x [expr {$tier_x + 1.5 * ($pair_width + $tier_channel)}]
 }
 for {set pair 0} {$pair < 3} {incr pair} {
   place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] \
@@ -169,8 +167,6 @@ switch $tier_form {
     }
     place_pair [lindex $buffers 0] [lindex $buffers 1] $buffer_x $buffer_y $buffer_channel
     place_pair [lindex $buffers 2] [lindex $buffers 3] $buffer_x $upper_y $buffer_channel
-    set output_edge vertical
-    set output_centre [expr {($buffer_y + $upper_y + $buffer_height) / 2}]
   }
   west_leg {
     set buffer_x [snap_down [expr {$corner_x - $egress_strip - 2 * $buffer_pair_width}] $site_width]
@@ -180,16 +176,12 @@ switch $tier_form {
     }
     place_pair [lindex $buffers 0] [lindex $buffers 1] $buffer_x $buffer_y $buffer_channel
     place_pair [lindex $buffers 2] [lindex $buffers 3] [expr {$buffer_x + $buffer_pair_width}] $buffer_y $buffer_channel
-    set output_edge vertical
-    set output_centre [expr {($buffer_y + $die_height) / 2}]
   }
   west_leg_south_buffer {
     set buffer_x $corner_x
     set buffer_y [snap_down [expr {$corner_y - $egress_strip - $buffer_height}] $macro_grid]
     place_pair [lindex $buffers 0] [lindex $buffers 1] $buffer_x $buffer_y $buffer_channel
     place_pair [lindex $buffers 2] [lindex $buffers 3] [expr {$buffer_x + $buffer_pair_width}] $buffer_y $buffer_channel
-    set output_edge horizontal
-    set output_centre [expr {$buffer_x + $buffer_pair_width}]
   }
 }
 foreach inst $macros {
@@ -201,81 +193,188 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-set_pin_length -hor_length 0.5 -ver_length 0.5
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   lappend ports [$bterm getName]
 }
-proc ports_like {pattern} {
-  global ports
-  return [lsort -dictionary [lsearch -all -inline -regexp $ports $pattern]]
+
+# pin order file
+set pin_file [env_or PIN_ORDER $flow_dir/pins.txt]
+# edge: start x y, step along it, step into the die, length
+set edges [dict create \
+  west [list 0 0 0 1 1 0 $die_height] \
+  south [list 0 0 1 0 0 1 $die_width] \
+  north [list 0 $die_height 1 0 0 -1 $corner_x] \
+  east [list $die_width 0 0 1 -1 0 $corner_y] \
+  notch_west [list $corner_x $corner_y 0 1 -1 0 [expr {$die_height - $corner_y}]] \
+  notch_south [list $corner_x $corner_y 1 0 0 -1 [expr {$die_width - $corner_x}]]]
+set planned {}
+set group ""
+set line_number 0
+set handle [open $pin_file]
+foreach line [split [read $handle] "\n"] {
+  incr line_number
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+  if {![llength $words]} continue
+  set where "$pin_file:$line_number"
+  if {[lindex $words 0] eq "group"} {
+    lassign $words keyword group edge layer position pitch
+    if {[llength $words] != 6 || ![string is double -strict $position] || ![string is double -strict $pitch]} {
+      fail "$where: a group line reads group NAME EDGE LAYER START PITCH"
+    }
+    if {![dict exists $edges $edge]} {
+      fail "$where: no edge $edge, only [dict keys $edges]"
+    }
+    continue
+  }
+  if {$group eq "" || [llength $words] > 2} {
+    fail "$where: a pin line reads NAME or NAME START, after a group line"
+  }
+  lassign $words name start
+  if {$start ne ""} {
+    if {![string is double -strict $start]} {
+      fail "$where: start $start is not a number"
+    }
+    set position $start
+  }
+  set names [list $name]
+  if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+    set step [expr {$last >= $first ? 1 : -1}]
+    set names {}
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+      lappend names "$bus\[$bit\]"
+    }
+  }
+  foreach pin $names {
+    lappend planned [list $pin $group $edge $layer $position]
+    set position [expr {$position + $pitch}]
+  }
 }
-set input_ports [ports_like {^in_}]
-set output_ports [ports_like {^out_}]
-set ring_ports [ports_like {^ring_}]
-set test_ports [ports_like {^(scan_|test_mode)}]
-set clock_ports [ports_like {^(clk|rst_n)$}]
-set assigned [concat $input_ports $output_ports $ring_ports $test_ports $clock_ports]
+close $handle
+
+# every port exactly once
+set errors {}
+set listed [dict create]
+foreach entry $planned {
+  set pin [lindex $entry 0]
+  if {[dict exists $listed $pin]} {
+    lappend errors "$pin is listed twice"
+  } elseif {$pin ni $ports} {
+    lappend errors "$pin is not a port of the netlist"
+  }
+  dict set listed $pin 1
+}
 foreach port $ports {
-  if {$port ni $assigned} {
-    fail "port $port has no edge"
+  if {![dict exists $listed $port]} {
+    lappend errors "port $port is missing"
   }
 }
 
-# clock and reset at the south end of the middle bank channel
-set track [expr {[um [[[$db getTech] findLayer $pin_layer_vertical] getPitch]]}]
-set step 0
-foreach port $clock_ports {
-  set x [expr {0.012 + $track * round(($clock_x - 0.012) / $track) + $step * 4 * $track}]
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0.25] -pin_size {0.024 0.5}
-  incr step
+# pin shapes on the tracks, clear of the edge ends, the notch and the macro halos
+set halos {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halos [list [$inst getName] [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
+    [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
 }
-
-# output pins on the notch's inner edge, centred on the trajectory buffer
-set count [llength $output_ports]
-set span [expr {($count - 1) * $output_pin_pitch}]
-set step 0
-foreach port $output_ports {
-  if {$output_edge eq "vertical"} {
-    set y [expr {0.012 + 0.048 * round(($output_centre - $span / 2 + $step * $output_pin_pitch - 0.012) / 0.048)}]
-    set y [expr {min(max($y, $corner_y + 1.0), $die_height - 1.0)}]
-    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$corner_x - 0.25}] $y] \
-      -pin_size {0.5 0.024}
+set notch_layers [dict create notch_west $pin_layer_horizontal notch_south $pin_layer_vertical]
+set tracks [dict create]
+set shapes {}
+foreach entry $planned {
+  lassign $entry pin group edge layer position
+  lassign [dict get $edges $edge] x0 y0 along_x along_y inward_x inward_y length
+  set tech_layer [[$db getTech] findLayer $layer]
+  if {$tech_layer eq "NULL" || $tech_layer eq "" || [$tech_layer getType] ne "ROUTING"} {
+    lappend errors "$pin: $layer is not a routing layer"
+    continue
+  }
+  set across [expr {$along_y ? "HORIZONTAL" : "VERTICAL"}]
+  if {[$tech_layer getDirection] ne $across} {
+    lappend errors "$pin: $layer does not run across the $edge edge"
+    continue
+  }
+  if {[dict exists $notch_layers $edge] && $layer ne [dict get $notch_layers $edge]} {
+    lappend errors "$pin: the $edge edge takes pins on [dict get $notch_layers $edge] only"
+    continue
+  }
+  if {![dict exists $tracks $layer]} {
+    set grid [$block findTrackGrid $tech_layer]
+    set coordinates [expr {$along_y ? [$grid getGridY] : [$grid getGridX]}]
+    dict set tracks $layer [list [um [lindex $coordinates 0]] \
+      [um [expr {[lindex $coordinates 1] - [lindex $coordinates 0]}]]]
+  }
+  lassign [dict get $tracks $layer] origin track
+  set edge_start [expr {$along_y ? $y0 : $x0}]
+  set along [expr {$origin + $track * round(($edge_start + $position - $origin) / $track)}]
+  set offset [expr {$along - $edge_start}]
+  if {$offset < $pin_edge_margin - 1e-6 || $offset > $length - $pin_edge_margin + 1e-6} {
+    lappend errors [format "%s at %.3f um is off the %s edge, which takes pins from %.1f to %.3f um" \
+      $pin $offset $edge $pin_edge_margin [expr {$length - $pin_edge_margin}]]
+    continue
+  }
+  set width [um [$tech_layer getWidth]]
+  if {$along_y} {
+    set x [expr {$x0 + $inward_x * $pin_length / 2}]
+    set y $along
+    set size [list $pin_length $width]
   } else {
-    set x [expr {0.012 + 0.048 * round(($output_centre - $span / 2 + $step * $output_pin_pitch - 0.012) / 0.048)}]
-    set x [expr {min(max($x, $corner_x + 1.0), $die_width - 1.0)}]
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x [expr {$corner_y - 0.25}]] \
-      -pin_size {0.024 0.5}
+    set x $along
+    set y [expr {$y0 + $inward_y * $pin_length / 2}]
+    set size [list $width $pin_length]
   }
-  incr step
+  set box [list [expr {$x - [lindex $size 0] / 2}] [expr {$y - [lindex $size 1] / 2}] \
+    [expr {$x + [lindex $size 0] / 2}] [expr {$y + [lindex $size 1] / 2}]]
+  foreach keepout [concat [list [list notch {*}$notch]] $halos] {
+    lassign $keepout owner kx0 ky0 kx1 ky1
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $kx1 - 1e-6 && $kx0 < $bx1 - 1e-6 && $by0 < $ky1 - 1e-6 && $ky0 < $by1 - 1e-6} {
+      lappend errors [format "%s at %.3f um on the %s edge lies in the keep-out of %s" $pin $offset $edge \
+        [expr {$owner eq "notch" ? "the notch" : "macro $owner"}]]
+    }
+  }
+  lappend shapes [list $pin $edge $layer $offset $x $y $size $track]
 }
 
-# the rest by edge
-set margin $pin_edge_margin
-exclude_io_pin_region -region top:[expr {$corner_x}]-[expr {$die_width}]
-exclude_io_pin_region -region right:[expr {$corner_y}]-[expr {$die_height}]
-if {$tier_form eq "south_strip"} {
-  set ring_region bottom:$margin-[expr {$tier_x - $margin}]
-  set test_region bottom:[expr {$tier_x + $tier_width + $margin}]-[expr {$die_width - $margin}]
-} else {
-  exclude_io_pin_region -region left:[expr {$tier_y - $macro_halo}]-[expr {$tier_y + $bank_height + $macro_halo}]
-  set ring_region bottom:$margin-[expr {$clock_x - 5.0}]
-  set test_region bottom:[expr {$corner_x + $margin}]-[expr {$die_width - $margin}]
+# pins of one edge and layer keep the minimum distance
+set edge_layers [dict create]
+foreach shape $shapes {
+  dict lappend edge_layers "[lindex $shape 1] [lindex $shape 2]" $shape
 }
-set_io_pin_constraint -pin_names $input_ports -region left:$margin-[expr {$die_height - $margin}]
-set_io_pin_constraint -pin_names $ring_ports -region $ring_region
-set_io_pin_constraint -pin_names $test_ports -region $test_region
-foreach bus {in_tdata ring_in_data ring_out_data scan_in scan_out} {
-  set bits [lsort -dictionary [lsearch -all -inline -glob $ports "$bus\\\[*"]]
-  if {[llength $bits] > 1} {
-    set_io_pin_constraint -group -order -pin_names $bits
+dict for {edge_layer members} $edge_layers {
+  set previous ""
+  foreach shape [lsort -real -index 3 $members] {
+    if {$previous ne ""} {
+      set distance [expr {[lindex $shape 3] - [lindex $previous 3]}]
+      if {$distance < $pin_min_tracks * [lindex $shape 7] - 1e-6} {
+        lappend errors [format "%s and %s on the %s edge are %.3f um apart, under %d tracks of %s" \
+          [lindex $previous 0] [lindex $shape 0] [lindex $shape 1] $distance $pin_min_tracks [lindex $shape 2]]
+      }
+    }
+    set previous $shape
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_min_tracks -min_distance_in_tracks
+if {[llength $errors]} {
+  fail "pin order $pin_file:\n  [join $errors "\n  "]"
+}
 
-# pin order for integration; written again by the power grid stage if that moves a pin
+# place, then read back
+foreach shape $shapes {
+  lassign $shape pin edge layer offset x y size
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size
+}
+foreach shape $shapes {
+  lassign $shape pin edge layer offset x y
+  set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+  set placed_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set placed_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {abs($placed_x - $x) > 1e-3 || abs($placed_y - $y) > 1e-3} {
+    fail [format "%s was placed at %.3f %.3f, not at %.3f %.3f" $pin $placed_x $placed_y $x $y]
+  }
+}
+puts "pins: [llength $shapes] placed from $pin_file"
+
+# pin order for integration
 write_pin_order $build_dir/pin_order.txt
 
 source $flow_dir/scan_insert.tcl

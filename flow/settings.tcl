@@ -35,8 +35,8 @@ set tap_reach 30
 # floorplan: pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_length 0.5
 set pin_edge_margin 2.0
-set output_pin_pitch 0.384
 set pin_min_tracks 4
 
 # floorplan: lane areas
