@@ -113,7 +113,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
 
 # floorplan rules on the placed design
 check-floorplan: $(PNR_DIR)/3_place.def
-	$(PYTHON) checks/floorplan_check.py $(PNR_DIR)
+	$(PYTHON) checks/floorplan_check.py $(PNR_DIR) --pins $(PIN_ORDER)
 
 # project checks, written to build/checks
 CHECK_DIR := build/checks

@@ -360,6 +360,99 @@ def check_pins(design, masters, settings, failures):
                 failures.add("pins", f"{name} at x {centre:.3f} is outside {rule[2][0]:.1f} to {rule[2][1]:.1f} um")
 
 
+# The floorplan snaps each pin to its layer's nearest track, at most half a track (0.024 um on M4 and M5) from
+# the pin order's position.
+PIN_TOLERANCE = 0.025
+
+
+def read_pin_order(path):
+    """Pins of the pin order file in file order, each with its group, edge, layer and start along the edge."""
+    order = []
+    group = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            numbers = [word for word in words if re.fullmatch(r"-?\d+(\.\d*)?", word)]
+            if words[0] == "group":
+                if len(words) != 6 or words[4:] != numbers:
+                    raise ValueError(f"{where}: a group line reads group NAME EDGE LAYER START PITCH")
+                group = {"name": words[1], "edge": words[2], "layer": words[3]}
+                position, pitch = float(words[4]), float(words[5])
+                continue
+            if group is None or len(words) > 2 or words[1:] != numbers:
+                raise ValueError(f"{where}: a pin line reads NAME or NAME START, after a group line")
+            if len(words) == 2:
+                position = float(words[1])
+            names = [words[0]]
+            bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", words[0])
+            if bus:
+                first, last = int(bus.group(2)), int(bus.group(3))
+                step = 1 if last >= first else -1
+                names = [f"{bus.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+            for name in names:
+                order.append({"name": name, "group": group["name"], "edge": group["edge"],
+                              "layer": group["layer"], "position": position})
+                position += pitch
+    if not order:
+        raise ValueError(f"{path} lists no pins")
+    return order
+
+
+def edge_starts(design, settings):
+    """Each edge's start and whether it runs along y."""
+    x0, y0, x1, y1 = design.die
+    corner_x, corner_y = corner_of(settings)
+    return {"west": (x0, y0, True), "south": (x0, y0, False), "north": (x0, y1, False), "east": (x1, y0, True),
+            "notch_west": (corner_x, corner_y, True), "notch_south": (corner_x, corner_y, False)}
+
+
+def check_pin_order(design, settings, order, failures):
+    starts = edge_starts(design, settings)
+    signal_pins = {name: pin for name, pin in design.pins.items() if not pin["special"]}
+    listed = set()
+    groups = defaultdict(list)
+    for entry in order:
+        name, edge = entry["name"], entry["edge"]
+        if name in listed:
+            failures.add("pin_order", f"{name} is listed twice")
+            continue
+        listed.add(name)
+        if edge not in starts:
+            failures.add("pin_order", f"{name} is given the unknown edge {edge}")
+            continue
+        pin = signal_pins.get(name)
+        if pin is None:
+            failures.add("pin_order", f"{name} is not a pin of the layout")
+            continue
+        if len(pin["shapes"]) != 1:
+            failures.add("pin_order", f"{name} has {len(pin['shapes'])} shapes, not one")
+            continue
+        layer, box = pin["shapes"][0]
+        placed_edge = edge_of(box, design, settings)
+        if placed_edge != edge:
+            failures.add("pin_order", f"{name} is on the {placed_edge} edge, not the {edge} edge")
+            continue
+        if layer != entry["layer"]:
+            failures.add("pin_order", f"{name} is on {layer}, not {entry['layer']}")
+        start_x, start_y, along_y = starts[edge]
+        offset = (box[1] + box[3]) / 2 - start_y if along_y else (box[0] + box[2]) / 2 - start_x
+        if abs(offset - entry["position"]) > PIN_TOLERANCE:
+            failures.add("pin_order", f"{name} lies {offset:.3f} um along the {edge} edge, not "
+                                      f"{entry['position']:.3f} um")
+        groups[entry["group"]].append((name, entry["position"], offset))
+    for name in sorted(set(signal_pins) - listed):
+        failures.add("pin_order", f"{name} is placed but not listed")
+    for group, pins in groups.items():
+        for (first, first_position, first_offset), (second, second_position, second_offset) in zip(pins, pins[1:]):
+            if (second_offset - first_offset) * (second_position - first_position) <= 0:
+                failures.add("pin_order", f"{second} does not follow {first} in the {group} group")
+    print(f"pin order: {len(order)} pins listed, {len(signal_pins)} signal pins placed, "
+          f"{sum(len(pins) for pins in groups.values())} on their edge")
+
+
 def check_macros(design, masters, settings, failures):
     x0, y0, x1, y1 = design.die
     height = y1 - y0
@@ -640,39 +733,59 @@ def check_layers(design, settings, failures):
                 break
 
 
+CHECKS = ["outline", "utilisation", "notch", "pins", "pin_order", "macros", "scan", "taps", "layers"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build_dir", help="folder with 2_pdn.def, 3_place.def and scan_chains.txt")
     parser.add_argument("--settings", action="append", help="settings files, later ones overriding earlier "
                         "ones (flow/settings.tcl alone by default)")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
+    parser.add_argument("--pins", default="flow/pins.txt", help="pin order file")
+    parser.add_argument("--only", help=f"comma-separated checks out of {','.join(CHECKS)}; all by default")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     args = parser.parse_args()
+    selected = args.only.split(",") if args.only else CHECKS
+    unknown = [name for name in selected if name not in CHECKS]
+    if unknown:
+        print(f"FAIL: no check named {', '.join(unknown)}")
+        return 1
 
     failures = Failures()
     try:
         settings = read_settings(args.settings or ["flow/settings.tcl"])
-        masters = read_lefs(args.platform)
-        start = Def(os.path.join(args.build_dir, "2_pdn.def"))
         placed = Def(os.path.join(args.build_dir, "3_place.def"))
-        chains_path = os.path.join(args.build_dir, "scan_chains.txt")
-        check_outline(placed, settings, failures)
-        check_utilisation(start, masters, settings, failures)
-        # the notch's open strip is set in the floorplan script
-        settings["notch_gap"] = read_settings([args.floorplan])["notch_gap"]
-        check_notch(placed, masters, failures, settings)
-        check_pins(placed, masters, settings, failures)
-        check_macros(placed, masters, settings, failures)
-        check_scan(placed, masters, chains_path, settings, failures)
-        check_taps(placed, masters, settings, failures)
-        check_layers(placed, settings, failures)
+        masters = {}
+        if set(selected) - {"outline", "pin_order", "layers"}:
+            masters = read_lefs(args.platform)
+        if "outline" in selected:
+            check_outline(placed, settings, failures)
+        if "utilisation" in selected:
+            start = Def(os.path.join(args.build_dir, "2_pdn.def"))
+            check_utilisation(start, masters, settings, failures)
+        if "notch" in selected:
+            # the notch's open strip is set in the floorplan script
+            settings["notch_gap"] = read_settings([args.floorplan])["notch_gap"]
+            check_notch(placed, masters, failures, settings)
+        if "pins" in selected:
+            check_pins(placed, masters, settings, failures)
+        if "pin_order" in selected:
+            check_pin_order(placed, settings, read_pin_order(args.pins), failures)
+        if "macros" in selected:
+            check_macros(placed, masters, settings, failures)
+        if "scan" in selected:
+            check_scan(placed, masters, os.path.join(args.build_dir, "scan_chains.txt"), settings, failures)
+        if "taps" in selected:
+            check_taps(placed, masters, settings, failures)
+        if "layers" in selected:
+            check_layers(placed, settings, failures)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL: the check could not run: {error!r}")
         return 1
 
-    checks = ["outline", "utilisation", "notch", "pins", "macros", "scan", "taps", "layers"]
-    for check in checks:
+    for check in selected:
         messages = [message for name, message in failures.items if name == check]
         for message in messages[:20]:
             print(f"FAIL {check}: {message}")
@@ -683,7 +796,7 @@ def main():
     if failures.items:
         print(f"floorplan check failed: {len(failures.items)} faults")
         return 1
-    print("floorplan check passed")
+    print("floorplan check passed" + ("" if selected == CHECKS else f" ({', '.join(selected)} only)"))
     return 0
 
 

@@ -413,6 +413,9 @@ and stops with an error when
 - a pin lies within 2 um of an end of its edge, or meets the notch keep-out or a macro's 1.08 um halo,
 - two pins of one edge and layer are closer than four tracks.
 
+The floorplan check then holds every placed pin to its edge and layer, within 0.025 um of its start (half a
+track and a nanometre) and in the file's order.
+
 Signals route on M1 to M7. M8 and M9 carry power only.
 
 Power grid

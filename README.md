@@ -138,6 +138,11 @@ listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_H
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
 eight threads (`THREADS`), so that they repeat exactly.
 
+The outline and the place of every signal pin are inputs of the flow: the die and notch figures in
+`flow/settings.tcl` and the pin order in `flow/pins.txt`, both described in the Floorplan section of the
+specification. The floorplan stage builds them as given and fails when the utilization at the start of
+placement leaves its band, and `make check-floorplan` holds the placed pins to the pin order.
+
 | Target | Result |
 |---|---|
 | `make synth` | `build/synth/retimer.v` |
