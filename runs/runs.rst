@@ -109,10 +109,29 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 0 (router), 0 (DRC deck)
      - 
+   * - ``place-4c``
+     - flow of 52d34c7, the six sideband pins of the input stream at their former places
+     - placement with setup repair, four threads
+     - +49.3
+     - 0
+     - +6.3
+     - 
+     - 
+     - 20,166
+   * - ``place-4``
+     - cc0e982, fixed outline and pin order
+     - placement with setup repair, four threads
+     - +47.9
+     - 0
+     - +32.0
+     - 
+     - 
+     - 20,118
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-3``), ``lookup_model.rst``, ``trial_synthesis.rst``.
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-3``), ``pin_order.rst`` (``place-4`` and
+``place-4c``), ``lookup_model.rst``, ``trial_synthesis.rst``.
