@@ -17,15 +17,17 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml design.json
-FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings.tcl)
+SETTINGS ?= flow/settings.tcl
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SETTINGS)
 
 # the bench passes, so its mutants and coverage are checked with it; they repeat the runs many times and get
 # most of the machine
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS ?= 12
 
+PIN_ORDER ?= flow/pins.txt
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER)
 
 .PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
@@ -55,7 +57,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 # layout
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl FORCE
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl \
+		$(PIN_ORDER) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
@@ -110,7 +113,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
 
 # floorplan rules on the placed design
 check-floorplan: $(PNR_DIR)/3_place.def
-	$(PYTHON) checks/floorplan_check.py $(PNR_DIR)
+	$(PYTHON) checks/floorplan_check.py $(PNR_DIR) --pins $(PIN_ORDER)
 
 # project checks, written to build/checks
 CHECK_DIR := build/checks
