@@ -100,6 +100,55 @@ proc serpentine {insts} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Registers behind one clock gate stay together in a chain, in serpentine order about the group's centre, so a
+# chain crosses between a gated branch and the rest of the tree only at the group's ends. Shift links across
+# branches need hold cells, since the gated branches arrive earlier at the fast corner.
+proc clock_group {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match *dbITerm* $driver]} {
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return [$gate getName]
+    }
+  }
+  return ""
+}
+
+proc grouped_serpentine {insts} {
+  global band
+  set groups [dict create]
+  set keyed {}
+  foreach inst $insts {
+    set group [clock_group $inst]
+    if {$group eq ""} {
+      lassign [$inst getLocation] x y
+      set row [expr {int($y / $band)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] 0 $inst]
+    } else {
+      dict lappend groups $group $inst
+    }
+  }
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set row [expr {int($sum_y / [llength $members] / $band)}]
+    set x [expr {round($sum_x / [llength $members])}]
+    set index 0
+    foreach inst [serpentine $members] {
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $index $inst]
+      incr index
+    }
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 3}]
+}
+
 # a chain never ends on a crossing register, whose output would then reach a port
 proc settle_tail {chain domain} {
   for {set back 1} {$back <= [llength $chain]} {incr back} {
@@ -113,7 +162,7 @@ proc settle_tail {chain domain} {
 }
 
 set core_chains [expr {$scan_chain_count - 1}]
-set ordered [serpentine $core_flops]
+set ordered [grouped_serpentine $core_flops]
 set chains {}
 set total [llength $ordered]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -124,7 +173,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 if {![llength $ring_flops]} {
   fail "no scan register on ring_clk for chain $ring_chain"
 }
-lappend chains [settle_tail [serpentine $ring_flops] ring_clk]
+lappend chains [settle_tail [grouped_serpentine $ring_flops] ring_clk]
 
 # stitching
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
