@@ -12,9 +12,10 @@ buffer_ports -inputs -outputs
 # clock gates of the macros
 # The tree builder starts a gated branch early, so that the macro behind the gate meets the registers, and that
 # leaves the gate's enable about 80 ps short against the gate's own setup. Each such gate is taken off the clock
-# for the tree and hung after it on the tree net two levels above the nearest leaf: the enable then comes near a
-# register's latency, and the macro, a gate and a buffer further on, is clocked within about 20 ps of the
-# registers. A gate on the leaf itself put the macros 70 to 100 ps late and took four times the hold buffers.
+# for the tree, moved beside its macro's clock pin and hung after it on the tree net two levels above the leaf
+# nearest that pin: the enable then comes near a register's latency, and the macro, a gate and a buffer
+# further on, is clocked within about 20 ps of the registers. A gate on the leaf itself put the macros 70 to
+# 100 ps late and took four times the hold buffers.
 set macro_gates {}
 foreach gate [get_cells -filter "is_clock_gate == 1" *] {
   set loads [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -only_cells]
@@ -22,7 +23,13 @@ foreach gate [get_cells -filter "is_clock_gate == 1" *] {
   if {1 ni $macros} continue
   set clock_pin [get_pins -of_objects $gate -filter "is_clock == 1 && direction == input"]
   set iterm [$block findITerm [get_full_name $clock_pin]]
-  lappend macro_gates [list $iterm [get_name [lindex [get_property $clock_pin clocks] 0]]]
+  set macro_pin ""
+  foreach load [[[$block findITerm [get_full_name [get_pins -of_objects $gate -filter "direction == output"]]] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro_pin $load
+    }
+  }
+  lappend macro_gates [list $iterm [get_name [lindex [get_property $clock_pin clocks] 0]] $macro_pin]
   $iterm disconnect
 }
 puts "[llength $macro_gates] clock gates of macros are left out of the tree"
@@ -86,11 +93,22 @@ proc leaf_drivers {clock} {
 set gate_levels_up 2
 set leaves_of [dict create]
 foreach entry $macro_gates {
-  lassign $entry iterm clock
+  lassign $entry iterm clock macro_pin
   if {![dict exists $leaves_of $clock]} {
     dict set leaves_of $clock [leaf_drivers $clock]
   }
-  lassign [[$iterm getInst] getLocation] x y
+
+  # the gate and its buffer stand beside the macro's clock pin, and hang on the leaf nearest to it
+  set pin_box [$macro_pin getBBox]
+  set macro_box [[$macro_pin getInst] getBBox]
+  set offset [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $offset}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  set y [$pin_box yMin]
+  [$iterm getInst] setLocation $x $y
   set nearest ""
   set nearest_distance 1e18
   foreach leaf [dict get $leaves_of $clock] {
