@@ -336,7 +336,9 @@ than a register's data input. Every enable is ORed with its domain's reset.
 The rest stays on the free clock: state machines, valid bits, counters and credits (few bits each, on the
 control paths, and mostly changing in every busy cycle), registers that load in every cycle (the request
 registers, the return registers, the ingest's room and start limits and its write delay line, the ring's
-data registers), synchronizers and the crossing capture registers.
+data registers), synchronizers and the ring domain's capture of the BIST fail bits. The core's copy of the
+register set also takes data from the other domain. Its gate opens on the synchronized request toggle, the
+same qualifier as its load condition, so the copy stays a qualified crossing.
 
 The committed register set crosses from ``ring_clk`` to ``clk`` as held data. The ring node flips a request
 toggle only after the set is stable, the core captures the set when the toggle, synchronized by three
