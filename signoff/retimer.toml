@@ -6,11 +6,15 @@ synth = "build/synth/retimer.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# The project's models hold a read's data only in the cycle after it, as the macros' use in the design
+# assumes, so a stray write or a read outside that cycle shows at the outputs.
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 # modes
 [[mode]]
