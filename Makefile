@@ -188,12 +188,33 @@ power-sources:
 check-power-sources:
 	$(PYTHON) checks/power_sources.py $(BUMPS) --check $(POWER_SOURCES)
 
+# places where the RTL can give x, and a proof that none reaches a register, macro pin or output. Arrays stay
+# registers, since the solver takes no memories, and registers and boxes are cut into ports, so that each query
+# covers every state.
+YOSYS ?= yosys
+X_SITES_DIR ?= build/x_sites
+X_SITES_LIBS = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+X_SITES_READ = read_liberty -lib $(X_SITES_LIBS); \
+	read_slang --no-implicit-memories --ignore-assertions --top $(TOP) $(RTL); hierarchy -top $(TOP); \
+	proc; flatten; memory_map; async2sync; dffunmap; opt_clean; \
+	expose -evert-dff t:$$dff; delete t:$$dff; expose -evert c:* t:$$* %d; opt_clean; \
+	write_json $(X_SITES_DIR)/design.json
+
+.PHONY: x-sites
+
+x-sites: $(RTL)
+	rm -rf $(X_SITES_DIR)
+	@mkdir -p $(X_SITES_DIR)
+	$(YOSYS) -q -l $(X_SITES_DIR)/read.log -p '$(X_SITES_READ)'
+	$(PYTHON) checks/x_sites.py $(X_SITES_DIR)/design.json --top $(TOP) --yosys $(YOSYS) --out $(X_SITES_DIR)
+
 # bench and the checks of the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
 
 # continuous integration, stopping at the first failure
-CI_STEPS := bench synth floorplan pdn place early equiv check-floorplan
+CI_STEPS := bench x-sites synth floorplan pdn place early equiv check-floorplan
 
 ci:
 	@passed=0; \
