@@ -982,4 +982,14 @@ module trajectory_lane
       |-> scored || $past(scored, 1) || $past(scored, 2) || $past(scored, 3));
   end
 
+  // credit reads inside the six banks
+  for (genvar p = 0; p < 2; p++) begin : g_port_credit
+    port_credit_in_range: assert property (@(posedge clk) disable iff (rst) {port_field[p], 1'b1} < 3'(BANKS));
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_waiting_credit
+    waiting_credit_in_range: assert property (@(posedge clk) disable iff (rst)
+      {g_waiting[i].field, slot_pending_bank[i]} < 3'(BANKS));
+  end
+
 endmodule
