@@ -67,3 +67,8 @@ output_ns = [0.0, 4.0]
 figure = "block_interval_ratio"
 value = "bench_cycles * bench_lanes / (36.0 * bench_blocks)"
 max = 1.25
+
+# outline: the bounding 3:2 rectangle of the L at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49685.0
