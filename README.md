@@ -86,7 +86,8 @@ RTL freeze is declared at commit 312374c, the last commit that changed `rtl/` or
 `route-1` to `route-4` and the sign-off runs `signoff-1` and `signoff-2` called for no RTL change: every change
 since was to the floorplan, the power grid and the flow. The frozen outline is 273.024 x 181.980 um (die of
 49,685 um^2), an L of 37,264 um^2, with 4 lanes. From now on an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. Commit c734345 adds only the assertions of the credit reads' range
+(`runs/equivalence_x.rst`), and synthesis gives the same netlist.
 
 ## Known weaknesses
 
@@ -99,9 +100,6 @@ review or a failing test.
   priority update stuck off) leaves fixed priority, which the interface does not see, since it leaves the
   order of two lanes on one bank free; the bench may not look inside the design, so the test that would
   catch it is an RTL assertion of the round-robin order in `field_bank`, which is not written.
-- The equivalence checks take an x of the reference as a don't-care; the reference writes x where the RTL
-  indexes past the end of an array and for x constants. Where such an index could be reached, the netlist's
-  value there is not compared.
 - Sign-off's `rtl` check rests 89 of 37,464 compare points on 20,000 random cycles rather than on a proof, and
   the equivalence checks compare only with `scan_en` and `test_mode` at 0.
 - The `bist` mode's multicycle paths from the BIST select (`constraints/bist.sdc`) are not proved by the
@@ -130,7 +128,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan, power
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the x-sites proof of the RTL
+(`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
 against the RTL and the floorplan check (`checks/floorplan_check.py`), in 12.6 minutes at commit 70d64ba
 (fresh clone, empty HOME). It needs the tools
@@ -145,6 +144,7 @@ eight threads (`THREADS`), so that they repeat exactly.
 | `make cts route eco finish` | `4_cts.odb`, `5_route.odb`, `6_eco.odb`, `final.odb` and the final files |
 | `make gds views picture` | the hand-off views above and `final.png` |
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placed design |
+| `make x-sites` | `build/x_sites/x_sites.txt`: every place where the RTL can give x, and the proof that none reaches a register, macro pin or output (`runs/equivalence_x.rst`) |
 | `make signoff` | the full sign-off and the project's own checks on the final layout |
 | `make power-sources` | `signoff/power_sources.toml` from the power grid's bump list |
 
