@@ -184,6 +184,12 @@ check-bist: $(CHECK_NETLIST) $(CELL_MODELS)
 		'+expect_fail=u_buffer.macro[3]'),$(CHECK_DIR)/bist/stuck_buffer.log,BIST CHECK PASS)
 	$(call sim_check,$(call BIST_SIM,$(BIST_STUCK_MODELS),'+stuck_macro=bank[4]' '+expect_fail=bank[4]'),$(CHECK_DIR)/bist/stuck_bank.log,BIST CHECK PASS)
 
+# clock gates and the flip-flops behind them, by unit
+.PHONY: clock-gating
+
+clock-gating: $(CHECK_NETLIST)
+	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST)
+
 # sign-off feed points from the bump list of the power grid stage
 power-sources:
 	$(PYTHON) checks/power_sources.py $(BUMPS) --out $(POWER_SOURCES)
