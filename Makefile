@@ -317,12 +317,13 @@ $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/views.sha
 
 # hand-off views against the netlist, the pin order and the constraints, after make gds views
 VIEWS_DIR ?= $(PNR_DIR)
-PIN_ORDER ?= $(VIEWS_DIR)/pin_order.txt
+# the pin order as the floorplan placed it, which the floorplan check holds to flow/pins.txt
+VIEWS_PIN_ORDER ?= $(VIEWS_DIR)/pin_order.txt
 
 .PHONY: check-views
 
 check-views:
-	$(PYTHON) checks/views_check.py $(VIEWS_DIR) --pin-order $(PIN_ORDER) --top $(TOP)
+	$(PYTHON) checks/views_check.py $(VIEWS_DIR) --pin-order $(VIEWS_PIN_ORDER) --top $(TOP)
 
 # a scripted ECO round on the routed database for the last violations
 eco: $(PNR_DIR)/6_eco.odb
@@ -391,11 +392,12 @@ $(PNR_DIR)/placement.png: $(PNR_DIR)/placement.png.sha
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir
+FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir check-views \
+	clock-gating
 
 .PHONY: signoff
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(FINAL_CHECKS); do \

@@ -26,6 +26,7 @@ def main():
     text = open(args.netlist).read()
     body = text[text.index(");") + 2:] if ");" in text else ""
     gated_nets = {}
+    buffer_input = {}
     flops = []
     for master, name, pins in INSTANCE.findall(body):
         connections = {pin: net.strip() for pin, net in CONNECTION.findall(pins)}
@@ -37,15 +38,27 @@ def main():
             if "CLK" not in connections:
                 sys.exit(f"flip-flop {name} has no CLK connection")
             flops.append((name, connections["CLK"]))
+        elif re.match(r"^(BUF|HB)", master) and "Y" in connections and "A" in connections:
+            buffer_input[connections["Y"]] = connections["A"]
     if not gated_nets or not flops:
         sys.exit(f"no clock gate or no flip-flop read from {args.netlist}")
+
+    # the clock tree's buffers stand between a gate and its flip-flops once the tree is built
+    def behind_gate(net):
+        for _ in range(64):
+            if net in gated_nets:
+                return True
+            if net not in buffer_input:
+                return False
+            net = buffer_input[net]
+        sys.exit(f"clock net {net} lies behind more than 64 buffers")
 
     total = Counter()
     gated = Counter()
     for name, clock in flops:
         unit = unit_of(name)
         total[unit] += 1
-        if clock in gated_nets:
+        if behind_gate(clock):
             gated[unit] += 1
     gates = Counter(unit_of(name) for name in gated_nets.values())
 
