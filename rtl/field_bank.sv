@@ -47,7 +47,7 @@ module field_bank
 
   // request queues with bypass
   request_t              incoming [LANES];
-  request_t              queue_entry [LANES][QUEUE_DEPTH];
+  request_t [LANES-1:0][QUEUE_DEPTH-1:0] queue_entry;
   logic [1:0]            queue_count [LANES];
   request_t              head [LANES];
   logic [LANES-1:0]      head_valid;

@@ -298,25 +298,25 @@ module trajectory_lane
   end
 
   // slot table
-  logic [SLOTS-1:0]  slot_busy;
-  logic [SLOTS-1:0]  slot_waiting;
-  logic [1:0]        slot_stage [SLOTS];
-  logic              slot_pending_bank [SLOTS];
-  logic [7:0]        slot_pending_address [SLOTS];
-  logic [1:0]        slot_pending_record [SLOTS];
-  logic [3:0]        slot_k [SLOTS];
-  logic              slot_block [SLOTS];
-  logic [7:0]        slot_x [SLOTS];
-  logic signed [2:0] slot_y [SLOTS];
-  logic signed [5:0] slot_low_step [SLOTS];
-  logic signed [5:0] slot_high_step [SLOTS];
-  logic [10:0]       slot_vx [SLOTS];
-  logic [8:0]        slot_vy [SLOTS];
-  logic [7:0]        slot_conf [SLOTS];
-  logic              slot_valid [SLOTS];
-  logic [1:0]        slot_flags_current [SLOTS];
-  logic [1:0]        slot_flags_next [SLOTS];
-  logic [11:0]       slot_partial [SLOTS];
+  logic [SLOTS-1:0]       slot_busy;
+  logic [SLOTS-1:0]       slot_waiting;
+  logic [1:0]             slot_stage [SLOTS];
+  logic [SLOTS-1:0]       slot_pending_bank;
+  logic [SLOTS-1:0][7:0]  slot_pending_address;
+  logic [SLOTS-1:0][1:0]  slot_pending_record;
+  logic [SLOTS-1:0][3:0]  slot_k;
+  logic [SLOTS-1:0]       slot_block;
+  logic [SLOTS-1:0][7:0]  slot_x;
+  logic [SLOTS-1:0][2:0]  slot_y;
+  logic [SLOTS-1:0][5:0]  slot_low_step;
+  logic [SLOTS-1:0][5:0]  slot_high_step;
+  logic [SLOTS-1:0][10:0] slot_vx;
+  logic [SLOTS-1:0][8:0]  slot_vy;
+  logic [SLOTS-1:0][7:0]  slot_conf;
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][1:0]  slot_flags_current;
+  logic [SLOTS-1:0][1:0]  slot_flags_next;
+  logic [SLOTS-1:0][11:0] slot_partial;
 
   // older[i][j] is set when slot j was allocated before slot i
   logic [SLOTS-1:0]  older [SLOTS];
@@ -621,19 +621,19 @@ module trajectory_lane
   end
 
   // scorer input, taken with the returned record
-  logic [1:0]  score1_valid;
-  logic [1:0]  score1_final;
-  logic [3:0]  score1_slot [2];
-  logic [3:0]  score1_k [2];
-  logic        score1_block [2];
-  logic [31:0] score1_record [2];
-  logic [10:0] score1_vx [2];
-  logic [8:0]  score1_vy [2];
-  logic [7:0]  score1_conf [2];
-  logic        score1_valid_chain [2];
-  logic [1:0]  score1_flags_current [2];
-  logic [1:0]  score1_flags_next [2];
-  logic [11:0] score1_partial [2];
+  logic [1:0]       score1_valid;
+  logic [1:0]       score1_final;
+  logic [1:0][3:0]  score1_slot;
+  logic [1:0][3:0]  score1_k;
+  logic [1:0]       score1_block;
+  logic [1:0][31:0] score1_record;
+  logic [1:0][10:0] score1_vx;
+  logic [1:0][8:0]  score1_vy;
+  logic [1:0][7:0]  score1_conf;
+  logic [1:0]       score1_valid_chain;
+  logic [1:0][1:0]  score1_flags_current;
+  logic [1:0][1:0]  score1_flags_next;
+  logic [1:0][11:0] score1_partial;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -671,22 +671,22 @@ module trajectory_lane
   end
 
   // scorer first stage: distances
-  logic [1:0]  score2_valid;
-  logic [1:0]  score2_final;
-  logic [3:0]  score2_slot [2];
-  logic [3:0]  score2_k [2];
-  logic        score2_block [2];
-  logic [11:0] score2_distance_x [2];
-  logic [9:0]  score2_distance_y [2];
-  logic [11:0] score2_base [2];
-  logic [1:0]  score2_flag_count [2];
-  logic [7:0]  score2_conf [2];
-  logic        score2_valid_chain [2];
-  logic [10:0] score2_vx [2];
-  logic [8:0]  score2_vy [2];
-  logic [1:0]  score2_flags_current [2];
-  logic [1:0]  score2_flags_next [2];
-  logic [1:0]  score2_flags_record [2];
+  logic [1:0]       score2_valid;
+  logic [1:0]       score2_final;
+  logic [1:0][3:0]  score2_slot;
+  logic [1:0][3:0]  score2_k;
+  logic [1:0]       score2_block;
+  logic [1:0][11:0] score2_distance_x;
+  logic [1:0][9:0]  score2_distance_y;
+  logic [1:0][11:0] score2_base;
+  logic [1:0][1:0]  score2_flag_count;
+  logic [1:0][7:0]  score2_conf;
+  logic [1:0]       score2_valid_chain;
+  logic [1:0][10:0] score2_vx;
+  logic [1:0][8:0]  score2_vy;
+  logic [1:0][1:0]  score2_flags_current;
+  logic [1:0][1:0]  score2_flags_next;
+  logic [1:0][1:0]  score2_flags_record;
 
   for (genvar p = 0; p < 2; p++) begin : g_score1
     logic signed [11:0] diff_x;
@@ -765,10 +765,10 @@ module trajectory_lane
     logic [1:0]  flags_past;
   } chain_t;
 
-  logic [1:0]  scored_valid;
-  logic        scored_block [2];
-  rank_t       scored_rank [2];
-  chain_t      scored_chain [2];
+  logic [1:0]   scored_valid;
+  logic [1:0]   scored_block;
+  rank_t [1:0]  scored_rank;
+  chain_t [1:0] scored_chain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -915,15 +915,15 @@ module trajectory_lane
   end
 
   // best of 12, one context for each of two blocks in flight
-  logic [1:0]  context_done;
-  logic [7:0]  context_column [2];
-  logic [3:0]  context_count [2];
-  rank_t       context_rank [2];
-  chain_t      context_chain [2];
-  logic        output_valid;
-  logic        output_load;
-  logic        output_context;
-  logic        final_valid;
+  logic [1:0]      context_done;
+  logic [1:0][7:0] context_column;
+  logic [1:0][3:0] context_count;
+  rank_t [1:0]     context_rank;
+  chain_t [1:0]    context_chain;
+  logic            output_valid;
+  logic            output_load;
+  logic            output_context;
+  logic            final_valid;
 
   assign output_context = !context_done[0];
   // a block takes at least 36 cycles, so each stage behind the contexts loads only when empty and the
@@ -1111,12 +1111,13 @@ module trajectory_lane
 
   // credit reads inside the six banks
   for (genvar p = 0; p < 2; p++) begin : g_port_credit
-    port_credit_in_range: assert property (@(posedge clk) disable iff (rst) {port_field[p], 1'b1} < 3'(BANKS));
+    port_credit_in_range: assert property (@(posedge clk) disable iff (rst)
+      port_needs_issue[p] |-> {port_field[p], 1'b1} < 3'(BANKS));
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_waiting_credit
     waiting_credit_in_range: assert property (@(posedge clk) disable iff (rst)
-      {g_waiting[i].field, slot_pending_bank[i]} < 3'(BANKS));
+      slot_waiting[i] |-> {g_waiting[i].field, slot_pending_bank[i]} < 3'(BANKS));
   end
 
 endmodule

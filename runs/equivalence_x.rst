@@ -104,12 +104,12 @@ value in the RTL's ``if`` and ``case`` statements, among them the seven chains b
        cells
      - index (reference)
      - no, ``port_field`` is ``FIELD_NEXT`` (2) or ``FIELD_PAST`` (0), so the index is 0, 1, 4 or 5
-     - assertion ``port_credit_in_range``
+     - assertion ``port_credit_in_range``, while the port has a lookup to issue
    * - ``rtl/trajectory_lane.sv:470``
      - ``credit_available[{field, slot_pending_bank[i]}]``, 40 cells
      - index (reference)
      - no, ``field`` is 2 or 0 in the same way
-     - assertion ``waiting_credit_in_range``
+     - assertion ``waiting_credit_in_range``, while the slot waits
    * - ``rtl/trajectory_lane.sv:523``
      - ``credit_available[{FIELD_CURRENT, first_bank}]``, 4 cells
      - index
@@ -207,3 +207,8 @@ every run. The queries take no clocks into account, which does not matter with t
 assertions are checked only on the bench's stimulus, while the SAT queries cover every state. ``make x-sites``
 runs in CI after the bench and adds about 90 s. The sign-off command's ``lock`` check failed at first, because
 the project's copy of the locked limits lacked the die area goal (49,685 um^2). Commit 3b64563 takes it in.
+
+The two assertions first held without an antecedent and failed in the four-state reset run (``make
+check-xprop``), where a slot's pending bank is unknown until its first lookup returns. The credit read only
+matters while the port has a lookup to issue or the slot waits, since its result is masked otherwise, so
+each assertion now holds in those cycles.
