@@ -397,6 +397,12 @@ FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check
 
 .PHONY: signoff
 
+# the release: the sign-off at its release bars, where nothing may be open, and the project's own checks
+.PHONY: release
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(RELEASE_ARGS)"
+
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan's review worked concrete cases through it before design work and found R1 to R12; a second reading
-of the plan added D1 to D5. Each row gives the failing case against the plan as first
+of the plan added D1 to D5. The register clock gating, a later change of the clock structure, had the same
+kind of review of the change before it landed, which found G1 to G4. Each row gives the failing case against the plan as first
 written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) unless marked otherwise.
 
@@ -127,3 +128,32 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        the select under a multicycle path of 12.
      - ``bist`` mode timing, quiet-interval assertions ``enable_after_select`` in ``field_bank`` and
        ``trajectory_buffer``
+   * - G1
+     - medium
+     - Scan chains ordered by location alone join registers of different clock branches. The gated branches
+       arrive earlier at FF (``lane[1].survivor_data`` at 145 ps through its gate), so 1,820 of 11,872 shift
+       links crossed branches and needed a hold cell, and hold repair added 3,272 cells against 897 before
+       gating (trial layout ``gating-1``).
+     - Each gate's registers stay together in a chain, in serpentine order about the group's centre.
+     - ``route-5``: 1,169 hold cells in all stages; ``signoff-4`` hold at FF
+   * - G2
+     - medium
+     - A macro's clock gate left 96 um from its macro by the placer hangs on the tree leaf nearest the gate,
+       which clocked ``bank[5]``'s macro 81 ps after the registers' mean at SS. The 128 write-data bits into
+       it then missed hold by up to 85 ps at FF before repair (``gating-1``).
+     - The gate moves beside its macro's clock pin and hangs on the free leaf nearest that pin.
+     - ``route-5``: every macro within +3.6 to +10.9 ps of the registers' mean at SS
+   * - G3
+     - medium
+     - Hold cells on the lanes' survivor data each drive one write-data bit of two trajectory-buffer macros
+       44 um apart, and 48 of them broke the slew limit (409 ps against 320 ps) after the tree
+       (``gating-1``).
+     - G1's fix removes most of the early gated launches behind these paths.
+     - ``route-5``: no slew, capacitance or fanout violation at any stage; ``signoff-4`` electrical
+   * - G4
+     - low
+     - The specification kept "crossing capture registers" on the free clock while its table gates the core's
+       copy of the register set, which captures the ring's committed set.
+     - The copy stays gated. Its gate opens on the synchronized request toggle, its own load condition, so it
+       remains a qualified crossing, and the specification says so.
+     - ``signoff-4`` crossings

@@ -560,9 +560,16 @@ lanes, 50,982 cells):
      - ``A / (0.75 Wd Hd) = 19,768.5 / 37,263.7``
      - 53.05%
 
-``Hd`` is above 171 um, so the bank tier is a south strip. When a netlist change takes the utilisation out of
-its band, the floorplan stage's error gives the new area, the steps above are repeated with it, and the four
-outline figures in the settings are replaced. The pin order is then revised: starts on the notch edges count
+``Hd`` is above 171 um, so the bank tier is a south strip.
+
+The register clock gating, the last RTL change, adds 137.2 um^2 of cells (7,601.3 um^2, 51,943 cells in run
+``route-5``), so ``A`` is 19,905.7 um^2. Derived again at 53%, the L would be 37,558 um^2 and the die 273.78 x
+182.52 um (49,970 um^2), above the die area goal of at most 49,685 um^2 that was set on the outline above. The
+outline therefore stays as derived above, and the gated netlist starts placement at 53.42%, inside the band of
+half a point about 53%.
+
+When a netlist change takes the utilisation out of its band, the floorplan stage's error gives the new area,
+the steps above are repeated with it, and the four outline figures in the settings are replaced. The pin order is then revised: starts on the notch edges count
 from the notch's corner, the clock pins stand in the middle bank channel, and the ring and test groups must stay
 clear of the bank tier's halos.
 
