@@ -46,8 +46,8 @@ set clock_max_slew 60
 set clock_cluster_size 20
 # A gated group's registers stand wherever their logic pulls them. Without a bound on a cluster's span, one leaf
 # of a lane's scorer spread over 41 x 21 um with 166 um of wire, and its registers saw 93 ps of clock slew at
-# TT after routing against the limit of 60 ps (run signoff-4).
-set clock_cluster_diameter 20
+# TT after routing against the limit of 60 ps (run signoff-4). A bound of 20 um took a third more buffers.
+set clock_cluster_diameter 35
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \

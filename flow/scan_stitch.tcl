@@ -100,9 +100,11 @@ proc serpentine {insts} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Registers behind one clock gate stay together in a chain, in serpentine order about the group's centre, so a
-# chain crosses between a gated branch and the rest of the tree only at the group's ends. Shift links across
-# branches need hold cells, since the gated branches arrive earlier at the fast corner.
+# Registers behind one clock gate stay together in a chain, so a chain crosses between a gated branch and the
+# rest of the tree only at the group's ends. Shift links across branches need hold cells, since the gated
+# branches arrive earlier at the fast corner. Groups take their place in the serpentine by their centre, and
+# inside a group each register is followed by its nearest one: a serpentine inside each group doubled the
+# chains' wire, since a group's registers spread as far as their logic.
 proc clock_group {inst} {
   set driver [driver_of [[$inst findITerm CLK] getNet]]
   if {$driver ne "" && [string match *dbITerm* $driver]} {
@@ -114,6 +116,32 @@ proc clock_group {inst} {
   return ""
 }
 
+proc nearest_first {insts x y} {
+  set left {}
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    lappend left [list $inst $inst_x $inst_y]
+  }
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
 proc grouped_serpentine {insts} {
   global band
   set groups [dict create]
@@ -123,7 +151,7 @@ proc grouped_serpentine {insts} {
     if {$group eq ""} {
       lassign [$inst getLocation] x y
       set row [expr {int($y / $band)}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] 0 $inst]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [list $inst]]
     } else {
       dict lappend groups $group $inst
     }
@@ -138,15 +166,21 @@ proc grouped_serpentine {insts} {
     }
     set row [expr {int($sum_y / [llength $members] / $band)}]
     set x [expr {round($sum_x / [llength $members])}]
-    set index 0
-    foreach inst [serpentine $members] {
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $index $inst]
-      incr index
-    }
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
   }
-  set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
-  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 3}]
+  set ordered {}
+  set x 0
+  set y 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set members [lindex $entry 2]
+    if {[llength $members] > 1} {
+      set members [nearest_first $members $x $y]
+    }
+    lappend ordered {*}$members
+    lassign [[lindex $members end] getLocation] x y
+  }
+  return $ordered
 }
 
 # a chain never ends on a crossing register, whose output would then reach a port
