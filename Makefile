@@ -190,6 +190,14 @@ check-bist: $(CHECK_NETLIST) $(CELL_MODELS)
 clock-gating: $(CHECK_NETLIST)
 	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST)
 
+# DRC windows judged by the sign-off's runs, with the seeds of extra runs in their own folders
+DRC_RUNS ?= $(SIGNOFF_DIR)
+.PHONY: drc-windows
+
+drc-windows:
+	@mkdir -p $(CHECK_DIR)
+	$(GDS_PYTHON) checks/drc_windows.py $(DRC_RUNS) --def $(PNR_DIR)/final.def --out $(CHECK_DIR)/drc_windows.txt
+
 # sign-off feed points from the bump list of the power grid stage
 power-sources:
 	$(PYTHON) checks/power_sources.py $(BUMPS) --out $(POWER_SOURCES)

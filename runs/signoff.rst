@@ -185,3 +185,53 @@ sign-off and the project's checks, 52 minutes in all. Verdict::
 same, so the layout rebuilds exactly from the committed files. (``lock`` did not apply in that clone, which sat
 outside the folder that holds the locked limits; ``signoff-2`` compared them and passed.) The project's checks
 all passed with the figures of ``signoff-2`` (IR at 1.25 times: VDD 1.37%, VSS 2.21% of 0.63 V).
+
+``signoff-4``: FAIL after the register clock gating
+---------------------------------------------------
+
+Layout of run ``route-5`` (commit 898c3b2: every register group gated, scan chains kept together by clock
+gate, macro gates beside their macros), ``make signoff SIGNOFF_JOBS=8``, 40 minutes. Verdict::
+
+   SIGNOFF FAIL retimer (not signed off): 25 passed; failed: rtl, slack, clocks, record; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+The failing items::
+
+   ERROR rtl          0 of 1 items passed
+         error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+   FAIL  slack        51 of 54 items passed
+         fail hold/func/FF: -0.000153 ns (at least 0), scan_in[3] to lane[1].u_lane.slot_x[6][2]$_DFFE_PP_/SI
+         (alike in shift and bist)
+   FAIL  clocks       21 of 24 items passed
+         fail slew/func/TT: 92.675 ps (at most 60), lane[1].u_lane.score1_partial[1][10]$_DFF_P_/CLK;
+         10 of 12081 pins over (alike in shift and bist)
+   FAIL  record       18 of 22 items passed
+         fail cell_area_um2: 9299.2, recorded as 8936 (within 179)
+         fail excepted_endpoints: 2704, recorded as 2700 (within 0.02)
+         fail power_mw: 57.873, recorded as 69.535 (within 1.39)
+         fail wire_length_um: 6.1404e+05, recorded as 5.3047e+05 (within 1.06e+04)
+
+Causes and fixes:
+
+- ``rtl``: each element of the lanes' per-slot, per-port and per-block arrays and of the banks' queue entries
+  is now clocked by its own gate. The sign-off's reading of the RTL keeps an unpacked array written under
+  several clocks as a memory that it cannot map (the list of the 48 arrays came from the same reading with
+  ``select -list t:$mem_v2``). The arrays are now packed, which reads as plain registers; synthesis gives the
+  same netlist and the bench the same 37,686 cycles (commit 59dc277).
+- ``slack``: sign-off takes the ports' clock reference, the register nearest the mean arrival, with one corner
+  loaded. At FF that reference arrived at 162 ps, while the flow's session, with both corners loaded, took
+  184 ps, so the flow saw +21.2 ps on this path. Paths from input ports now get a delay cell in the ECO round
+  while their hold slack in the flow is under 25 ps (commit 6f252ef).
+- ``clocks``: the leaf net behind the gate of lane 1's scorer stage (port 1) drove ten registers spread over
+  41 x 21 um with 166 um of wire, near the tightest spot of global routing (128.8, 84.4 um).
+- ``record``: the figures moved with the gating (power 57.9 against 69.5 mW, more cells and wire); the next
+  passing run records them again.
+- The project's four-state check failed on the new credit-read assertions, whose pending bank is unknown until
+  a slot's first lookup returns; they now hold only while the read is used (commit 59dc277). Every other own
+  check passed: scan shift through all 8 chains, BIST passes and fails on macro 9 and macro 4, floorplan,
+  power sources, SLVT, IR, the views check, and the gating count (200 gates, 10,374 of 12,081 flip-flops
+  behind a gate).
+
+Figures that passed: setup at SS +41.8 ps in every mode, power 57.9 mW at the workload, 51,943 cells after
+synthesis, block interval ratio 1.047, DRC 0 in the judged rules, LVS pass, crossings, equivalence, gatesim,
+coverage and mutants.
