@@ -45,6 +45,21 @@ repair_timing -setup -setup_margin $setup_margin
 # hold repair may use the kit's delay cells, as after the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+
+# Sign-off takes the ports' clock reference, the register nearest the mean arrival, with one corner loaded.
+# Behind the register clock gates its reference at FF came 22 ps earlier than this session's (run signoff-4),
+# so a path from an input port gets a delay cell at its endpoint while its hold slack here is under 25 ps. The
+# cells go in ahead of detailed routing: added in the ECO round, the router did not converge around them.
+set port_hold_margin 25
+set port_hold_cells 0
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $port_hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $endpoint] \
+    -buffer_name port_hold_$port_hold_cells -net_name port_hold_net_$port_hold_cells
+  incr port_hold_cells
+}
+puts "route: $port_hold_cells delay cells on paths from input ports"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
