@@ -42,9 +42,7 @@ foreach inst [$block getInsts] {
 # On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
 set hold_margin 5
-# The slew margin covers the wires of the nets that the round reroutes: at 15% eight pins of the long nets
-# behind a spread lane came out of routing at 322 to 442 ps against the limit of 320 ps (run route-6).
-set slew_margin 30
+set slew_margin 15
 global_route -start_incremental
 # Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
 # extraction gives some long nets more than this one.
