@@ -934,6 +934,25 @@ module retimer_tb;
     return tx;
   endfunction
 
+  // Past-field records are valid only in the even bank of the field, so that a past lookup sent to the other
+  // bank turns an invalid chain into a valid one and changes the block's result.
+  function automatic frame_tx new_banked_frame(frame_set_t set);
+    frame_data data;
+    frame_tx tx;
+
+    data = stimulus::make_fields(set, STYLE_UNIFORM, 100, 6);
+    for (int row = 0; row < set.height; row++)
+      for (int column = 0; column < data.stored; column++) begin
+        bit [31:0] record;
+        record = data.get(0, row, column);
+        record[28] = column[2] == 0;
+        data.put(0, row, column, record);
+      end
+    tx = new(next_frame_id, data);
+    next_frame_id++;
+    return tx;
+  endfunction
+
   function automatic void start_frame(frame_tx tx);
     frames[tx.id] = tx;
     delivered[tx.id] = 0;
@@ -1409,6 +1428,17 @@ module retimer_tb;
     send_frame(tx);
     tx = new_frame(set, STYLE_MIXED, 35, 10);
     send_frame(tx);
+    wait_started(tx);
+
+    // past records valid in one bank only, at full load so that past lookups wait in the last slots
+    input_gap_percent = 0;
+    ready_percent = 100;
+    set = make_set(24, 8, 0, 0, 40, 21, 32, 64);
+    configure(set);
+    for (int i = 0; i < 6; i++) begin
+      tx = new_banked_frame(set);
+      send_frame(tx);
+    end
     wait_results();
   endtask
 
