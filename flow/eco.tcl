@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
 set hold_margin 5
-set slew_margin 15
+# The routing stage repairs slew with a wide margin, so the round mends only pins over the limit: at 15% it
+# touched 134 nets, and the router cycled on three markers around them (route-8).
+set slew_margin 0
 global_route -start_incremental
 # Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
 # extraction gives some long nets more than this one.
