@@ -39,10 +39,12 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-# On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
-set hold_margin 5
-set slew_margin 15
+set hold_margin 0
+# The routing stage repairs slew and hold with wide margins, so the round mends only what is over the limits
+# and touches few nets. Rerouting 50 to 460 changed nets, the router cycled on one to three markers among them
+# in four of five rounds (route-6d, route-7 to route-9), and a full reroute lost 23 ps of setup (route-10).
+set slew_margin 0
 global_route -start_incremental
 # Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
 # extraction gives some long nets more than this one.
@@ -82,25 +84,38 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal net is routed again from its guides. Rerouting only the nets whose pins changed left the router
-# cycling on one to three markers among them for 20 to 50 iterations in four of five rounds (route-6d, route-7,
-# route-8, route-9), while a full detailed route of the block converges.
+# nets whose pins changed or moved lose their wires and are routed again
 set after [layout_state]
 set touched 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr touched
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# so do the signal nets that the routing stage left with a violation
+set drc_nets {}
+set report [open $report_dir/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && $name ni $drc_nets} {
+      lappend drc_nets $name
+    }
   }
 }
-puts "eco: $touched nets changed, $rerouted nets routed again"
+close $report
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again, [llength $drc_nets] of them for the routing stage's violations"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Fill goes in ahead of detailed routing, as in the routing stage, so that the router sees the decap cells.
