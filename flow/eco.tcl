@@ -39,12 +39,10 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
+# On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
-set hold_margin 0
-# The routing stage repairs slew and hold with wide margins, so the round mends only what is over the limits
-# and touches few nets. Rerouting 50 to 460 changed nets, the router cycled on one to three markers among them
-# in four of five rounds (route-6d, route-7 to route-9), and a full reroute lost 23 ps of setup (route-10).
-set slew_margin 0
+set hold_margin 5
+set slew_margin 15
 global_route -start_incremental
 # Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
 # extraction gives some long nets more than this one.

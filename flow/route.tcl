@@ -22,12 +22,7 @@ report_scenes global $report_dir/route_slack.txt
 set setup_margin 0
 set hold_margin 15
 global_route -start_incremental
-# Long nets behind a lane that the placer spreads gain most of their slew in detailed routing: repaired to the
-# limit here, eight pins came out of the ECO round at 322 to 442 ps against 320 ps (run route-6), and a wider
-# margin in the ECO round left the router cycling on its many rerouted nets (route-7); at 25% seven pins still
-# came out of detailed routing over the limit (route-8).
-set route_slew_margin 40
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design
 
 # The trees of constant ports get their slew repair again on global routes, where their wires first show.
 set slew_margin 20
