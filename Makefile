@@ -217,13 +217,16 @@ bump-currents:
 # places where the RTL can give x, and a proof that none reaches a register, macro pin or output. Arrays stay
 # registers, since the solver takes no memories, and registers and boxes are cut into ports, so that each query
 # covers every state.
+# Registers that write slices of one variable from processes of their own (a gated group each) drive one net
+# from several flip-flops; splitnets gives each its own net, so that each is cut into a port of its own rather
+# than leaving bits without a driver, which the solver reads as x.
 YOSYS ?= yosys
 X_SITES_DIR ?= build/x_sites
 X_SITES_LIBS = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 X_SITES_READ = read_liberty -lib $(X_SITES_LIBS); \
 	read_slang --no-implicit-memories --ignore-assertions --top $(TOP) $(RTL); hierarchy -top $(TOP); \
-	proc; flatten; memory_map; async2sync; dffunmap; opt_clean; \
+	proc; flatten; memory_map; async2sync; dffunmap; opt_clean; splitnets -driver; \
 	expose -evert-dff t:$$dff; delete t:$$dff; expose -evert c:* t:$$* %d; opt_clean; \
 	write_json $(X_SITES_DIR)/design.json
 
