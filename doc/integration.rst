@@ -7,9 +7,10 @@ estimator feeds the west edge, and the register ring, the clock, the resets and 
 south edge. The block has no level below it. Its function, ports and registers are given in the Interface
 document, and its structure, clocks and floorplan in the Specification.
 
-Every figure below comes from run ``signoff-2``, the full sign-off of layout ``route-4`` at commit 5766492,
-unless its table names another run. The design rules and budgets (periods, port budgets, lattice, layers) are
-not run figures and stay as they are when the layout is redone.
+Every figure below comes from run ``signoff-5``, the full sign-off of the final layout ``route-12`` at
+commit 2880877, unless its table names another run. The design rules and budgets (periods, port budgets,
+lattice, layers), the outline and the pin order are inputs rather than run figures, and stay as they are when
+the layout is redone.
 
 Hand-off views
 --------------
@@ -21,8 +22,8 @@ only that corner loaded. The pin order comes from the floorplan stage and the bu
 stage. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and the
 constraints (see Views check).
 
-The abstract, the constraints of the three modes and the timing views below are those of run ``views-1``, the
-finishing stage and the views stage of commit ad3a7bd on the routed layout of ``route-4``.
+The views below are those of the final layout: the finishing stage and the views stage of ``route-12`` at
+commit 2880877.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,8 @@ finishing stage and the views stage of commit ad3a7bd on the routed layout of ``
        typical Liberty with 10% derate in both views). Each output carries its arc twice, with the early times
        in the group that has an ``sdf_cond``.
    * - ``final.v``
-     - flat netlist of 58,383 standard cells and the ten macros, ports as in the Interface document
+     - flat netlist of 62,777 standard cells (12,081 flip-flops, 200 clock gates and 50,496 other cells) and the
+       ten macros, ports as in the Interface document
      - taps, fill and decap cells, and the supply nets
    * - ``final_ss.spef``, ``final_ff.spef``
      - parasitics of every signal net of the final layout
@@ -65,7 +67,8 @@ finishing stage and the views stage of commit ad3a7bd on the routed layout of ``
      - the placed and routed block with its blockages
      - the cells' layouts, which the GDS adds
    * - ``pin_order.txt``
-     - every signal pin with its edge, layer and centre, along each edge from its start
+     - every signal pin with its edge, layer and centre, along each edge from its start, as the floorplan stage
+       placed it from the pin order file
      - the supply pins, which are in ``bumps.txt`` and the abstract
 
 Outline and routing
@@ -74,11 +77,12 @@ Outline and routing
 The outline is a 3:2 rectangle less its north-east quarter. The notch belongs to the chip, which places the
 picture interpolator there, and so do the lattice points of bumps over it. The block keeps out of the notch
 entirely: it has no rows, cells, straps, pins or wires there, and the notch carries a placement blockage and a
-routing obstruction on every layer. Inside the L the block keeps its cells 0.216 um from the west and east die
-edges and 0.27 um from the south and north die edges, and its M8 and M9 straps clear of the notch and die
-edges.
+routing obstruction on every layer. The outline is an input of the flow (the die and notch figures of the flow
+settings), so it stays the same when the layout is redone. Inside the L the block keeps its cells 0.216 um
+from the west and east die edges and 0.27 um from the south and north die edges, and its M8 and M9 straps
+clear of the notch and die edges.
 
-.. list-table:: Outline, layout of ``signoff-2``
+.. list-table:: Outline, layout of ``route-12``
    :header-rows: 1
 
    * - Figure
@@ -104,7 +108,7 @@ describes a block that is not a rectangle. The kit's technology LEF has its ``OV
 A reader without that layer drops the outline with a warning and keeps every other obstruction, because the
 outline is written last. The chip's technology LEF should define it.
 
-.. list-table:: Abstract of ``views-1`` against the router's abstract, read into an empty database
+.. list-table:: Abstract of ``route-12`` against the router's abstract
    :header-rows: 1
 
    * - Layer
@@ -123,54 +127,77 @@ outline is written last. The chip's technology LEF should define it.
      - the notch
      - nothing
    * - implants
-     - 25,843 shapes, all on the L
-     - the same shapes
+     - 33,966 shapes, all on the L
+     - the same shapes, one of them cut in two at the notch's corner
    * - ``OVERLAP``
      - nothing
      - the L as two rectangles
 
-Both abstracts of ``views-1`` were read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an
-empty OpenROAD database. The pins of the two, 266 shapes of 244 pins, are equal. No obstruction of the
+In the two abstracts of ``route-12`` the pins, 266 shapes of 244 pins, are equal. No obstruction of the
 hand-off abstract overlaps the notch, and on each of M1 to M9 the part of the L that it leaves open equals the
-pins with their clearance, clipped to the L. KLayout reads it too and finds no shape in the notch apart from
-the outline box that it draws from the size.
+pins with their clearance, clipped to the L. These figures come from the rectangles of the two LEF files. The
+abstracts of ``views-1`` (the finishing and views stages of commit ad3a7bd on the layout of ``route-4``), which
+the same script wrote, were also read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an
+empty OpenROAD database, with the same result, and KLayout found no shape in the notch apart from the outline
+box that it draws from the size. The abstract of ``route-12`` was not read into either.
 
-Signal pins are 0.5 um long and stand on the edges below. The output pins face the interpolator across the
-notch's west edge, beside the trajectory buffer.
+Every signal pin stands where the pin order file (``flow/pins.txt``) puts it. The file is an input of the
+flow, so the pins stay in place when the layout is redone. It lists five groups, each with its edge, layer,
+start and pitch and then its pins in order, and a pin may carry a start of its own from which the next pins
+follow. A start is measured along the edge from its south or west end: the west edge and the south edge from
+the die's south-west corner, the notch's west edge from the notch's corner at y = 90.990 um. The floorplan stage
+places the pins as listed and writes ``pin_order.txt`` with every pin's edge, layer and centre, and the
+floorplan check holds the placed pins to it. In ``route-12``, ``pin_order.txt`` holds the 242 pins of the file,
+each at its listed place.
 
-.. list-table:: Pins, layout of ``signoff-2``
+Signal pins are 0.5 um long. The output pins face the interpolator across the notch's west edge, beside the
+trajectory buffer, and the input pins face the motion estimator on the west edge, beside the ingest.
+
+.. list-table:: Pin order of ``flow/pins.txt``, commit 2880877
    :header-rows: 1
+   :widths: 14 36 12 8 8 22
 
-   * - Interface
+   * - Group
+     - Pins, in order
      - Edge
      - Layer
-     - Pins
      - Pitch
-   * - ingest (``in_*``)
+     - Centres
+   * - ``input_stream``
+     - ``in_tdata[0]`` to ``[127]``, ``in_tuser[0]`` to ``[2]``, ``in_tlast``, ``in_tready``, ``in_tvalid``
+       (134)
      - west
      - M4
-     - 134
      - 0.192 um
-   * - output (``out_*``)
+     - y from 46.044 to 71.580 um
+   * - ``output_stream``
+     - ``out_tdata[0]`` to ``[63]``, ``out_tlast``, ``out_tready``, ``out_tuser``, ``out_tvalid`` (68)
      - notch, west edge
      - M4
-     - 68
      - 0.384 um
-   * - ``clk``, ``rst_n``
+     - y from 123.564 to 149.292 um (start 32.574 um)
+   * - ``ring``
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_data[0]`` to ``[7]``,
+       ``ring_out_valid``, ``ring_clk``, ``ring_rst_n`` (20)
+     - south, west of the bank tier
+     - M5
+     - 0.192 um
+     - x from 59.676 to 63.132 um, ``ring_rst_n`` at 66.204 um
+   * - ``clock``
+     - ``clk``, ``rst_n`` (2)
      - south, at the middle bank channel
      - M5
-     - 2
      - 0.192 um
-   * - ring (``ring_*``)
-     - south, west part
+     - x 136.476 and 136.668 um
+   * - ``test``
+     - ``scan_out[0]`` to ``[7]``, ``scan_in[0]`` to ``[7]``, ``test_mode``, ``scan_en`` (18)
+     - south, east of the bank tier
      - M5
-     - 20
      - 0.192 um
-   * - test (``scan_*``, ``test_mode``)
-     - south, east part
-     - M5
-     - 18
-     - 0.192 um
+     - x from 206.748 to 210.012 um
+
+The pins on the west edge and the notch's west edge have their centres at x = 0.250 um and x = 136.262 um, and
+those on the south edge at y = 0.250 um.
 
 Power
 -----
@@ -190,7 +217,7 @@ cannot read, on a feed point of no bump and on a rail whose bumps do not carry t
 supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale with
 power, so 1.25 times the workload draws 1.25 times each.
 
-.. list-table:: Bumps and their currents at the workload's power, ``signoff-2``
+.. list-table:: Bumps and their currents at the workload's power, ``signoff-5``
    :header-rows: 1
 
    * - Bump
@@ -202,94 +229,94 @@ power, so 1.25 times the workload draws 1.25 times each.
      - VDD
      - 25
      - 25
-     - 7.00
+     - 4.59
    * - 2
      - VSS
      - 25
      - 75
-     - 9.92
+     - 7.01
    * - 3
      - VDD
      - 25
      - 125
-     - 9.01
+     - 5.72
    * - 4
      - VSS
      - 25
      - 175
-     - 4.39
+     - 2.99
    * - 5
      - VSS
      - 75
      - 25
-     - 13.94
+     - 11.67
    * - 6
      - VDD
      - 75
      - 75
-     - 16.94
+     - 14.93
    * - 7
      - VSS
      - 75
      - 125
-     - 11.65
+     - 9.26
    * - 8
      - VDD
      - 75
      - 175
-     - 6.91
+     - 5.05
    * - 9
      - VDD
      - 125
      - 25
-     - 18.24
+     - 17.45
    * - 10
      - VSS
      - 125
      - 75
-     - 19.69
+     - 18.08
    * - 11
      - VDD
      - 125
      - 125
-     - 12.48
+     - 11.13
    * - 12
      - VSS
      - 125
      - 175
-     - 8.89
+     - 7.87
    * - 13
      - VSS
      - 175
      - 25
-     - 17.66
+     - 16.10
    * - 14
      - VDD
      - 175
      - 75
-     - 16.20
+     - 14.87
    * - 15
      - VDD
      - 225
      - 25
-     - 12.54
+     - 9.52
    * - 16
      - VSS
      - 225
      - 75
-     - 13.19
+     - 10.27
    * - all 8
      - VDD
      -
      -
-     - 99.34
+     - 83.26
    * - all 8
      - VSS
      -
      -
-     - 99.34
+     - 83.26
 
-The bumps of each rail carry 99.34 mA, against 69.5 mW over 0.7 V (99.29 mA) in the analysis' own report,
+The bumps of each rail carry 83.26 mA, against 58.3 mW over 0.7 V (83.29 mA) in the analysis' own report,
 which gives the power to three digits.
 
 The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
@@ -300,7 +327,7 @@ is 3% per rail at that point, taken of the slow corner's 0.63 V (18.9 mV), which
 The drops of the levels add, so the package, the bumps and whatever the chip puts between them and the block's
 pads must stay within what the block leaves of the limit, per rail, at 1.25 times the block's workload power.
 
-.. list-table:: Static IR drop, ``signoff-2``
+.. list-table:: Static IR drop, ``signoff-5``
    :header-rows: 1
 
    * - Rail
@@ -308,23 +335,24 @@ pads must stay within what the block leaves of the limit, per rail, at 1.25 time
      - At 1.25 times
      - Left to the chip's levels
    * - VDD
-     - 6.92 mV (0.99% of 0.7 V)
-     - 8.65 mV (1.37% of 0.63 V)
-     - 10.25 mV (1.63% of 0.63 V)
+     - 5.94 mV (0.85% of 0.7 V)
+     - 7.43 mV (1.18% of 0.63 V)
+     - 11.47 mV (1.82% of 0.63 V)
    * - VSS
-     - 11.12 mV (1.59% of 0.7 V)
-     - 13.89 mV (2.21% of 0.63 V)
-     - 5.01 mV (0.79% of 0.63 V)
+     - 9.88 mV (1.41% of 0.7 V)
+     - 12.35 mV (1.96% of 0.63 V)
+     - 6.55 mV (1.04% of 0.63 V)
 
-The worst drops lie near the south edge, on VSS at (206.0, 0.8) um and on VDD at (186.5, 2.7) um.
+The worst drops lie in the east part of the L below the notch, on VSS at (177.6, 55.4) um and on VDD at
+(181.1, 14.6) um.
 
-The block draws 69.5 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
-its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the sequential cells 16.6, the
-combinational cells 6.8 and the clock tree 6.3, and 1.3 mW is leakage. Glitch power is left out. The macros'
-figures are estimates, each the specification's power of the macro plus what its Liberty gives, mostly clock
-energy.
+The block draws 58.3 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
+its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the combinational cells 7.5, the
+sequential cells 6.9 and the clock tree 4.1, and 1.4 mW of the total is leakage. Glitch power is left out.
+The macros' figures are estimates, each the specification's power of the macro plus what its Liberty gives,
+mostly clock energy.
 
-.. list-table:: Macro power, ``signoff-2``
+.. list-table:: Macro power, ``signoff-5``
    :header-rows: 1
 
    * - Macro
@@ -336,12 +364,12 @@ energy.
      - 6
      - 3.0 mW
      - 2.01 mW
-     - 30.06 mW
+     - 30.05 mW
    * - ``fakeram_256x64``
      - 4
      - 2.0 mW
      - 0.44 mW
-     - 9.75 mW
+     - 9.74 mW
 
 Clocks
 ------
@@ -366,14 +394,44 @@ Clocks
      - 10 ns
 
 The two clocks are asynchronous. Every crossing between them is a synchronizer or data held stable under a
-synchronized request. Setup is timed with
-28 ps of uncertainty and hold with 8 ps, with 5% derate early and late (10% on the macros).
+synchronized request. Setup is timed with 28 ps of uncertainty and hold with 8 ps, with 5% derate early and late
+(10% on the macros).
+
+Register groups that load under one enable are clocked through their own clock gate (``ICGx1_ASAP7_75t_R``),
+and so is each macro, as the Specification gives under Clocks, resets and modes. Every gate is open while its
+domain's reset is asserted and takes ``scan_en`` as its test enable.
+
+.. list-table:: Clock gating in ``final.v`` of ``route-12``, counted by ``make clock-gating``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock gates
+     - 200 (190 on register groups, 10 on the macro clocks)
+   * - flip-flops behind a gate
+     - 10,374 of 12,081 (85.9%)
+   * - flip-flops on the free clock
+     - 1,707 (state machines, valid bits, counters, synchronizers and registers that load in every cycle)
+
+The gating matters to the chip in three ways:
+
+- In shift ``scan_en`` opens every gate, so every shift edge clocks all 12,081 flip-flops, as in a block
+  without gates. The chip's test power must allow for this.
+- In capture (``test_mode`` high, ``scan_en`` low) each gate follows its functional enable, so a gated
+  flip-flop captures only when its gate is enabled. A pattern generator must model the gate cell.
+- In functional use the gates cut the power at the workload to 58.3 mW, against 69.5 mW for the ungated
+  block in ``signoff-2`` (commit 5766492). The sequential cells take 6.9 mW instead of 16.6 mW and the clock
+  tree 4.1 mW instead of 6.3 mW (see Power). Because the gates are open in reset, the clocks must run while a
+  reset is asserted (see Resets).
+
+The gates add levels to the clock tree, so its paths are longer than in the ungated layout of ``route-4``: the
+late path of ``clk`` in ``retimer_ss`` below is 291.3 ps, against 232.6 ps in those of ``views-1``.
 
 The timing views model the clock tree from the clock port to the registers as an early and a late clock tree
 path, each a table against the transition at the port. Their setup, hold and output arcs count from the clock
 port, so a chip timed with the views needs no reference register for the ports.
 
-.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``signoff-2``
+.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``route-12``
    :header-rows: 1
 
    * - View
@@ -384,49 +442,49 @@ port, so a chip timed with the views needs no reference register for the ports.
      - Minimum period
    * - ``retimer_ss``
      - ``clk``
-     - 172.8 ps
-     - 232.6 ps
-     - 59.8 ps
-     - 925.2 ps
+     - 209.6 ps
+     - 291.3 ps
+     - 81.7 ps
+     - 936.0 ps
    * - ``retimer_ss``
      - ``ring_clk``
-     - 86.0 ps
-     - 92.4 ps
-     - 6.4 ps
-     - 1,006.6 ps
+     - 138.9 ps
+     - 161.1 ps
+     - 22.2 ps
+     - 909.2 ps
    * - ``retimer_ff``
      - ``clk``
-     - 109.8 ps
-     - 154.7 ps
-     - 44.9 ps
-     - 525.0 ps
+     - 131.2 ps
+     - 192.2 ps
+     - 60.9 ps
+     - 586.6 ps
    * - ``retimer_ff``
      - ``ring_clk``
-     - 57.5 ps
-     - 63.1 ps
-     - 5.6 ps
-     - 490.6 ps
+     - 92.1 ps
+     - 102.7 ps
+     - 10.6 ps
+     - 474.7 ps
 
 The port budgets (see Ports) count from the mean clock arrival at the block's registers rather than from the
 clock port. In ``final.sdc`` each budget names as its reference the clock pin of a register that arrives at that
 mean. Sign-off holds every port register within 5% of the period or 30 ps, whichever is more, of the mean. Its
 figures include the driving cell that the constraints put on the clock port.
 
-.. list-table:: Mean clock arrival at the registers, ``signoff-2``
+.. list-table:: Mean clock arrival at the registers, ``signoff-5``
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
-     - Farthest port register from the mean (SS)
+     - Farthest port register from the mean (SS, ``func``)
    * - ``clk``
-     - 215.1 ps
-     - 134.0 ps
-     - 22.5 ps, against 47.2 ps
+     - 271.8 ps
+     - 166.8 ps
+     - 14.0 ps, against 47.2 ps
    * - ``ring_clk``
-     - 119.8 ps
-     - 73.2 ps
-     - 2.4 ps, against 500 ps
+     - 154.7 ps
+     - 101.2 ps
+     - 3.6 ps, against 500 ps
 
 Ports
 -----
@@ -525,10 +583,11 @@ macros, started over the register ring. The macros are in no chain.
 For shift, ``scan_en`` and ``test_mode`` are held high, and both clocks run at 100 MHz. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``ring_clk``, so no chain crosses a domain. A bit entered on ``scan_in[k]`` at one rising
 edge appears on ``scan_out[k]`` after the chain's length in edges, inverted where the chain has an odd length,
-since each flip-flop passes its complement. With ``test_mode`` high the reset ports act directly and the tester
-drives them on the chains' clocks.
+since each flip-flop passes its complement. ``scan_en`` opens every clock gate, so gated and free flip-flops
+shift alike (see Clocks). With ``test_mode`` high the reset ports act directly and the tester drives them on
+the chains' clocks.
 
-.. list-table:: Scan chains of the netlist of ``signoff-2``
+.. list-table:: Scan chains of the netlist of ``route-12`` (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -552,7 +611,7 @@ drives them on the chains' clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - inverted
 
-The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-2`` with no
+The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-5`` with no
 mismatch.
 
 The BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on every word of all ten
@@ -571,7 +630,7 @@ around the BIST select. It is run over the ring as follows:
 After the test the band is empty and the ingest waits for a start of frame. The BIST check ran the test on
 ``final.v`` through the ring with these results:
 
-.. list-table:: BIST on the netlist of ``signoff-2``
+.. list-table:: BIST on the netlist of ``route-12`` in ``signoff-5``
    :header-rows: 1
 
    * - Macros
@@ -598,7 +657,7 @@ Views check
 from ``build/pnr`` (``VIEWS_DIR``) and the pin order (``PIN_ORDER``). It fails on any mismatch and on any
 input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
 
-.. list-table:: Views check on the views of ``views-1``, check of commit ee63ae4
+.. list-table:: Views check on the views of ``route-12`` in ``signoff-5``, commit 2880877
    :header-rows: 1
    :widths: 32 34 34
 
@@ -622,7 +681,7 @@ input that it cannot read, and it fails on the small faulty block in ``tests/cas
        153 setup, 151 hold (the resets have no hold check), 85 clock to output
 
 The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It
-reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``views-1`` it passes as
+reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``route-12`` it passes as
 well. With ``final_shift.sdc`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in both
 views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
 have none.
@@ -630,6 +689,11 @@ have none.
 Open items
 ----------
 
+- ``signoff-5`` does not sign the block off. It passed 27 checks and failed ``electrical`` on the transition
+  limit of 320 ps, alike in every mode: six pins are over it at SS (worst ``load_slew15127/A`` at 422.3 ps and
+  ``lane[2].u_lane.scored_chain[40]$_DFF_P_/D`` at 408.9 ps), three at TT and one at FF. Setup and hold
+  passed in every mode and corner with these transitions, and the project's own checks all passed. The item
+  stands in ``signoff/pending``.
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
   views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
   boxes.
@@ -641,7 +705,8 @@ Open items
   parasitics.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
-- The DRC deck ran on 107 of the die's 532 windows, and 161,850 markers in 14 rules that stock blocks break too
-  were not judged. The kit has no antenna rules.
+- The DRC deck ran on 107 of the die's 532 windows in ``signoff-5``, and 164,762 markers in 15 rules that stock
+  blocks break too were not judged. DRC over more windows is recorded in ``runs/drc_windows.rst``. The kit has
+  no antenna rules.
 - One set of extraction rules serves both corners.
 - The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged.

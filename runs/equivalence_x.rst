@@ -212,3 +212,22 @@ The two assertions first held without an antecedent and failed in the four-state
 check-xprop``), where a slot's pending bank is unknown until its first lookup returns. The credit read only
 matters while the port has a lookup to issue or the slot waits, since its result is masked otherwise, so
 each assertion now holds in those cycles.
+
+After the register clock gating
+-------------------------------
+
+On the gated RTL (commit 2880877) the check first failed: ``x reaches lane[3].u_lane.scored_valid.d[1]`` and
+the enables of two gates. The registers that write slices of one variable from processes of their own, one
+gated group each (``score2_final``, the slot arrays), drive one net from several flip-flops. Cut into ports,
+two such flip-flops took one port's name and left bits of the net without a driver, which the solver reads as
+x. The reading now splits nets by driver first (``splitnets -driver``). With that, no x reaches a compare
+point, and none of the eight index sites can give x, the credit reads included, since each flip-flop is now a
+port of its own::
+
+   index: 8 sites, 0 of them can give x
+   x literal: 0 sites, 0 of them can give x
+   unassigned: 85 sites, 85 of them can give x
+   compare point bits that can take an x: 0
+   X SITES PASS
+
+The past-end case still fails as before (``x reaches held.d[0]``).

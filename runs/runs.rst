@@ -136,12 +136,159 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 
      - 20,118
+   * - ``gating-1``
+     - 981e26d with the lanes and banks gated (uncommitted trial, folder pnr_g1)
+     - clock tree, repaired
+     - +30.6
+     - 0
+     - +31.7 (FF +15.0)
+     - 
+     - 
+     - 20,603
+   * - ``gating-2``
+     - e35081b (every unit gated, folder pnr_g2)
+     - GDS
+     - +18.5
+     - 0
+     - +31.2 (FF +12.8)
+     - 0 (365 edges into the reserve)
+     - 0
+     - 
+   * - ``route-5``
+     - 898c3b2
+     - GDS, after the ECO round
+     - +33.6
+     - 0
+     - +34.5 (FF +15.2)
+     - 0
+     - 0
+     - 
+   * - ``signoff-4``
+     - 898c3b2 (layout of route-5)
+     - full sign-off: FAIL (rtl, slack, clocks, record)
+     - +41.8
+     - 
+     - -0.2 fs (FF)
+     - 
+     - 0
+     - 
+   * - ``route-5a``
+     - c42080c (packed arrays, clusters of 20 um)
+     - global routing, stopped
+     - -26.6 (global -208.1)
+     - -276
+     - +35.0 (FF +15.2)
+     - 0 (1,351 edges into the reserve)
+     - 
+     - 
+   * - ``route-6a``
+     - clusters of 35 um (trial)
+     - global routing, stopped
+     - -92.1 (global -170.5)
+     - -4,299
+     - +41.3
+     - 0 (1,622)
+     - 
+     - 20,565
+   * - ``route-6b``
+     - no cluster bound, no BUFx4 in the tree (trial)
+     - global routing, stopped
+     - -36.6 (global -236.2)
+     - -677
+     - +39.2
+     - 0 (2,630)
+     - 
+     - 20,659
+   * - ``route-6c``
+     - 6a with routability-driven placement (trial)
+     - global routing, stopped
+     - -92.1 (global -170.5)
+     - -4,299
+     - +41.3
+     - 0 (1,622)
+     - 
+     - 20,565
+   * - ``route-6d``
+     - 6a with nearest-neighbour scan order (trial)
+     - detailed routing; ECO round stopped
+     - +0.4 routed (global -121.5)
+     - 0
+     - +35.6 (FF +14.5)
+     - 0 (489)
+     - 3 (ECO, not converging)
+     - 20,583
+   * - ``route-6``
+     - a61087f (the flow of route-6d, delay cells at the ports in the routing stage)
+     - GDS
+     - +7.0 (bist +5.7)
+     - 0
+     - +39.8 (FF +14.9)
+     - 0
+     - 0
+     - 
+   * - ``route-7``
+     - c37e0b7 (ECO round with a slew margin of 30%)
+     - ECO round, stopped
+     - 
+     - 
+     - 
+     - 
+     - 1 (not converging)
+     - 
+   * - ``route-8``
+     - 94daa13 (slew margin of 25% in the routing stage)
+     - ECO round, stopped
+     - +13.6 routed (global repaired -17.1)
+     - 0
+     - +35.1 (FF +14.8)
+     - 0
+     - 3 (ECO, not converging)
+     - 
+   * - ``route-9``
+     - 509a68c (ECO round mending only slews over the limit)
+     - ECO round, stopped
+     - 
+     - 
+     - 
+     - 
+     - 3 (not converging)
+     - 
+   * - ``route-10``
+     - ee0ed8a (ECO round routes every signal net again)
+     - GDS
+     - -9.1
+     - -15.5
+     - +38.4 (FF +4.0)
+     - 0
+     - 0
+     - 
+   * - ``route-11``
+     - 0e2bc18 (slew margin of 40% in the routing stage)
+     - global routing, stopped
+     - -103.2 (repaired)
+     - -2,764
+     - +39.9
+     - 
+     - 
+     - 
+   * - ``route-12``
+     - 2880877 (the routing stage and ECO round of route-6 again)
+     - GDS, after the ECO round
+     - +7.0 (bist +5.7)
+     - 0
+     - +39.8 (FF +14.9)
+     - 0
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-3``), ``pin_order.rst`` (``place-4`` and
-``place-4c``), ``lookup_model.rst``, ``trial_synthesis.rst``.
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-4`` and ``release-1``), ``pin_order.rst``
+(``place-4`` and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst``
+(``route-5a`` to ``route-12``), ``worst_paths.rst`` and ``timing_paths.rst`` (the worst paths of the release
+layout), ``drc_windows.rst`` (the windows judged over several sign-off runs), ``equivalence_x.rst``,
+``lookup_model.rst``, ``trial_synthesis.rst``.
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

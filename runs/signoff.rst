@@ -235,3 +235,40 @@ Causes and fixes:
 Figures that passed: setup at SS +41.8 ps in every mode, power 57.9 mW at the workload, 51,943 cells after
 synthesis, block interval ratio 1.047, DRC 0 in the judged rules, LVS pass, crossings, equivalence, gatesim,
 coverage and mutants.
+
+``signoff-5``: FAIL on slew alone
+---------------------------------
+
+Layout of run ``route-12`` (commit 2880877), ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, 53
+minutes (three DRC runs with other seeds beside it). Verdict::
+
+   SIGNOFF FAIL retimer (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The failing item::
+
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst load_slew15127/A 0.4223 ns (at most 0.32),
+         lane[2].u_lane.scored_chain[40]$_DFF_P_/D 0.4089 ns (at most 0.32)
+         fail slew/func/TT: 3 pins over; worst load_slew15127/A 0.3566 ns (at most 0.32)
+         fail slew/func/FF: 1 pins over; worst load_slew15127/A 0.3266 ns (at most 0.32)
+         (alike in shift and bist)
+
+It stands in ``signoff/pending``. The three items that failed in ``signoff-4`` pass: ``rtl`` (97 of 37,464
+compare points on random cycles, the rest proved), ``slack`` (54 of 54) and ``clocks`` (worst register clock
+slew 45.5 ps against 60 ps at TT). The run wrote its figures to ``runs/signoff.csv`` (``--record``); a release
+run compares with them. Figures (``report.json``):
+
+- Setup at SS +20.2 ps in ``func`` and ``bist``, +4,967.5 ps in ``shift``; at TT +244.6 ps and at FF +291.4 ps.
+  Hold +38.1 ps at SS, +21.7 ps at TT, +14.7 ps at FF, in every mode.
+- Power at the workload 58.3 mW (macros 39.8, sequential 6.9, combinational 7.5, clock 4.1, leakage 1.4).
+- Static IR drop at the workload: VDD 0.85% (5.94 mV), VSS 1.41% (9.88 mV) against 2.4%.
+- 62,777 placed cells, cell area 9,357 um^2, 644 mm of wire, 760,578 vias, 0 router faults, DRC 0 in the
+  judged rules (107 of 532 windows), LVS pass; 51,943 cells and 12,081 registers after synthesis.
+- Bench 37,686 cycles (``block_interval_ratio`` 1.047); coverage 98.8% of lines and 97.7% of branches;
+  mutants 29 of 30 and 18 of 20.
+
+The project's checks on the final layout and netlist, all passing: power sources equal a fresh generation,
+floorplan (start utilization 53.42%), four-state reset (0 unknown), SLVT 9.57%, scan shift through all 8 chains
+(0 mismatches), BIST passes and fails on macro 9 and macro 4, IR at 1.25 times VDD 1.18% and VSS 1.96% of
+0.63 V, the views check, and the gating count (200 gates, 10,374 of 12,081 flip-flops).

@@ -1,7 +1,25 @@
 Timing paths of the final layout
 ================================
 
-The final layout of run ``route-4`` (commit 5766492) meets the 943 ps core period at SS with +24.9 ps in the
+Final layout
+------------
+
+On the final layout of run ``route-12`` (commit 2880877, sign-off run ``signoff-5``) the core period is met
+at SS with +20.2 ps in ``func`` and ``bist``, and hold at FF with +14.7 ps. The generated record *Worst paths
+of the final layout* (``runs/worst_paths.rst``) lists the paths. The clock is now limited by the lane-to-bank
+request: the ten worst setup paths start at ``request_bank`` of lane 1, which the placer put at the east end of
+the block, and run through a bank's arbiter into the macro's address pins or the read-in-flight register of
+banks 0 to 3, in the middle of the south tier. They have 10 or 11 logic cells and 8 to 13 inverters and
+buffers, and the wire takes 6 to 8% of about 820 ps of data delay. This is the crossbar hop that the
+specification's cycle budget gives about 0.45 ns; the lanes' own logic, which limited ``signoff-2``, now has
+more slack. A faster clock would need lane 1 nearer the banks it reads (a floorplan change) or a register stage
+on the request path (an RTL change). The worst hold paths are scan links inside the ingest's write delay line,
+register to register with no cell between.
+
+The rest of this record describes the layout of ``signoff-2``, before the clock gating.
+
+
+The layout of run ``route-4`` (commit 5766492) meets the 943 ps core period at SS with +24.9 ps in the
 ``func`` and ``bist`` modes, and hold at FF with +14.0 ps, in sign-off run ``signoff-2``. The paths behind these
 figures are listed in the generated record *Worst paths of the final layout* (``make worst-paths``), which ranks
 them by the sign-off's slack and times each one again with the router's timer for its depth and wire delay. All

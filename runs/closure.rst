@@ -1,0 +1,69 @@
+Closure of the gated layout
+===========================
+
+The runs after ``signoff-4`` that took the gated design to its final layout. Each fixed one cause found in
+the reports; the slacks are the flow's own at SS in ``func`` unless noted.
+
+Packed arrays and lane spread (``route-5a``, ``route-6a`` to ``route-6c``)
+--------------------------------------------------------------------------
+
+The packed arrays (commit 59dc277) give the same logic and cell count, but the registers' names changed and
+with them the placer's result. Lane 2 came out spread along the top of the bank tier and around bank 5, and
+global routing then read 208 ps short in ``route-5a``:
+
+.. code-block:: text
+
+   global       func_ss    setup   -208.1 ps  tns   -26823.1 ps
+   repaired     func_ss    setup    -26.6 ps  tns     -276.3 ps
+   ERROR: setup slack -26.6 ps in func_ss is too far from met for detailed routing
+
+The worst paths run inside lane 2 (``first_bank`` to ``first_record``, ``score1_vy`` to
+``score2_distance_y``) over nets of 25 to 50 fF driven by single inverters. Bounding the clock clusters at
+35 um (``route-6a``), a tree without ``BUFx4`` (``route-6b``) and routability-driven placement (``route-6c``,
+the same placement as ``route-6a``) did not change this, so the last was not kept. The scan chains were the
+cause that could be mended: ordering each gate's group in its own serpentine had taken them from 40 to 65 mm
+of wire, 8% of the block's.
+
+Nearest-neighbour chains (``route-6d``, ``route-6``)
+----------------------------------------------------
+
+With each register followed by its nearest one inside a group, the chains take 39 mm and cross between clock
+branches 259 times. Global routing read -121.5 ps and -41.3 ps after repair, and detailed routing recovered
+42 ps of it (+0.4 ps on the routed wires), so the routing stage now starts detailed routing from within 5% of
+the period. In ``route-6d`` the ECO round, with the delay cells of the port paths added there, left the router
+cycling on three spacing markers; those cells moved into the routing stage. ``route-6`` then finished at
++7.0 ps (``bist`` +5.7 ps), hold +14.9 ps at FF, with no router fault, but eight pins of long nets left the
+ECO round at 322 to 442 ps of slew against the limit of 320 ps.
+
+Slew and the ECO round (``route-7`` to ``route-10``)
+----------------------------------------------------
+
+A slew margin of 30% in the ECO round (``route-7``) touched 459 nets, and the router cycled on one M6 marker
+for 50 iterations. The margin went to the routing stage instead (25% on global routes, ``route-8``), which
+came out of detailed routing at +13.6 ps; its ECO round (15%) and one that mended only slews over the limit
+(``route-9``) again cycled on three markers around the rerouted nets. In four of five rounds the incremental
+reroute of the changed nets did not converge, while the routing stage's full detailed route always did. The
+ECO round now routes every signal net again from its guides (``route-10``).
+
+The full reroute converged (no marker) but lost 23 ps of setup against the incremental one and left 15 pins
+over the slew limit, up to 509 ps (``route-10``: -9.1 ps at SS, hold +4.0 ps at FF). The ECO round therefore
+reroutes only the nets it changes again, and mends only slew and hold that are over their limits; the routing
+stage repairs slew on global routes with a margin of 40%, so that few nets are left for the round
+(``route-11``).
+
+With a margin of 40% on global routes the repair's buffers cost 103 ps of setup (``route-11``: -103.2 ps after
+repair), so that was dropped too. The final layout is ``route-12``, the routing stage and ECO round of
+``route-6`` rebuilt from commit 2880877, which reproduced ``route-6`` exactly: +7.0 ps at SS (``bist`` +5.7
+ps), hold +14.9 ps at FF, no router fault, and the same eight slew pins in the flow's own report:
+
+.. code-block:: text
+
+   load_slew15127/A                      320.00  442.06 -122.06 (VIOLATED)
+   lane[2].u_lane.scored_chain[40]$_DFF_P_/D  320.00  433.25 -113.25 (VIOLATED)
+   rebuffer6214/A                        320.00  406.17  -86.17 (VIOLATED)
+   _070828_/A2                           320.00  367.95  -47.95 (VIOLATED)
+
+The cause under all of these runs is the spread of lane 2, which the placer lays along the notch and over the
+bank tier, far from the other lanes' compact areas (``doc/placement.png``). Lane placement guides were tried
+early and left off because they tripled the wire (Placement record); guides that follow the arrangement the
+placer itself chooses for the other lanes were not tried.

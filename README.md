@@ -9,102 +9,126 @@ survivors of two block rows, and an 8-bit register ring carries configuration, s
 
 ![Layout](doc/layout.png)
 
-The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed layout of run `route-4` at
-commit 5766492: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, the
+The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed release layout of run
+`route-12`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, the
 signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring interpolator.
+`doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same layout with the
+standard cells coloured by unit, the ten macros and the pins by interface.
 
-The placement picture `doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same
-layout with the standard cells coloured by unit, the ten macros and the pins by interface. Registers keep their RTL
-names, and the logic with generated names is assigned to the unit that most of the registers on its nets belong to.
+**The block is not signed off.** The full sign-off of the final layout (run `signoff-5`, layout `route-12`,
+commit 2880877) ended in `SIGNOFF FAIL retimer: 27 passed; failed: electrical`: six pins of long nets behind
+lane 2 are over the 320 ps slew limit at SS (worst 422 ps), three at TT and one at FF, in every mode. That item
+stands in `signoff/pending`. Timing, clocks, the power grid, IR drop, routing, DRC, LVS, equivalence, the RTL
+check, crossings, gatesim, coverage and mutants pass, and every one of the project's own checks passes on the
+final layout and netlist. The register clock gating is in (200 gates, 85.9% of the flip-flops behind a gate,
+58.3 mW against 69.5 mW before it), the outline is frozen and the pin order is a committed file.
 
-**The block signs off.** `make signoff` on the layout of commit 5766492 (run `signoff-2`) ended in `SIGNOFF
-PASS retimer: 28 passed` in every mode and corner, and every one of the project's own checks passed on the
-final layout and netlist. No item is pending, so there is no `signoff/pending`. The earlier full run
-(`signoff-1`, commit ce4f12a) failed on two routing faults, which the floorplan then removed; a clean
-`make signoff` in a fresh clone of commit b41d778 (`signoff-3`, 52 minutes) passed again with the same recorded
-figures (`runs/signoff.rst`). RTL freeze is declared below. What the sign-off and the checks leave out is listed under
-Known weaknesses.
+## Release 1.0
+
+Release 1.0 has not been made and no commit is tagged `v1.0`. Its run, `make release` (the sign-off at its
+release bars, where nothing may be open, compared with the figures that `signoff-5` recorded in
+`runs/signoff.csv`), cannot pass while the slew item is open, and was not run. Also open for the release: the
+DRC check has judged 107 of the die's 532 windows of the final layout (`runs/drc_windows.rst`), and no clean
+`make signoff` in a fresh clone has been compared with the recorded figures. Ready for it: the hand-off views
+and their check (`make views check-views`), the integration notes (Integration document), and the tool versions
+in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from run `signoff-2` (the full sign-off of `route-4`, commit 5766492) unless the row names another run.
-Runs and their records are in `runs/`. Timing and power figures that involve the SRAM macros rest on their
-typical-only Liberty and on the specification's power estimates, and are estimates.
+Figures from run `signoff-5` (the full sign-off of `route-12` at its release bars, commit 2880877) unless the row
+names another run. Runs and their records are in `runs/`. Timing and power figures that involve the SRAM
+macros rest on their typical-only Liberty and on the specification's power estimates, and are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff-2`, 5766492 |
-| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` +24.9 ps, `bist` +24.9 ps, `shift` +1,342.5 ps | `signoff-2`, 5766492 |
-| Setup at TT and FF | no negative slack | `func` and `bist` +235.8 (TT), +292.5 ps (FF) | `signoff-2`, 5766492 |
-| Hold, every mode | no negative slack | +31.4 (SS), +22.3 (TT), +14.0 ps (FF) | `signoff-2`, 5766492 |
-| Placed setup at SS, `func` and `bist` | no worse than -47 ps | +49.3 ps, TNS 0 | `place-3`, 5766492 |
-| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-2` bench, 5766492 |
-| Lanes | 3 to 5, nearest 50,000 placed instances with a modelled ratio of at most 1.20 | 4 | `runs/trial_synthesis.rst` |
-| Cells after synthesis | at most 100,000 | 50,982 | `signoff-2`, 5766492 |
-| Placed instances | about 50,000 | 58,383 cells (the ten macros apart); 62,515 components with taps and macros | `signoff-2`, `place-3` |
-| Utilization over the L at the start of placement | 53% | 53.05% | `place-3`, 5766492 |
-| Outline | 3:2 rectangle less its north-east quarter | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-2`, 5766492 |
-| SLVT share of instances | at most 28% | 4.21% | `signoff-2` own check, 5766492 |
-| Static IR drop at the workload's power, worst rail | 2.4% | 1.59% (VSS, 11.1 mV); VDD 0.99% (6.9 mV) | `signoff-2`, 5766492 |
-| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.37%, VSS 2.21% of the slow corner's 0.63 V | `signoff-2` own check, 5766492 |
-| Power at the workload | none | 69.5 mW (macros 39.8 mW), an estimate | `signoff-2`, 5766492 |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules; LVS pass | `signoff-2`, 5766492 |
-| Bench coverage | 90% of lines and branches | 98.8% of lines, 98.8% of branches | `signoff-2`, 5766492 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | `signoff-2`, 5766492 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, electrical failed (slew, pending) | `signoff-5` |
+| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +20.2 ps, `shift` +4,967.5 ps | `signoff-5` |
+| Setup at TT and FF | no negative slack | `func` and `bist` +244.6 (TT), +291.4 ps (FF) | `signoff-5` |
+| Hold, every mode | no negative slack | +38.1 (SS), +21.7 (TT), +14.7 ps (FF) | `signoff-5` |
+| Slew, capacitance, fanout | Liberty's limits | 6 pins over 320 ps at SS (worst 422 ps), 3 at TT, 1 at FF | `signoff-5` |
+| Register clock slew | at most 60 ps at TT | 45.5 ps | `signoff-5` |
+| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-5` bench |
+| Lanes | 3 to 6, nearest 50,000 placed instances | 4 (the lookup model gives 1.153 at six lanes) | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
+| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-5` |
+| Placed instances | about 50,000 | 61,905 cells (the ten macros apart), 62,777 with taps and fill left out of the count of cells in the netlist | `signoff-5`, `make clock-gating` |
+| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-5` own check |
+| Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-12` |
+| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-5` goals |
+| SLVT share of instances | at most 28% | 9.57% | `signoff-5` own check |
+| Static IR drop at the workload's power, worst rail | 2.4% | 1.41% (VSS, 9.9 mV); VDD 0.85% (5.9 mV) | `signoff-5` |
+| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.18%, VSS 1.96% of the slow corner's 0.63 V | `signoff-5` own check |
+| Power at the workload | none | 58.3 mW (macros 39.8 mW), an estimate; 69.5 mW before the gating | `signoff-5`, `signoff-2` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows); LVS pass | `signoff-5` |
+| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-5` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-5` |
 
 The figures of every run are in `runs/runs.rst`; `runs/signoff.csv` holds the figures that the sign-off command
-recorded for `signoff-2`.
+recorded for `signoff-5`.
 
 ## Sign-off
 
 `make signoff` builds the design from the checkout to GDS (synthesis, floorplan, power grid, placement, clock
-tree, routing, the ECO round, the final DEF, netlist and GDS), runs the sign-off command in full on it (modes
-`func`, `shift`, `bist`; corners SS, TT, FF; configuration `signoff/retimer.toml`, which includes the locked
-limits `signoff/retimer.limits.toml` and the bump feed points `signoff/power_sources.toml`), and then the
-project's own checks on the final layout and netlist. It fails when either fails. Items that still fail stand in
+tree, routing, the ECO round, the final DEF, netlist, GDS and timing views), runs the sign-off command in full on
+it (modes `func`, `shift`, `bist`; corners SS, TT, FF; configuration `signoff/retimer.toml`, which includes the
+locked limits `signoff/retimer.limits.toml` and the bump feed points `signoff/power_sources.toml`), and then the
+project's own checks on the final layout and netlist. It fails when either fails. `make release` does the same
+with the sign-off command's release bars, where nothing may be open. Items that still fail stand in
 `signoff/pending`, one row each with the figure and the run that measured it.
 
-`signoff-2` (`runs/signoff.rst`) passed `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`,
-`equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `drc`,
-`lvs`, `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` and
-`goals`; `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels`, `faults` and `record` did
-not apply. It took 44 minutes with eight jobs.
+The project's own checks (`make check-*` and the others below, each seen to fail on the inputs in
+`tests/cases/`):
 
-The project's own checks (`make check-*`, each seen to fail on the inputs in `tests/cases/`):
-
-| Check | Target | Result in `signoff-2` |
+| Check | Target | Result in `signoff-5` |
 |---|---|---|
 | `check-scan`: shift through every chain of `final.v` | 8 chains, a pattern in and out | 8 chains, 12,081 registers, 256 bits each, 0 mismatches |
 | `check-xprop`: four-state run after reset (R1) | no control output unknown | 1,927 samples of the core outputs, 178 of `ring_out_valid`, 0 unknown |
 | `check-bist`: BIST through the ring on `final.v` (R5) | passes, and fails on a stuck bit | passes; fails on macro 9 and on macro 4 with bit 37 stuck |
-| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.37%, VSS 2.21%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
-| `check-slvt` | 28% of instances | 4.21% |
-| `check-floorplan` | 53% start utilization, keep-outs, pin sides, macros, chains, layers | all pass |
+| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.18%, VSS 1.96%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
+| `check-slvt` | 28% of instances | 9.57% |
+| `check-floorplan`: outline, keep-outs, pins held to `flow/pins.txt`, macros, chains, layers | 53% start utilization within half a point | all pass, 53.42% |
 | `check-power-sources` | feed points equal to a fresh generation from the bumps | equal (8 VDD, 8 VSS bumps, 216 points) |
+| `check-views`: LEF, both Liberty views, netlist, pin order, constraints | every port and pin matches | 242 pins match; 153 setup, 151 hold and 85 clock-to-output arcs |
+| `clock-gating` | count of gates and gated flip-flops | 200 gates, 10,374 of 12,081 flip-flops |
+| `x-sites` (in CI): x of the RTL at a compare point | none | 0 compare point bits (CI at the landing commit) |
 
 There is one level, so flat timing across a hierarchy does not apply to this block.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 312374c, the last commit that changed `rtl/` or `sim/`. The layout runs
-`route-1` to `route-4` and the sign-off runs `signoff-1` and `signoff-2` called for no RTL change: every change
-since was to the floorplan, the power grid and the flow. The frozen outline is 273.024 x 181.980 um (die of
-49,685 um^2), an L of 37,264 um^2, with 4 lanes. From now on an RTL change needs a reason from a report, a
-review or a failing test. Commit c734345 adds only the assertions of the credit reads' range
-(`runs/equivalence_x.rst`), and synthesis gives the same netlist.
+RTL freeze was declared at commit 312374c. After the first full pass, the register clock gating changed the RTL
+again, for the reason given in the design review (G1 to G4) and with the same kind of review of the change:
+commits 3bd7503 and e35081b (the gates), the assertions of 1151e2e and c734345, and 59dc277 (packed arrays for
+the gated registers, which the sign-off's reading of the RTL needs, and the credit-read assertions with their
+antecedents). 59dc277 is the last commit that changed `rtl/` or `sim/`, and the freeze stands there. The frozen
+outline is 273.024 x 181.980 um (die of 49,685 um^2, the locked goal's bound), an L of 37,264 um^2, with 4
+lanes, and the pin order is `flow/pins.txt`. From now on an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Known weaknesses
 
-- Three control mutants survive the bench (17 of 20 are killed, against a bar of 14), and no test kills them
-  yet. `rtl/field_bank.sv:164` (`queue_count[l] == 2'd2` stuck at 1) also writes the second queue entry when
-  the queue holds one record and is served, where that entry is unused, so by this reading it changes no
-  output. `rtl/trajectory_buffer.sv:99` (macro 2's write enable stuck at 1) turns each read of that macro
-  into a read and a write of the same word; it shows only with a macro model whose read data is not valid after
-  a write, which is not the model that the sign-off bench uses. `rtl/field_bank.sv:107` (the round-robin
-  priority update stuck off) leaves fixed priority, which the interface does not see, since it leaves the
-  order of two lanes on one bank free; the bench may not look inside the design, so the test that would
-  catch it is an RTL assertion of the round-robin order in `field_bank`, which is not written.
-- Sign-off's `rtl` check rests 89 of 37,464 compare points on 20,000 random cycles rather than on a proof, and
+- One mutant over all modules survives, and two in control logic (29 of 30 and 18 of 20 caught, run
+  `mutants-2` at commit d8ce783, where the bars are 26 and 14). `rtl/ingest.sv:419` inverts `next_pair` where
+  it is read, the register's own update included, so the pointer toggles in every cycle without a row start and
+  holds when a row starts. Every row still goes to a pair that `pair_busy` shows free, and the pair travels with
+  the row, so every result keeps its value and its order; only a row that waits for a pair can start a cycle
+  later (37,738 cycles against 37,686 in the workload run). The bench checks values, order and the block
+  interval ratio, not the cycle of each result. The two control survivors, `rtl/field_bank.sv:175` (the write
+  of the second queue entry with two queued stuck off) and `rtl/field_bank.sv:174` (its count compare stuck at
+  1), cannot change an output: a lane holds two credits for each bank and a credit returns only after the bank
+  has granted the request, so a request never arrives while its queue holds two, and the second entry is read
+  only after a write that fills it. The sign-off's mutant check runs the RTL without its assertions, so the
+  assertions that state these rules (`round_robin`, `queue_room`, `write_source`) are not counted there, though
+  the bench runs them on every change.
+- The release layout does not sign off on slew: eight pins of long nets behind lane 2 end at up to 442 ps
+  against the Liberty's 320 ps at SS in the flow's own report (`signoff-5`: 6 pins at SS, worst 422 ps). The placer spreads lane 2 along the
+  notch and over the bank tier; attempts to repair the slews in the routing stage or the ECO round cost setup
+  or left the router cycling (`runs/closure.rst`). Guides that hold lane 2 to a compact area were not tried.
+- The clean `make signoff` in a fresh clone of the release commit, which would compare its figures with
+  `runs/signoff.csv`, was not run: the release run `release-1` ended too late in the working session for a
+  second full sign-off.
+- The gating costs about 2,000 hold cells: gated branches reach their registers earlier at FF, and the scan
+  links and port paths that cross between branches need delay (`runs/gating.rst`).
+- Sign-off's `rtl` check rests 97 of 37,464 compare points on random simulation rather than on a proof, and
   the equivalence checks compare only with `scan_en` and `test_mode` at 0.
 - The `bist` mode's multicycle paths from the BIST select (`constraints/bist.sdc`) are not proved by the
   sign-off command; they rest on the RTL assertions `enable_after_select` in `field_bank` and
@@ -112,22 +136,26 @@ review or a failing test. Commit c734345 adds only the assertions of the credit 
 - The SRAM macros have typical-only Liberty, no layout and the specification's power estimates: their timing,
   power and IR figures are estimates, and GDS and LVS hold them as black boxes. One set of extraction rules
   serves all corners. Glitch power is left out.
-- The DRC deck ran on 107 of the die's 532 windows; 161,850 markers in 14 rules that stock blocks break too are
-  not judged.
+- The DRC deck judges a sample of the die's 532 windows in each run; 164,762 markers in 14 rules that stock
+  blocks break too are not judged.
 - The project's IR check takes 3% of the slow corner's supply (0.63 V) as its bar, a stricter reading than 3% of
   the nominal 0.7 V; it scales the static sign-off drop, with ideal supplies at the bump points.
+- The flow times the ports against a clock reference that it takes with both corners loaded, which at FF came
+  22 ps later than the sign-off's behind the gated tree; paths from input ports get a delay cell while their
+  hold slack in the flow is under 25 ps to cover it.
 
 ## Hand-off views
 
-`make gds views` writes, in `build/pnr/`: `final.gds` (the cells' layouts merged in by KLayout, the SRAM macros
-as their LEF abstracts, since the kit has no layout of them), `final.def`, `final.v` (netlist without taps and
-fill), `final.lef` (abstract, obstructed on M1 to M9 over the L but for the pins, the notch free, the L on the
+`make gds views` writes, in `build/pnr/`: `final.gds` (the cells' layouts merged in by KLayout; the SRAM macros
+are empty cells, since the kit has no layout of them), `final.def`, `final.v` (netlist without taps and fill),
+`final.lef` (abstract, obstructed on M1 to M9 over the L but for the pins, the notch free, the L on the
 `OVERLAP` layer), `final.sdc`, `final_shift.sdc` and `final_bist.sdc` (the `func`, `shift` and `bist`
 constraints after the clock tree), `final_ss.spef` and `final_ff.spef` (one set of extraction rules serves both
 corners), `retimer_ss.lib` and `retimer_ff.lib` (timing views of the `func` mode at the corner's own operating
 conditions, each written in a session with only its own corner loaded, from constraints without the driving
-cells), and `pin_order.txt` (every signal pin with its edge, layer and position). The Integration document
-describes them.
+cells), and `pin_order.txt` (every signal pin with its edge, layer and position, as placed from
+`flow/pins.txt`). `make check-views` holds them to each other; the Integration document describes them.
+
 
 ## Building
 
