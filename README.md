@@ -166,7 +166,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the x-sites proof of the RTL
 (`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
-against the RTL and the floorplan check (`checks/floorplan_check.py`), in 12.6 minutes at commit 70d64ba
+against the RTL and the floorplan check (`checks/floorplan_check.py`), in 14.0 minutes at commit 3c5834e
 (fresh clone, empty HOME). It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
