@@ -50,7 +50,7 @@ macros rest on their typical-only Liberty and on the specification's power estim
 | Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-5` bench |
 | Lanes | 3 to 6, nearest 50,000 placed instances | 4 (the lookup model gives 1.153 at six lanes) | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
 | Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-5` |
-| Placed instances | about 50,000 | 61,905 cells (the ten macros apart), 62,777 with taps and fill left out of the count of cells in the netlist | `signoff-5`, `make clock-gating` |
+| Placed instances | about 50,000 | 61,905 cells in the final netlist (the ten macros apart); 62,777 placed cells by the sign-off's count | `signoff-5`, `make clock-gating` |
 | Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-5` own check |
 | Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-12` |
 | Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-5` goals |
