@@ -1,5 +1,7 @@
 SYNTH := gatesyn
 PNR = laypnr -exit -no_init -threads $(THREADS)
+# router-specific steps that the layout stages call by a neutral name
+PNR_HOOKS := tools/pnr_hooks.tcl
 EQUIV := eqcheck
 SIM := poppy
 
