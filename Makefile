@@ -27,7 +27,7 @@ BENCH_JOBS ?= 12
 
 PIN_ORDER ?= flow/pins.txt
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER)
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
 
 .PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
@@ -339,7 +339,7 @@ check-views:
 # a scripted ECO round on the routed database for the last violations
 eco: $(PNR_DIR)/6_eco.odb
 
-$(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/eco.tcl $(BACK_END) FORCE
+$(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/eco.tcl $(PNR_HOOKS) $(BACK_END) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha

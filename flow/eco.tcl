@@ -33,90 +33,10 @@ proc layout_state {} {
 }
 
 # repair
-remove_fillers
-set before [layout_state]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
 # On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
 set setup_margin 0
 set hold_margin 5
 set slew_margin 15
-global_route -start_incremental
-# Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
-# extraction gives some long nets more than this one.
-set constant_trees {}
-foreach entry [constant_ports] {
-  set cells [buffer_tree [get_nets -of_objects [lindex $entry 0]]]
-  if {[llength $cells]} {
-    unset_dont_touch $cells
-    lappend constant_trees [lindex $entry 0]
-  }
-}
-with_constants_free {
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-}
-foreach port $constant_trees {
-  set_dont_touch [buffer_tree [get_nets -of_objects $port]]
-}
-repair_timing -setup -setup_margin $setup_margin
-# hold repair may use the kit's delay cells, as after the tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-# Cells that the repair left alone are locked, so that legalizing moves only new and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets whose pins changed or moved lose their wires and are routed again
-set after [layout_state]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-# so do the signal nets that the routing stage left with a violation
-set drc_nets {}
-set report [open $report_dir/route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && $name ni $drc_nets} {
-      lappend drc_nets $name
-    }
-  }
-}
-close $report
-foreach name $drc_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "eco: $touched nets to route again, [llength $drc_nets] of them for the routing stage's violations"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-
-# Fill goes in ahead of detailed routing, as in the routing stage, so that the router sees the decap cells.
 # The platform's fill cells in every threshold voltage, since each gap is filled to the implant beside it.
 set fill_cells {}
 foreach vt {R L SL} {
@@ -124,12 +44,115 @@ foreach vt {R L SL} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-global_connect
+remove_fillers
+set routing_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]]
+switch $eco_repair {
+  routed {
+    # The router's repair on the routed database: it extracts, repairs slew, capacitance, setup and hold, routes
+    # the changed nets, extracts again and takes back a round that makes things worse. Fill goes in after it,
+    # into the gaps that the repair left; fill cells carry no signal pins.
+    if {[info procs routed_repair] eq ""} {
+      fail "eco_repair routed needs the router's routed repair, and no hook file provides routed_repair"
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    routed_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin $slew_margin $routing_args
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+  }
+  incremental {
+    set before [layout_state]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    # Slew and capacitance first, with the case analysis lifted as in the earlier stages, since sign-off's
+    # extraction gives some long nets more than this one.
+    set constant_trees {}
+    foreach entry [constant_ports] {
+      set cells [buffer_tree [get_nets -of_objects [lindex $entry 0]]]
+      if {[llength $cells]} {
+        unset_dont_touch $cells
+        lappend constant_trees [lindex $entry 0]
+      }
+    }
+    with_constants_free {
+      repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    }
+    foreach port $constant_trees {
+      set_dont_touch [buffer_tree [get_nets -of_objects $port]]
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    # hold repair may use the kit's delay cells, as after the tree
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+    # Cells that the repair left alone are locked, so that legalizing moves only new and resized ones.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+          && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # nets whose pins changed or moved lose their wires and are routed again
+    set after [layout_state]
+    set touched 0
+    dict for {name pins} $after {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+      }
+    }
+    # so do the signal nets that the routing stage left with a violation
+    set drc_nets {}
+    set report [open $report_dir/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && $name ni $drc_nets} {
+          lappend drc_nets $name
+        }
+      }
+    }
+    close $report
+    foreach name $drc_nets {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+    puts "eco: $touched nets to route again, [llength $drc_nets] of them for the routing stage's violations"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+    # Fill goes in ahead of detailed routing, as in the routing stage, so that the router sees the decap cells.
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$routing_args -verbose 1
+    global_connect
+  }
+  default {
+    fail "eco_repair $eco_repair is neither routed nor incremental"
+  }
+}
 
 write_db $build_dir/6_eco.odb
 

@@ -54,3 +54,5 @@ set scan_leaf_fanout 32
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# the last violations: the router's repair on the routed database (routed), or the scripted incremental round
+set eco_repair routed

@@ -19,6 +19,11 @@ file mkdir $build_dir $report_dir
 
 set_thread_count $thread_count
 
+# the router's own steps, by neutral names, where the tool set provides them
+if {[env_or PNR_HOOKS ""] ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # libraries
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
