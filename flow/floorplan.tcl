@@ -380,13 +380,11 @@ write_pin_order $build_dir/pin_order.txt
 source $flow_dir/scan_insert.tcl
 
 # lane areas
-# The lanes' areas are kept on the block for the power grid. With placement_guides set, lane and west-strip
-# registers are also held to them; the placer holds a group's registers inside its box and lets other cells in.
-# Only registers keep their names in the netlist, so the logic follows its registers.
+# The lanes' areas of the Specification's first floorplan are kept on the block as bands for the power grid,
+# which is denser under them. The placement guides below are separate from these bands.
 set flop_area 0.0
 set lane_area [dict create]
 set lane_members [dict create]
-set strip_members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^SDFH} [$master getName]]} continue
@@ -399,56 +397,23 @@ foreach inst [$block getInsts] {
       set area [expr {$area + [dict get $lane_area $lane]}]
     }
     dict set lane_area $lane $area
-  } elseif {[regexp {^(u_ingest|u_ring|u_sync|u_bist|u_core_reset|u_ring_reset)\.} $name]} {
-    lappend strip_members $inst
   }
 }
+# a lane's cell area is estimated as its share of the flip-flop area times the whole netlist's cells per
+# flip-flop area
 set logic_factor [expr {$flop_area > 0 ? ($cell_area + $scan_growth) / $flop_area : 1.0}]
 
-proc lane_box {name box lanes} {
-  global block lane_members placement_guides
-  lassign $box x0 y0 x1 y1
-  odb::dbStringProperty_create $block $name [join $box]
-  set members {}
-  foreach lane $lanes {
-    lappend members {*}[dict get $lane_members $lane]
-  }
-  if {$placement_guides} {
-    make_guide $name $box $members
-  }
-  puts [format "%s: lanes %s in %.1f %.1f %.1f %.1f" $name $lanes $x0 $y0 $x1 $y1]
-}
-
-proc make_guide {name box members} {
-  global block
-  if {![llength $members]} return
-  lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-}
-
-proc lanes_area {lanes} {
-  global lane_area logic_factor guide_density
+proc lanes_area {lanes density} {
+  global lane_area logic_factor
   set total 0.0
   foreach lane $lanes {
-    set total [expr {$total + [dict get $lane_area $lane] * $logic_factor / $guide_density}]
+    set total [expr {$total + [dict get $lane_area $lane] * $logic_factor / $density}]
   }
   return $total
 }
 
-set north_lanes {}
-set east_lanes {}
-foreach lane [lsort -integer [dict keys $lane_members]] {
-  if {$lane in {2 3}} {
-    lappend east_lanes $lane
-  } else {
-    lappend north_lanes $lane
-  }
-}
+set north_lanes {0 1}
+set east_lanes {2 3}
 switch $tier_form {
   south_strip {
     set north_right [expr {$buffer_x - $macro_halo}]
@@ -466,14 +431,142 @@ switch $tier_form {
     set east_left [expr {$buffer_x + 2 * $buffer_pair_width + $macro_halo}]
   }
 }
+set band_density 0.60
 set north_width [expr {$north_right - $west_strip}]
-set north_height [expr {min([lanes_area $north_lanes] / $north_width, $die_height - $north_floor)}]
-lane_box lanes_north [list $west_strip [expr {$die_height - $north_height}] $north_right $die_height] $north_lanes
+set north_height [expr {min([lanes_area $north_lanes $band_density] / $north_width, $die_height - $north_floor)}]
 set east_height [expr {$corner_y - $row_height}]
-set east_width [expr {min([lanes_area $east_lanes] / $east_height, $die_width - $east_left)}]
-lane_box lanes_east [list [expr {$die_width - $east_width}] 0 $die_width $east_height] $east_lanes
-if {$placement_guides} {
-  make_guide west_strip [list 0 0 $west_strip $die_height] $strip_members
+set east_width [expr {min([lanes_area $east_lanes $band_density] / $east_height, $die_width - $east_left)}]
+foreach {name box} [list \
+    lanes_north [list $west_strip [expr {$die_height - $north_height}] $north_right $die_height] \
+    lanes_east [list [expr {$die_width - $east_width}] 0 $die_width $east_height]] {
+  odb::dbStringProperty_create $block $name [join $box]
+  puts [format "grid band %s: %.1f %.1f %.1f %.1f" $name {*}$box]
+}
+
+# lane placement guides
+# Each lane's cells are held to a box of their own. The router's placer keeps every cell outside a group out of
+# the group's box, whatever the region type, so a box that held only a lane's registers kept the lane's logic
+# out of it and tripled the wire. A guide therefore takes the whole lane: its registers by name, and each logic
+# cell with a generated name by the lane that most of the named cells on its nets belong to (clock and scan
+# pins and nets of more than guide_net_pins pins left out), round by round until no cell changes. A box is
+# sized from the lane's cell area at guide_density and spans the width of the free area it stands in, at a
+# height given as a share from its south end (0) to its north end (1) (lane_guides in the settings). The free areas are the core west of the bank
+# tier and the core east of it, under the notch.
+set unit_of [dict create]
+set anchored 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set name [$inst getName]
+  if {[regexp {^lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+    dict set unit_of $name lane$lane
+    incr anchored
+  } elseif {[regexp {^(u_\w+|bank\\?\[\d+\\?\])\.} $name -> unit]} {
+    dict set unit_of $name $unit
+    incr anchored
+  }
+}
+set neighbours [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK SE SI clk}} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend members [$inst getName]
+  }
+  if {[llength $members] < 2 || [llength $members] > $guide_net_pins} continue
+  foreach member $members {
+    if {![dict exists $unit_of $member]} {
+      dict lappend neighbours $member {*}$members
+    }
+  }
+}
+set pending [lsort -unique [lmap name [dict keys $neighbours] {
+  expr {[dict exists $unit_of $name] ? [continue] : $name}
+}]]
+set rounds 0
+while {[llength $pending]} {
+  incr rounds
+  set votes [dict create]
+  foreach name $pending {
+    set count [dict create]
+    foreach other [dict get $neighbours $name] {
+      if {$other ne $name && [dict exists $unit_of $other]} {
+        dict incr count [dict get $unit_of $other]
+      }
+    }
+    if {[dict size $count]} {
+      dict set votes $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    }
+  }
+  if {![dict size $votes]} break
+  dict for {name unit} $votes {
+    dict set unit_of $name $unit
+  }
+  set pending [lmap name $pending {expr {[dict exists $votes $name] ? [continue] : $name}}]
+}
+set lane_cells [dict create]
+set lane_cell_area [dict create]
+dict for {name unit} $unit_of {
+  if {![regexp {^lane(\d+)$} $unit -> lane]} continue
+  set inst [$block findInst $name]
+  dict lappend lane_cells $lane $inst
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[dict exists $lane_cell_area $lane]} {
+    set area [expr {$area + [dict get $lane_cell_area $lane]}]
+  }
+  dict set lane_cell_area $lane $area
+}
+puts [format "lane guides: %d named cells; cells by their nets in %d rounds, %d left to no unit" $anchored \
+  $rounds [llength $pending]]
+
+set free_areas [dict create]
+if {$tier_form eq "south_strip"} {
+  dict set free_areas west [list $core_margin_x $core_margin_y [expr {$tier_x - $macro_halo}] \
+    [expr {$die_height - $core_margin_y}]]
+  dict set free_areas east [list $east_left $core_margin_y [expr {$die_width - $core_margin_x}] \
+    [expr {$corner_y - $core_margin_y}]]
+}
+set guide_report {}
+foreach {lane area_name end} $lane_guides {
+  if {![dict exists $lane_cells $lane]} {
+    fail "lane guide for lane $lane, which has no cells"
+  }
+  if {![dict exists $free_areas $area_name]} {
+    fail "lane guide for lane $lane names the free area $area_name, not one of [dict keys $free_areas] of\
+      the $tier_form floorplan"
+  }
+  lassign [dict get $free_areas $area_name] x0 y0 x1 y1
+  set need [expr {[dict get $lane_cell_area $lane] / $guide_density}]
+  set height [expr {$need / ($x1 - $x0)}]
+  if {![string is double -strict $end] || $end < 0 || $end > 1} {
+    fail "lane guide for lane $lane: position $end is not a share from 0 (south end) to 1 (north end)"
+  }
+  set bottom [expr {$y0 + $end * ($y1 - $y0 - $height)}]
+  set y1 [expr {$bottom + $height}]
+  set y0 $bottom
+  set box [list $x0 $y0 $x1 $y1]
+  foreach {other other_box} $guide_report {
+    lassign $other_box ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+      fail [format "lane guides %s and %s overlap: the %s area is too small for both at density %.2f" \
+        $lane $other $area_name $guide_density]
+    }
+  }
+  lappend guide_report $lane $box
+  set region [odb::dbRegion_create $block lane_guide_$lane]
+  $region setRegionType $guide_type
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region lane_guide_$lane]
+  foreach inst [dict get $lane_cells $lane] {
+    $group addInst $inst
+  }
+  puts [format "lane guide %s: %d cells (%d registers) of %.0f um2 at density %.2f, in %.1f %.1f %.1f %.1f" \
+    $lane [llength [dict get $lane_cells $lane]] [llength [dict get $lane_members $lane]] \
+    [dict get $lane_cell_area $lane] $guide_density {*}$box]
 }
 
 # report

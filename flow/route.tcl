@@ -68,6 +68,14 @@ report_scenes repaired $report_dir/route_slack.txt
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_limits.txt
 
+# A trial of a floorplan or placement setting is judged on the repaired global routes: with STOP_AFTER set to
+# global_route the stage writes that database and ends before detailed routing.
+if {[env_or STOP_AFTER ""] eq "global_route"} {
+  write_db $build_dir/5_global_route.odb
+  puts "route: stopped after global routing (STOP_AFTER)"
+  exit
+}
+
 # Detailed routing is started only on a clean global route with setup nearly met. The router stops by itself
 # where an edge lacks tracks; edges that only eat into the reserve are counted here for the record.
 proc marker_count {file} {

@@ -40,9 +40,15 @@ set pin_edge_margin 2.0
 set pin_min_tracks 4
 
 # floorplan: lane areas
-set placement_guides 0
-set guide_density 0.60
+# the power grid's dense bands, from the first floorplan
 set west_strip 12.0
+# placement guides: lane, free area (west or east of the bank tier), end of that area
+set lane_guides {0 west 1.0 2 west 0.65 3 west 0.0 1 east 1.0}
+set guide_density 0.60
+# region type of the guides (the placer keeps other cells out of a guide's box whatever the type)
+set guide_type SUGGESTED
+# nets of more pins than this give a logic cell no lane
+set guide_net_pins 40
 
 # placement
 set place_density_floor 0.50
