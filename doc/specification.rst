@@ -392,9 +392,41 @@ Below 165.8 um no legal arrangement exists at 53%. The south-strip width is thre
 um) and three 12 um channels, ``100.3 + 36 = 136.3`` um. The 171 um threshold is the height at which that
 strip and the trajectory buffer above the corner both fit.
 
-Lanes 0 and 1 stand at the west leg's north end and lanes 2 and 3 at the south leg's east end, under their own
-bumps. A fifth lane stands beside lanes 0 and 1. The ingest, ring node and BIST engine stand in the west strip
-beside the west edge.
+Each lane's cells stand in a box of their own, sized from the lane's cell area after scan insertion at 60%
+density and spanning the width of a free area of the core: the area west of the bank tier (x 0.2 to 67.2 um) or
+the area east of it, under the notch (x 205.7 to 272.8 um). The floorplan stage gives a box a lane's registers
+by name and each logic cell by the lane of the named cells on its nets, since the placer keeps every other cell
+out of a box. Each lane reads all six banks and writes the trajectory buffer, whose write data enter between its
+two columns of macros; lanes 1 and 2 together east of the tier would need more tracks across the tier than it
+has (Lane areas record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Cell area
+     - Box (x, y in um)
+     - Place
+   * - 0
+     - 1,448 um^2
+     - 0.2 to 67.2, 145.7 to 181.7
+     - west area, north end
+   * - 2
+     - 1,468 um^2
+     - 0.2 to 67.2, 94.5 to 131.0
+     - west area, at 0.65 of its free height
+   * - 3
+     - 1,504 um^2
+     - 0.2 to 67.2, 0.3 to 37.7
+     - west area, south end
+   * - 1
+     - 1,474 um^2
+     - 205.7 to 272.8, 54.1 to 90.7
+     - east area, north end, nearest the trajectory buffer
+
+A fifth lane would take the east area's south end. The ingest, ring node and BIST engine have no box: the
+ingest stands beside its input pins between the boxes of lanes 2 and 3, and the ring node and BIST engine
+along the north edge of the bank tier.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +518,9 @@ bump is given to sign-off as source points on the M9 straps under its 16 um pad.
 
 The grid has M1 and M2 follow-pin rails, M5 and M6 straps, M7 straps, and a wide M8 and M9 mesh. The macros'
 M4 supply pins join M5 straps over them. The M5 to M7 straps are thinner in the bank tier's channels and over
-the crossbar paths, and dense over the lanes.
+the crossbar paths, and dense in two bands, x 12 to 80 um over the west leg's north part and x 219.7 to 273 um
+in the east; these follow the first floorplan's lane areas and were kept when the lane boxes moved, and they
+cover most of lanes 0 and 2 and the east part of lane 1's box.
 
 Budgets
 -------
@@ -507,7 +541,8 @@ Budgets
      - at most 0.45 ns of wire, queue bypass, arbiter and multiplexer into the SRAM's 0.05 ns setup
      - pipeline
    * - lane to farthest bank
-     - about 220 um from a lane region's centre, 350 um from its far corner
+     - about 275 um from a lane box's centre to the nearest pin edge of the farthest bank (lane 0 to bank 5),
+       330 um from its far corner
      - floorplan
    * - static IR drop
      - 2.4% per rail at the workload's power, which is 3% at 1.25 times that power

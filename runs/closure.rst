@@ -67,3 +67,25 @@ The cause under all of these runs is the spread of lane 2, which the placer lays
 bank tier, far from the other lanes' compact areas (``doc/placement.png``). Lane placement guides were tried
 early and left off because they tripled the wire (Placement record); guides that follow the arrangement the
 placer itself chooses for the other lanes were not tried.
+
+Lane areas and the routed repair (``route-12r``, ``route-13``)
+---------------------------------------------------------------
+
+Two further attempts went at the cause rather than the margins.
+
+The router's own repair on the routed database (``eco_repair routed``, the ECO stage of commit 8fb042e) was first
+run on the routed database of ``route-12`` (``route-12r``). In one round of 121 s it took the flow's setup at SS
+from -2.6 to +10.8 ps with hold at +14.9 ps (FF), and no pin was left over a limit by its own extraction. The
+sign-off's ``slack`` and ``electrical`` checks on that layout passed setup (+27.3 ps) and hold (+14.7 ps), and
+the slew pins at TT and FF, but left four pins at SS over the limit, now on scan-enable pins of lane 2's
+registers (370 ps at ``lane[2].u_lane.credit_count[1][1]$_DFF_P_/SE``). The repair's timer gives no slew to the
+nets that case analysis holds, so it neither sees nor mends these; the ECO stage leaves that tree as the
+routing stage repaired it.
+
+The lane areas of ``runs/lane_areas.rst`` (commit 2aa972f) then hold each lane's cells to a box of its own,
+with lane 2 between lanes 0 and 3 in the west. ``route-13`` is the full flow on them with the routed repair:
+global routes read -26.1 ps after repair (``route-12``: -41.3 ps), detailed routing +19.4 ps (-2.6 ps), and the
+ECO stage's one round +19.4 ps with no pin over a limit. The sign-off's ``slack`` and ``electrical`` checks on
+it (``route13_se``) passed every slew and capacitance item in every mode and corner, setup +24.3 ps at SS and
+hold +13.7 ps at FF, and reported that nothing failed under the pending slew row, which was then removed.
+

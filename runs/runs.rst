@@ -280,15 +280,42 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0
      - 0
      - 
+   * - ``lanes-none`` to ``lanes-h``
+     - 430e8e6 and the lane guides of 2aa972f (``lane_areas.rst``)
+     - placement, or global routing (``lanes-d``, ``lanes-g``, ``lanes-h``)
+     - ``lanes-g``: -26.1 (repaired)
+     - -53.3
+     - +36.6 (FF +15.2)
+     - 0 (1,192); ``lanes-d`` failed
+     - 
+     - 
+   * - ``route-12r``
+     - 8fb042e (the router's repair in the ECO stage) on the routed database of ``route-12``
+     - GDS, then sign-off slack and electrical
+     - +10.8
+     - 0
+     - +39.8 (FF +14.9)
+     - 0
+     - 0
+     - 
+   * - ``route-13``
+     - 2aa972f (lane areas, routed repair in the ECO stage)
+     - GDS
+     - +19.4 (bist +19.4)
+     - 0
+     - +36.9 (FF +14.2)
+     - 0 (1,192)
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-4`` and ``release-1``), ``pin_order.rst``
-(``place-4`` and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst``
-(``route-5a`` to ``route-12``), ``worst_paths.rst`` and ``timing_paths.rst`` (the worst paths of the release
-layout), ``drc_windows.rst`` (the windows judged over several sign-off runs), ``equivalence_x.rst``,
-``lookup_model.rst``, ``trial_synthesis.rst``.
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-6`` and ``release-1``), ``pin_order.rst`` (``place-4``
+and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
+``route-13``), ``lane_areas.rst`` (``lanes-none`` to ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
+(the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
+``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.
