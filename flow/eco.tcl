@@ -47,6 +47,80 @@ foreach vt {R L SL} {
 remove_fillers
 set routing_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]]
+
+# leaf buffers far from their loads
+# Legalizing after the clock tree can leave a leaf buffer far from the registers it clocks. In run signoff-6 a
+# BUFx4 51.9 um from its one register gave it 64.6 ps of clock slew at TT, against the limit of 60 ps; the next
+# farthest leaf, 45.5 um from its loads' centre, met the limit. A leaf buffer farther than leaf_reach from that
+# centre takes the tree's strongest buffer here, on the routed database, where only its own nets change: resized
+# in the tree stage instead, it moved the repair on global routes by 22 ps (run route-14).
+set leaf_reach 45.0
+set strong_clock_buffer BUFx12_ASAP7_75t_SL
+set far_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $loads]
+      || [[$driver getMaster] getName] eq $strong_clock_buffer} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set leaf 1
+  foreach inst $loads {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$leaf} continue
+  lassign [$driver getLocation] x y
+  set offset [um [expr {abs($sum_x / [llength $loads] - $x) + abs($sum_y / [llength $loads] - $y)}]]
+  if {$offset > $leaf_reach} {
+    puts [format "eco: clock buffer %s (%s) is %.1f um from its %d loads' centre" [$driver getName] \
+      [[$driver getMaster] getName] $offset [llength $loads]]
+    lappend far_leaves $driver
+  }
+}
+if {[llength $far_leaves]} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $far_leaves} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach driver $far_leaves {
+    replace_cell [get_cells [$driver getName]] $strong_clock_buffer
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach driver $far_leaves {
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$routing_args -verbose 1
+}
+puts "eco: [llength $far_leaves] leaf buffers far from their loads took $strong_clock_buffer"
 switch $eco_repair {
   routed {
     # The router's repair on the routed database: it extracts, repairs slew, capacitance, setup and hold, routes

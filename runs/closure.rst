@@ -89,3 +89,22 @@ ECO stage's one round +19.4 ps with no pin over a limit. The sign-off's ``slack`
 it (``route13_se``) passed every slew and capacitance item in every mode and corner, setup +24.3 ps at SS and
 hold +13.7 ps at FF, and reported that nothing failed under the pending slew row, which was then removed.
 
+One register's clock slew (``route-14``, ``route-15``)
+-----------------------------------------------------
+
+The full sign-off of ``route-13`` (``signoff-6``) failed only ``clocks``: the first stage of the core reset's
+synchronizer saw 64.6 ps of clock slew at TT against 60 ps. Its leaf buffer, ``clkbuf_leaf_7_ring_clk``, a
+BUFx4, stood 51.9 um from its one register after the tree stage's legalizing; the next farthest leaf buffer was
+45.5 um from its loads' centre and met the limit. At the tree stage 485 leaf buffers stand more than 10 um from
+their loads' centre, most of them behind register clock gates.
+
+Two trials in the tree stage came first. Joining each leaf buffer to the lane group of its loads (627 buffers)
+and giving the strongest buffer to every leaf buffer over 20 um from its loads (211) took the tree stage's
+repaired setup from +6.5 ps to -373.5 ps, and was dropped. Resizing only the two leaf buffers over 45 um
+(``route-14``) left the tree stage's figures unchanged, but the repair on global routes then ended at -47.8 ps
+(``route-13``: -26.1 ps), past the routing stage's bar of 5% of the period, and the stage stopped.
+
+The resizing therefore moved to the ECO stage (``route-15``), where it changes only the two buffers' own nets:
+each leaf buffer farther than 45 um from its loads' centre takes BUFx12, is legalized with every other cell
+locked, and its nets are routed again before the routed repair.
+

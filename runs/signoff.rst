@@ -272,3 +272,27 @@ The project's checks on the final layout and netlist, all passing: power sources
 floorplan (start utilization 53.42%), four-state reset (0 unknown), SLVT 9.57%, scan shift through all 8 chains
 (0 mismatches), BIST passes and fails on macro 9 and macro 4, IR at 1.25 times VDD 1.18% and VSS 1.96% of
 0.63 V, the views check, and the gating count (200 gates, 10,374 of 12,081 flip-flops).
+
+``signoff-6``: FAIL on one register's clock slew
+-----------------------------------------------
+
+Layout of run ``route-13`` (commit 2aa972f, lane areas and the routed repair), ``make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, 40 minutes (two DRC runs with other seeds beside it). Verdict::
+
+   SIGNOFF FAIL retimer (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The failing item::
+
+   FAIL  clocks       21 of 24 items passed
+         fail slew/func/TT: 64.625 ps (at most 60), u_sync.u_core_reset_sync.stage[0]$_DFF_P_/CLK;
+         1 of 12081 pins over
+         (alike in shift and bist)
+
+``electrical`` now passes all 19 items: no pin is over a slew or capacitance limit in any mode or corner. The
+one register over the clock slew limit is the first stage of the core reset's synchronizer, clocked by
+``clkbuf_leaf_7_ring_clk``, a BUFx4 that legalizing left 51.9 um from its one load (``route-14`` in
+``closure.rst``). Figures (``report.json``): setup at SS +24.3 ps in ``func`` and ``bist``, +1,280.7 ps in
+``shift``; hold +36.1 (SS), +24.5 (TT), +13.7 ps (FF); power 59.0 mW; IR drop 1.50% (10.5 mV, VSS); 63,170
+placed cells, 676 mm of wire, 767,302 vias; DRC 0 in 107 windows; mutants 29 of 30 and 18 of 20. The project's
+own checks all passed. Its record in ``runs/signoff.csv`` was replaced by that of the next full run.
