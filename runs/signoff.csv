@@ -5,17 +5,17 @@ retimer,bench_lanes,4
 retimer,bench_steady_end_ns,41017.2
 retimer,bench_steady_start_ns,5479.3
 retimer,block_interval_ratio,1.04683
-retimer,cell_area_um2,9356.67
+retimer,cell_area_um2,9422.31
 retimer,core_area_um2,49459.1
 retimer,die_area_um2,49684.9
 retimer,excepted_endpoints,2704
 retimer,exceptions,17
-retimer,hold_slack_ns,0.014697
+retimer,hold_slack_ns,0.013651
 retimer,max_delays_ns,10.943
 retimer,multicycles,23
 retimer,period_ns,0.943
-retimer,power_mw,58.2812
-retimer,setup_slack_ns,0.020197
+retimer,power_mw,59.0215
+retimer,setup_slack_ns,0.024247
 retimer,synth_cells,51943
 retimer,timed_endpoints,76654
-retimer,wire_length_um,644455
+retimer,wire_length_um,676169
