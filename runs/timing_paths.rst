@@ -4,17 +4,21 @@ Timing paths of the final layout
 Final layout
 ------------
 
-On the final layout of run ``route-12`` (commit 2880877, sign-off run ``signoff-5``) the core period is met
-at SS with +20.2 ps in ``func`` and ``bist``, and hold at FF with +14.7 ps. The generated record *Worst paths
-of the final layout* (``runs/worst_paths.rst``) lists the paths. The clock is now limited by the lane-to-bank
-request: the ten worst setup paths start at ``request_bank`` of lane 1, which the placer put at the east end of
-the block, and run through a bank's arbiter into the macro's address pins or the read-in-flight register of
-banks 0 to 3, in the middle of the south tier. They have 10 or 11 logic cells and 8 to 13 inverters and
-buffers, and the wire takes 6 to 8% of about 820 ps of data delay. This is the crossbar hop that the
-specification's cycle budget gives about 0.45 ns; the lanes' own logic, which limited ``signoff-2``, now has
-more slack. A faster clock would need lane 1 nearer the banks it reads (a floorplan change) or a register stage
-on the request path (an RTL change). The worst hold paths are scan links inside the ingest's write delay line,
-register to register with no cell between.
+On the final layout of run ``route-15`` (commit 55ce9d8, sign-off run ``signoff-7``) the core period is met at
+SS with +24.2 ps in ``func`` and ``bist``, and hold at FF with +13.7 ps. The generated record *Worst paths of
+the final layout* (``runs/worst_paths.rst``) lists the paths. The lane areas moved the crossbar hop: the two
+worst setup paths still start in lane 1, which now stands at the north end of the east area, but end in the
+banks nearest to it, bank 5's read-in-flight register (+24.2 ps, 11 logic cells, 13.2% of 852 ps in wire) and
+bank 4's macro address pins (+31.6 ps, 10 logic cells, 21.1% in wire), where in ``signoff-5`` they ended in
+banks 0 to 3. The next eight are inside lane 2, from ``scored_rank`` to ``context_chain`` (+35.0 to +38.5 ps,
+13 logic cells, 1% in wire): logic depth, not distance. The worst hold paths are scan links with no cell
+between, inside lane 0 (+13.7 ps), the ingest's write delay line (+14.1 ps) and bank 2.
+
+In ``signoff-5`` (``route-12``, commit 2880877) the ten worst setup paths started at ``request_bank`` of
+lane 1, at the east end of the block, and ran through a bank's arbiter into the macro's address pins or the
+read-in-flight register of banks 0 to 3 (+20.2 ps, 10 or 11 logic cells, 6 to 8% of about 820 ps in wire).
+This is the crossbar hop that the specification's cycle budget gives about 0.45 ns. A faster clock would need
+a register stage on the request path (an RTL change) or lanes nearer the banks they read.
 
 The rest of this record describes the layout of ``signoff-2``, before the clock gating.
 
