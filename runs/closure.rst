@@ -106,5 +106,12 @@ repaired setup from +6.5 ps to -373.5 ps, and was dropped. Resizing only the two
 
 The resizing therefore moved to the ECO stage (``route-15``), where it changes only the two buffers' own nets:
 each leaf buffer farther than 45 um from its loads' centre takes BUFx12, is legalized with every other cell
-locked, and its nets are routed again before the routed repair.
+locked, and its nets are routed again before the routed repair. In ``route-15`` the two leaf buffers
+(``clkbuf_leaf_7_ring_clk``, 50.8 um from its register, and ``clkbuf_leaf_2__013236_``, 45.5 um from its three
+registers' centre) took BUFx12; detailed routing of their nets ended without a fault, and the routed repair's one
+round kept setup at +19.4 ps and hold at +14.1 ps. Every other cell and wire is that of ``route-13``.
+
+The full sign-off of ``route-15``, ``signoff-7`` (commit 55ce9d8), gave ``SIGNOFF PASS retimer: 28 passed``:
+setup +24.2 ps at SS in ``func`` and ``bist``, hold +13.7 ps at FF, register clock slew 46.5 ps at TT, no pin
+over a slew or capacitance limit, and every own check passing (``signoff.rst``).
 

@@ -7,15 +7,111 @@ The sign-off's DRC runs the deck on a sample of the die's 532 windows (an even g
 counts the windows judged in all of them; it fails on a run without a verdict or window count
 (``tests/cases/drc_windows_unread``).
 
-On the final layout (``route-12``), run ``signoff-5`` judged 107 windows (20.1% of the die) with no
-violation; 164,762 markers lie in the 15 rules that stock blocks break too and are not judged::
+On the final layout (``route-15``, commit 55ce9d8) every run found no violation in the windows it judged. The
+full sign-off judges 107 windows with the default seed (``signoff-7``, ``signoff-8``, ``release-1`` and
+``release-2``, the same windows each time). After the machine was replaced, ``make gds picture views``
+rebuilt the layout from the checkout at e3133ac, and the runs below were made on it: ``release-2`` with the
+default seed, and ``signoff run signoff/retimer.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN``
+for seeds 2 to 10, two to four side by side (32 to 42 minutes each). ``make drc-windows`` over all ten
+(``build/checks/drc_windows.txt``, list of the windows not judged left out here):
+
+.. code-block:: text
 
    retimer: drc pass, 107 windows, 107 new, 107 of 532 so far
-   windows judged: 107 of 532 (20.1%)
+   drc_seed2: drc pass, 106 windows, 61 new, 168 of 532 so far, 1 layouts not placed and not counted
+   drc_seed3: drc pass, 107 windows, 39 new, 207 of 532 so far
+   drc_seed4: drc pass, 107 windows, 15 new, 222 of 532 so far
+   drc_seed5: drc pass, 107 windows, 20 new, 242 of 532 so far
+   drc_seed6: drc pass, 104 windows, 10 new, 252 of 532 so far, 3 layouts not placed and not counted
+   drc_seed7: drc pass, 106 windows, 11 new, 263 of 532 so far, 1 layouts not placed and not counted
+   drc_seed8: drc pass, 107 windows, 9 new, 272 of 532 so far
+   drc_seed9: drc pass, 106 windows, 12 new, 284 of 532 so far, 1 layouts not placed and not counted
+   drc_seed10: drc pass, 106 windows, 4 new, 288 of 532 so far, 1 layouts not placed and not counted
+   windows judged: 288 of 532 (54.1%)
 
-Runs with the seeds 2, 3 and 4 (``signoff run signoff/retimer.toml --only drc --seed N``, each with its own
-``--out``) were started beside ``signoff-5`` on two threads each and stopped unfinished after 55 minutes, when
-the working session ran short, so no more of the final layout has been judged. A run with seed 2 on the
-layout of ``route-5`` (commit 898c3b2) judged 107 other windows without violation; that layout is not the
-final one. More than half of the die stays unjudged: four or five seeds, each about 30 minutes on four
-threads, are needed.
+288 of the die's 532 windows are judged, more than half. 126 windows lie wholly in the notch, which holds no
+layout of the block, and no seed draws them; of the 406 windows that touch the L, 288 (70.9%) are judged and 118
+are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows judged (counted)
+     - New windows
+     - Violations
+     - Markers in the rules not judged
+   * - ``release-2`` (``build/signoff/retimer``)
+     - default
+     - 107
+     - 107
+     - 0
+     - 161,755 in 14
+   * - ``drc_seed2``
+     - 2
+     - 106
+     - 61
+     - 0
+     - 168,494 in 15
+   * - ``drc_seed3``
+     - 3
+     - 107
+     - 39
+     - 0
+     - 161,341 in 15
+   * - ``drc_seed4``
+     - 4
+     - 107
+     - 15
+     - 0
+     - 163,451 in 15
+   * - ``drc_seed5``
+     - 5
+     - 107
+     - 20
+     - 0
+     - 156,447 in 14
+   * - ``drc_seed6``
+     - 6
+     - 104
+     - 10
+     - 0
+     - 161,996 in 14
+   * - ``drc_seed7``
+     - 7
+     - 106
+     - 11
+     - 0
+     - 154,565 in 14
+   * - ``drc_seed8``
+     - 8
+     - 107
+     - 9
+     - 0
+     - 164,791 in 14
+   * - ``drc_seed9``
+     - 9
+     - 106
+     - 12
+     - 0
+     - 165,141 in 15
+   * - ``drc_seed10``
+     - 10
+     - 106
+     - 4
+     - 0
+     - 156,906 in 15
+
+Each run's deck judged 107 window layouts. The seeds favour windows with more signal wires, so each new seed
+adds fewer windows: from 61 for seed 2 to 4 for seed 10. Where two layouts of a run point at one window (a
+nearly empty window over a macro or beside the notch holds little more than its tap, which can lie in a
+neighbour), the count keeps the one with more shapes there and leaves the other out (one layout of seeds 2, 7,
+9 and 10, three of seed 6), so the count can only be short of the windows judged. The windows never judged lie
+in the notch, along the die's south edge, over the bank tier and over the four trajectory-buffer
+macros west of the notch. The markers of the 14 or 15 rules that stock blocks break too are not judged by the sign-off and are
+not looked at here.
+
+Earlier layouts: on ``route-12`` the full sign-off ``signoff-5`` judged 107 windows without violation, and a run
+with seed 2 on the layout of ``route-5`` (commit 898c3b2) judged 107 other windows without violation; neither
+layout is the final one.

@@ -307,15 +307,33 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (1,192)
      - 0
      - 
+   * - ``route-14``
+     - 2aa972f with the two far leaf buffers resized in the tree stage (not committed)
+     - global routing, stopped
+     - -47.8 (repaired)
+     - -136.0
+     - +36.8
+     - 0 (1,481)
+     - 
+     - 
+   * - ``route-15``
+     - 55ce9d8 (far leaf buffers resized in the ECO stage)
+     - GDS; sign-off ``signoff-7``: PASS
+     - +19.4 (sign-off +24.2)
+     - 0
+     - +36.9 (FF +14.2; sign-off +13.7)
+     - 0 (1,192)
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-6`` and ``release-1``), ``pin_order.rst`` (``place-4``
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-8``, ``release-1`` and ``release-2``), ``pin_order.rst`` (``place-4``
 and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
-``route-13``), ``lane_areas.rst`` (``lanes-none`` to ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
+``route-15``), ``lane_areas.rst`` (``lanes-none`` to ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

@@ -296,3 +296,81 @@ one register over the clock slew limit is the first stage of the core reset's sy
 ``shift``; hold +36.1 (SS), +24.5 (TT), +13.7 ps (FF); power 59.0 mW; IR drop 1.50% (10.5 mV, VSS); 63,170
 placed cells, 676 mm of wire, 767,302 vias; DRC 0 in 107 windows; mutants 29 of 30 and 18 of 20. The project's
 own checks all passed. Its record in ``runs/signoff.csv`` was replaced by that of the next full run.
+
+``signoff-7``: PASS
+-------------------
+
+Layout of run ``route-15`` (commit 55ce9d8: lane areas, the routed repair and the leaf-buffer resizing in the
+ECO stage), ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in the working checkout, 41 minutes (two DRC
+runs with other seeds beside it). Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` (commit b8609d5). Figures (``report.json``):
+
+- Setup at SS +24.2 ps in ``func`` and ``bist``, +1,280.7 ps in ``shift``; at TT +201.9 ps and at FF +254.2
+  ps. Hold +36.1 ps at SS, +24.5 ps at TT, +13.7 ps at FF, in every mode.
+- Electrical: no pin over a slew, capacitance or fanout limit in any mode or corner. Register clock slew
+  46.5 ps at TT (limit 60 ps).
+- Power at the workload 59.0 mW (macros 39.8, sequential 6.9, combinational 8.0, clock 4.4, leakage 1.4).
+- Static IR drop at the workload: VDD 0.85% (5.95 mV), VSS 1.50% (10.50 mV) against 2.4%.
+- 63,170 placed cells, cell area 9,422 um^2, 676 mm of wire, 767,289 vias, 0 router faults, DRC 0 in the
+  judged rules (107 of 532 windows), LVS pass; 51,943 cells and 12,081 registers after synthesis.
+- ``rtl``: 44 of 37,464 compare points rest on 20,000 random cycles, the rest proved.
+- Bench 37,686 cycles (``block_interval_ratio`` 1.047); coverage 98.8% of lines and 97.7% of branches;
+  mutants 29 of 30 and 18 of 20 (the same three survivors as ``signoff-5``).
+
+The project's checks on the final layout and netlist, all passing: power sources equal a fresh generation
+(216 points), floorplan (start utilization 53.42%), four-state reset (0 unknown in 1,927 and 178 samples), SLVT
+12.65%, scan shift through all 8 chains (0 mismatches), BIST passes and fails on macro 9 and macro 4, IR at
+1.25 times VDD 1.18% and VSS 2.08% of 0.63 V, the views check (242 pins; 153 setup, 151 hold and 85
+clock-to-output arcs), and the gating count (200 gates, 10,374 of 12,081 flip-flops).
+
+``signoff-8``: PASS from a fresh clone
+--------------------------------------
+
+A fresh clone of commit b8609d5 (which holds the figures of ``signoff-7`` in ``runs/signoff.csv``), with an
+empty ``build/`` and an empty HOME, ran ``make signoff SIGNOFF_JOBS=8`` from synthesis to the own checks in 62
+minutes (three DRC runs with other seeds beside it). Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv`` and passed all 22 items: there is
+no difference between this run and ``signoff-7`` (setup +24.247 ps, hold +13.651 ps, 59.021 mW, 676 mm
+of wire, 9,422.3 um^2 of cells, 51,943 cells after synthesis). The ``final.def`` it built is byte for byte the
+working checkout's, and every own check passed with the same figures. ``lock`` is not applicable in the
+clone, which holds no locked copy of the limits to compare with; in the working checkout it passes.
+
+``release-1``: PASS at the release bars
+---------------------------------------
+
+After ``signoff-8``, ``make release SIGNOFF_JOBS=8`` (``signoff run --release``, then the project's checks) in
+the working checkout at commit e3133ac, which has the flow and RTL of 55ce9d8 and the record of ``signoff-7``,
+43 minutes. Verdict::
+
+   SIGNOFF PASS retimer: 29 passed
+
+At the release bars nothing may stand open, and the ``record`` check compared the run's figures with
+``runs/signoff.csv``: 22 of 22 equal, no difference from ``signoff-7``. Every own check passed. The machine that
+ran it was replaced before its output folder was kept; the verdict and the record check above were read off the
+run at its end.
+
+``release-2``: PASS at the release bars on a rebuilt layout
+-----------------------------------------------------------
+
+The machine was replaced after ``release-1``, and ``build/`` started empty. ``make gds picture views`` rebuilt
+the layout from the checkout at e3133ac (12 minutes; its ``final.png`` equals ``doc/layout.png`` byte for byte),
+then ``make release SIGNOFF_JOBS=8`` ran in 53 minutes, with the DRC runs of seeds 2 to 5 beside it
+(``drc_windows.rst``). Verdict::
+
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed, and the ``record`` check found all 22 recorded figures equal to those of ``signoff-7``. The
+``rtl`` check proved all but 92 of the 37,464 compare points and ran the rest through 20,000 random cycles,
+where ``signoff-7`` left 44 to simulation on the same netlist; the count is not among the recorded figures.
+The DRC judged the same 107 windows as ``signoff-7`` with no violation, beside 161,755 markers in 14 rules
+that are not judged. Every own check passed with the figures of ``signoff-7``: 216 feed points equal to a
+fresh generation, start utilization 53.42%, 0 unknown in 1,927 and 178 samples, SLVT 12.65%, 8 chains with 0
+mismatches, BIST passing and failing on macro 9 and macro 4, IR at 1.25 times VDD 1.18% and VSS 2.08% of
+0.63 V, the views check passing (242 pins; 153 setup, 151 hold and 85 clock-to-output arcs), 200 gates over
+10,374 of 12,081 flip-flops.

@@ -10,65 +10,99 @@ survivors of two block rows, and an 8-bit register ring carries configuration, s
 ![Layout](doc/layout.png)
 
 The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed release layout of run
-`route-12`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, the
-signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring interpolator.
-`doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same layout with the
-standard cells coloured by unit, the ten macros and the pins by interface.
+`route-15`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, each
+lane's cells in a box of its own (lanes 0, 2 and 3 west of the bank tier, lane 1 east of it under the notch),
+the signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring
+interpolator. `doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same layout
+with the standard cells coloured by unit, the ten macros and the pins by interface.
 
-**The block is not signed off.** The full sign-off of the final layout (run `signoff-5`, layout `route-12`,
-commit 2880877) ended in `SIGNOFF FAIL retimer: 27 passed; failed: electrical`: six pins of long nets behind
-lane 2 are over the 320 ps slew limit at SS (worst 422 ps), three at TT and one at FF, in every mode. That item
-stands in `signoff/pending`. Timing, clocks, the power grid, IR drop, routing, DRC, LVS, equivalence, the RTL
-check, crossings, gatesim, coverage and mutants pass, and every one of the project's own checks passes on the
-final layout and netlist. The register clock gating is in (200 gates, 85.9% of the flip-flops behind a gate,
-58.3 mW against 69.5 mW before it), the outline is frozen and the pin order is a committed file.
+**The block is signed off.** The full sign-off of the final layout (run `signoff-7`, layout `route-15`, commit
+55ce9d8) ended in `SIGNOFF PASS retimer: 28 passed`, and every one of the project's own checks passes on the
+final layout and netlist. `signoff/pending` is empty. The slew misses of the earlier final layout were closed
+at their cause: each lane's cells now stand in a compact box of their own (`runs/lane_areas.rst`), the ECO stage
+repairs the routed database with the router's own routed repair, and it gives the strongest clock buffer to a
+leaf buffer that legalizing left far from its registers (`runs/closure.rst`). A fresh clone of commit b8609d5,
+with empty `build/` and HOME, rebuilt the layout byte for byte and gave the same verdict and the same figures
+(`signoff-8`: its record check found no difference from `runs/signoff.csv`). The release runs at the release bars, `release-1` and, after the machine
+was replaced and the layout rebuilt from the checkout, `release-2`, gave `SIGNOFF PASS retimer: 29 passed`
+with no figure differing from the record.
 
 ## Release 1.0
 
-Release 1.0 has not been made and no commit is tagged `v1.0`. Its run, `make release` (the sign-off at its
-release bars, where nothing may be open, compared with the figures that `signoff-5` recorded in
-`runs/signoff.csv`), cannot pass while the slew item is open, and was not run. Also open for the release: the
-DRC check has judged 107 of the die's 532 windows of the final layout (`runs/drc_windows.rst`), and no clean
-`make signoff` in a fresh clone has been compared with the recorded figures. Ready for it: the hand-off views
-and their check (`make views check-views`), the integration notes (Integration document), and the tool versions
-in `tools/README.rst`.
+Release 1.0 is the commit tagged `v1.0`, which carries this README. Its RTL is that of 59dc277 and its flow that
+of 55ce9d8, so `make` builds from it the layout of run `route-15`, byte for byte the same DEF in a fresh clone.
+
+**Verdict: signed off.** The runs that sign it off:
+
+| Run | What | Result |
+|---|---|---|
+| `release-2` | `make release` in the working checkout at e3133ac (same flow and RTL) on a replaced machine, after `make gds picture views` had rebuilt the layout from the checkout (the same `final.png` byte for byte): the full sign-off at its release bars, where nothing may be open, compared with `runs/signoff.csv`, then every own check, 53 minutes | `SIGNOFF PASS retimer: 29 passed`; `record` 22 of 22: no figure differs from `signoff-7`; every own check passes |
+| `release-1` | the same `make release` at e3133ac on the machine that ran `signoff-7` and `signoff-8`, 43 minutes (its output folder was lost with that machine) | `SIGNOFF PASS retimer: 29 passed`; `record` 22 of 22; every own check passes |
+| `signoff-7` | `make signoff SIGNOFF_ARGS=--record` in the working checkout at 55ce9d8, which wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 28 passed`, every own check passes |
+| `signoff-8` | `make signoff` in a fresh clone of b8609d5, empty `build/` and HOME, 62 minutes from synthesis | `SIGNOFF PASS retimer: 28 passed`; `record` 22 of 22, no difference; every own check passes |
+| DRC windows | the sign-off's DRC of the rebuilt layout with seeds 2 to 10 (`signoff run --only drc --seed N`), with `release-2`'s default seed, counted by `make drc-windows` | 288 of the die's 532 windows judged (54.1%; 288 of the 406 that touch the L), no violation in any (`runs/drc_windows.rst`) |
+
+The figures are those of the table below (`signoff-7`, equal in `signoff-8`, `release-1` and `release-2`):
+setup +24.2 ps at SS in every timed mode, hold +13.7 ps at FF, no pin over a slew, capacitance or fanout limit, register
+clock slew 46.5 ps at TT, 59.0 mW at the workload, IR drop 1.50% on VSS, 63,170 placed cells.
+
+Closed for the release: the slew misses of the earlier layout (lane boxes, routed repair), the one register's
+clock slew of `signoff-6` (leaf-buffer resizing), the clean rebuild and its comparison with the record, the
+hand-off views and their check (`make views check-views`: 242 pins, 153 setup, 151 hold and 85
+clock-to-output arcs), and the Integration document's figures (`signoff-7`).
+
+Open, each with its reason:
+
+- DRC has judged 288 of the die's 532 windows over ten runs (54.1%; the 126 windows wholly in the notch hold no
+  layout, and 118 windows of the L are left): the deck runs on a sample of windows in each run, and further
+  seeds add ever fewer new windows (4 for seed 10). The windows never judged are not known to be clean.
+- The SRAM macros are estimates: typical-only Liberty with a 10% derate, no layout (black boxes in GDS, DRC and
+  LVS), and the specification's power figures, so timing, power and IR through them are estimates.
+- The gated clock tree costs about 2,000 hold cells (`runs/gating.rst`).
+- Some compare points of the sign-off's `rtl` check rest on 20,000 random cycles, not on a proof (44 of
+  37,464 in `signoff-7`, 92 in `release-2` on the same netlist), and the equivalence checks compare only with
+  `scan_en` and `test_mode` at 0.
+- The `bist` mode's multicycle paths rest on RTL assertions that the bench runs, not on a proof.
+- Three mutants survive (see Known weaknesses); the bars are met.
+- IR drop is static, with ideal supplies at the bump points; one set of extraction rules serves every corner;
+  glitch power is left out.
 
 ## Targets and results
 
-Figures from run `signoff-5` (the full sign-off of `route-12` at its release bars, commit 2880877) unless the row
-names another run. Runs and their records are in `runs/`. Timing and power figures that involve the SRAM
-macros rest on their typical-only Liberty and on the specification's power estimates, and are estimates.
+Figures from run `signoff-7` (the full sign-off of `route-15`, commit 55ce9d8) unless the row names another
+run. Runs and their records are in `runs/`. Timing and power figures that involve the SRAM macros rest on their
+typical-only Liberty and on the specification's power estimates, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, electrical failed (slew, pending) | `signoff-5` |
-| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +20.2 ps, `shift` +4,967.5 ps | `signoff-5` |
-| Setup at TT and FF | no negative slack | `func` and `bist` +244.6 (TT), +291.4 ps (FF) | `signoff-5` |
-| Hold, every mode | no negative slack | +38.1 (SS), +21.7 (TT), +14.7 ps (FF) | `signoff-5` |
-| Slew, capacitance, fanout | Liberty's limits | 6 pins over 320 ps at SS (worst 422 ps), 3 at TT, 1 at FF | `signoff-5` |
-| Register clock slew | at most 60 ps at TT | 45.5 ps | `signoff-5` |
-| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-5` bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | `signoff-7` |
+| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +24.2 ps, `shift` +1,280.7 ps | `signoff-7` |
+| Setup at TT and FF | no negative slack | `func` and `bist` +201.9 (TT), +254.2 ps (FF) | `signoff-7` |
+| Hold, every mode | no negative slack | +36.1 (SS), +24.5 (TT), +13.7 ps (FF) | `signoff-7` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over a limit in any mode or corner | `signoff-7` |
+| Register clock slew | at most 60 ps at TT | 46.5 ps | `signoff-7` |
+| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-7` bench |
 | Lanes | 3 to 6, nearest 50,000 placed instances | 4 (the lookup model gives 1.153 at six lanes) | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
-| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-5` |
-| Placed instances | about 50,000 | 61,905 cells in the final netlist (the ten macros apart); 62,777 placed cells by the sign-off's count | `signoff-5`, `make clock-gating` |
-| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-5` own check |
-| Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-12` |
-| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-5` goals |
-| SLVT share of instances | at most 28% | 9.57% | `signoff-5` own check |
-| Static IR drop at the workload's power, worst rail | 2.4% | 1.41% (VSS, 9.9 mV); VDD 0.85% (5.9 mV) | `signoff-5` |
-| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.18%, VSS 1.96% of the slow corner's 0.63 V | `signoff-5` own check |
-| Power at the workload | none | 58.3 mW (macros 39.8 mW), an estimate; 69.5 mW before the gating | `signoff-5`, `signoff-2` |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows); LVS pass | `signoff-5` |
-| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-5` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-5` |
+| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-7` |
+| Placed instances | about 50,000 | 63,170 placed cells by the sign-off's count | `signoff-7` |
+| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-7` own check |
+| Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-15` |
+| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-7` goals |
+| SLVT share of instances | at most 28% | 12.65% | `signoff-7` own check |
+| Static IR drop at the workload's power, worst rail | 2.4% | 1.50% (VSS, 10.5 mV); VDD 0.85% (5.95 mV) | `signoff-7` |
+| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.18%, VSS 2.08% of the slow corner's 0.63 V | `signoff-7` own check |
+| Power at the workload | none | 59.0 mW (macros 39.8 mW), an estimate; 69.5 mW before the gating | `signoff-7`, `signoff-2` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; 288 of 532 over ten runs, the default seed and seeds 2 to 10); LVS pass | `signoff-7`; `release-2` and `drc_seed2` to `drc_seed10` (`runs/drc_windows.rst`) |
+| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-7` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-7` |
 
 The figures of every run are in `runs/runs.rst`; `runs/signoff.csv` holds the figures that the sign-off command
-recorded for `signoff-5`.
+recorded for `signoff-7`.
 
 ## Sign-off
 
 `make signoff` builds the design from the checkout to GDS (synthesis, floorplan, power grid, placement, clock
-tree, routing, the ECO round, the final DEF, netlist, GDS and timing views), runs the sign-off command in full on
+tree, routing, the ECO stage, the final DEF, netlist, GDS and timing views), runs the sign-off command in full on
 it (modes `func`, `shift`, `bist`; corners SS, TT, FF; configuration `signoff/retimer.toml`, which includes the
 locked limits `signoff/retimer.limits.toml` and the bump feed points `signoff/power_sources.toml`), and then the
 project's own checks on the final layout and netlist. It fails when either fails. `make release` does the same
@@ -78,13 +112,13 @@ with the sign-off command's release bars, where nothing may be open. Items that 
 The project's own checks (`make check-*` and the others below, each seen to fail on the inputs in
 `tests/cases/`):
 
-| Check | Target | Result in `signoff-5` |
+| Check | Target | Result in `signoff-7` |
 |---|---|---|
 | `check-scan`: shift through every chain of `final.v` | 8 chains, a pattern in and out | 8 chains, 12,081 registers, 256 bits each, 0 mismatches |
 | `check-xprop`: four-state run after reset (R1) | no control output unknown | 1,927 samples of the core outputs, 178 of `ring_out_valid`, 0 unknown |
 | `check-bist`: BIST through the ring on `final.v` (R5) | passes, and fails on a stuck bit | passes; fails on macro 9 and on macro 4 with bit 37 stuck |
-| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.18%, VSS 1.96%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
-| `check-slvt` | 28% of instances | 9.57% |
+| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.18%, VSS 2.08%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
+| `check-slvt` | 28% of instances | 12.65% |
 | `check-floorplan`: outline, keep-outs, pins held to `flow/pins.txt`, macros, chains, layers | 53% start utilization within half a point | all pass, 53.42% |
 | `check-power-sources` | feed points equal to a fresh generation from the bumps | equal (8 VDD, 8 VSS bumps, 216 points) |
 | `check-views`: LEF, both Liberty views, netlist, pin order, constraints | every port and pin matches | 242 pins match; 153 setup, 151 hold and 85 clock-to-output arcs |
@@ -102,7 +136,8 @@ the gated registers, which the sign-off's reading of the RTL needs, and the cred
 antecedents). 59dc277 is the last commit that changed `rtl/` or `sim/`, and the freeze stands there. The frozen
 outline is 273.024 x 181.980 um (die of 49,685 um^2, the locked goal's bound), an L of 37,264 um^2, with 4
 lanes, and the pin order is `flow/pins.txt`. From now on an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The closure after `signoff-5` (lane boxes, the routed repair and the leaf-buffer resizing of
+the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is that of 59dc277.
 
 ## Known weaknesses
 
@@ -119,25 +154,32 @@ or a failing test.
   only after a write that fills it. The sign-off's mutant check runs the RTL without its assertions, so the
   assertions that state these rules (`round_robin`, `queue_room`, `write_source`) are not counted there, though
   the bench runs them on every change.
-- The release layout does not sign off on slew: eight pins of long nets behind lane 2 end at up to 442 ps
-  against the Liberty's 320 ps at SS in the flow's own report (`signoff-5`: 6 pins at SS, worst 422 ps). The placer spreads lane 2 along the
-  notch and over the bank tier; attempts to repair the slews in the routing stage or the ECO round cost setup
-  or left the router cycling (`runs/closure.rst`). Guides that hold lane 2 to a compact area were not tried.
-- The clean `make signoff` in a fresh clone of the release commit, which would compare its figures with
-  `runs/signoff.csv`, was not run: the release run `release-1` ended too late in the working session for a
-  second full sign-off.
+- The lane boxes hold whole lanes, and the placer keeps every other cell out of a box, the tree's buffers
+  included: at the tree stage 485 leaf buffers stand more than 10 um from their loads' centre, and the two
+  farther than 45 um take the strongest clock buffer in the ECO stage (`runs/closure.rst`). Joining the leaf
+  buffers to their lanes' groups together with resizing 211 of them in the tree stage took the tree stage's
+  setup to -373.5 ps, so neither was kept; which of the two did it was not separated.
+- The routed repair of the ECO stage sees no slew on nets that case analysis holds, such as the scan enable's
+  tree, which the tree and routing stages repair with the case analysis lifted; on the earlier layout it left
+  four scan-enable pins at 370 ps (run `route-12r`). On the release layout sign-off finds none.
+- Timing on repaired global routes moves by about 20 ps with small changes ahead of it (`route-13` against
+  `route-14`), so the routing stage's bar of 5% of the period can stop a run that would have closed.
 - The gating costs about 2,000 hold cells: gated branches reach their registers earlier at FF, and the scan
   links and port paths that cross between branches need delay (`runs/gating.rst`).
-- Sign-off's `rtl` check rests 97 of 37,464 compare points on random simulation rather than on a proof, and
-  the equivalence checks compare only with `scan_en` and `test_mode` at 0.
+- Sign-off's `rtl` check rests some compare points on random simulation rather than on a proof: 44 of 37,464
+  in `signoff-7` and 92 in `release-2`, on the same netlist, so the count varies from run to run (`release-2`
+  ran beside two DRC runs; whether the load made the difference was not tested). The equivalence checks
+  compare only with `scan_en` and `test_mode` at 0.
 - The `bist` mode's multicycle paths from the BIST select (`constraints/bist.sdc`) are not proved by the
   sign-off command; they rest on the RTL assertions `enable_after_select` in `field_bank` and
   `trajectory_buffer`, which the bench runs.
 - The SRAM macros have typical-only Liberty, no layout and the specification's power estimates: their timing,
   power and IR figures are estimates, and GDS and LVS hold them as black boxes. One set of extraction rules
   serves all corners. Glitch power is left out.
-- The DRC deck judges a sample of the die's 532 windows in each run; 164,762 markers in 14 rules that stock
-  blocks break too are not judged.
+- The DRC deck judges a sample of the die's 532 windows in each run (107); ten runs with different seeds
+  judged 288 windows without a violation, and the other 244 (126 of them wholly in the notch) are not judged.
+  In each run some 155,000 to 168,000 markers in 14 or 15 rules that stock blocks break too are not judged
+  (161,755 in 14 rules in `signoff-7`).
 - The project's IR check takes 3% of the slow corner's supply (0.63 V) as its bar, a stricter reading than 3% of
   the nominal 0.7 V; it scales the static sign-off drop, with ideal supplies at the bump points.
 - The flow times the ports against a clock reference that it takes with both corners loaded, which at FF came
@@ -166,8 +208,9 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the x-sites proof of the RTL
 (`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
-against the RTL and the floorplan check (`checks/floorplan_check.py`), in 14.0 minutes at commit 3c5834e
-(fresh clone, empty HOME). It needs the tools
+against the RTL and the floorplan check (`checks/floorplan_check.py`): 11 steps passed, 0 failed, in 19 minutes
+at commit e3133ac (fresh clone, empty HOME, beside three DRC runs; 14.0 minutes with the machine to itself at
+commit 3c5834e). The commits after e3133ac change only documents and records. It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
 eight threads (`THREADS`), so that they repeat exactly.
