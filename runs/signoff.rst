@@ -374,3 +374,41 @@ fresh generation, start utilization 53.42%, 0 unknown in 1,927 and 178 samples, 
 mismatches, BIST passing and failing on macro 9 and macro 4, IR at 1.25 times VDD 1.18% and VSS 2.08% of
 0.63 V, the views check passing (242 pins; 153 setup, 151 hold and 85 clock-to-output arcs), 200 gates over
 10,374 of 12,081 flip-flops.
+
+The checks of ``release-2`` as the sign-off command printed them (its notes left out)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  structure    6 of 6 items passed, 116 s
+   PASS  grid         7 of 7 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 589 s
+   PASS  lvs          7 of 7 items passed, 607 s
+   PASS  macros       11 of 11 items passed, 1006 s
+   PASS  electrical   19 of 19 items passed, 1137 s
+   PASS  parasitics   3 of 3 items passed, 1142 s
+   PASS  slack        54 of 54 items passed, 1154 s
+   PASS  corners      14 of 14 items passed, 1159 s
+   PASS  crossings    9 of 9 items passed, 1381 s
+   PASS  bench        16 of 16 items passed, 1403 s
+   PASS  coverage     3 of 3 items passed, 1431 s
+   PASS  rtl          7 of 7 items passed, 1763 s
+   PASS  routing      6 of 6 items passed, 2068 s
+   PASS  power        4 of 4 items passed, 2715 s
+   PASS  gatesim      24 of 24 items passed, 2800 s
+   PASS  exceptions   3 of 3 items passed, 2900 s
+   PASS  constrained  26 of 26 items passed, 2902 s
+   PASS  clocks       24 of 24 items passed, 2903 s
+   PASS  sdc          30 of 30 items passed, 2904 s
+   PASS  ir           2 of 2 items passed, 2959 s
+   PASS  drc          3 of 3 items passed, 3125 s
+   PASS  mutants      2 of 2 items passed, 3166 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
