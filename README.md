@@ -208,9 +208,9 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the x-sites proof of the RTL
 (`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
-against the RTL and the floorplan check (`checks/floorplan_check.py`): 11 steps passed, 0 failed, in 19 minutes
-at commit e3133ac (fresh clone, empty HOME, beside three DRC runs; 14.0 minutes with the machine to itself at
-commit 3c5834e). The commits after e3133ac change only documents and records. It needs the tools
+against the RTL and the floorplan check (`checks/floorplan_check.py`): 11 steps passed, 0 failed, in 14 minutes
+at commit b03e17d (fresh clone, empty HOME, the machine to itself; 19 minutes at e3133ac beside three DRC runs).
+The commits after b03e17d change only this README. It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
 eight threads (`THREADS`), so that they repeat exactly.
