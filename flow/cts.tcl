@@ -6,6 +6,26 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file delete $report_dir/cts_slack.txt
 
+# lane boxes
+# The placer keeps every cell outside a box's group out of the box, so with the boxes in place the tree's leaf
+# buffers stood outside the lanes that they clock, up to 52 um from their registers (run signoff-6). The boxes
+# have done their work once the lanes are placed.
+if {$release_lane_boxes} {
+  set released 0
+  foreach region [$block getRegions] {
+    if {![string match lane_guide_* [$region getName]]} continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  puts "cts: $released lane boxes released ahead of the tree"
+}
+
 # a buffer at every port that switches
 buffer_ports -inputs -outputs
 
@@ -41,17 +61,22 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_max_skew 30
 set clock_max_slew 60
-set clock_cluster_size 20
 # A gated group's registers stand wherever their logic pulls them. Without a bound on a cluster's span, one leaf
 # of a lane's scorer spread over 41 x 21 um with 166 um of wire, and its registers saw 93 ps of clock slew at
 # TT after routing against the limit of 60 ps (run signoff-4). A bound of 20 um took a third more buffers.
 set clock_cluster_diameter 35
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set skew_args {}
+if {$tree_skew_on_purpose ne ""} {
+  if {[info procs clock_tree_skew_args] eq ""} {
+    fail "tree_skew_on_purpose needs the tree builder's skew options, and no hook file provides clock_tree_skew_args"
+  }
+  set skew_args [clock_tree_skew_args $tree_skew_on_purpose]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$skew_args
 
 # each gate goes back on its own clock's tree
 proc driver_of {net} {
@@ -162,6 +187,17 @@ load_scenes
 estimate_parasitics -placement
 report_scenes tree $report_dir/cts_slack.txt
 
+# The tree is evened out against its own skew where a limit is set, before any repair sees it.
+if {$tree_balance_skew > 0} {
+  if {[info procs balance_clock_tree] eq ""} {
+    fail "tree_balance_skew needs the router's tree balancing, and no hook file provides balance_clock_tree"
+  }
+  balance_clock_tree $tree_balance_skew
+  estimate_parasitics -placement
+  report_clock_skew -digits 1 >> $report_dir/cts_skew.txt
+  report_scenes balanced $report_dir/cts_slack.txt
+}
+
 # trees of constant ports
 # Case analysis holds these ports in every mode, so the timer sees no slew on their buffer trees, and setup
 # repair would shrink them for area. Each tree is repaired for slew with the case analysis lifted, with room
@@ -180,13 +216,16 @@ foreach port $constant_ports {
 
 # timing repair at both corners and in every mode
 set setup_margin 0
-set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the kit's delay cells, which the dont-use list bars elsewhere; after the tree they cut the
 # hold cells by about a quarter.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {$cts_hold_margin ne ""} {
+  unset_dont_use [hold_delay_cells]
+  repair_hold $cts_hold_margin
+  set_dont_use [hold_delay_cells]
+} else {
+  puts "cts: no hold repair in this stage"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,9 +33,11 @@ proc layout_state {} {
 }
 
 # repair
-# On extracted parasitics the hold margin only covers the difference to sign-off's own timer.
-set setup_margin 0
-set hold_margin 5
+# Hold is mended here alone, on the extracted wires; its margin covers the difference to sign-off's own timer
+# and keeps hold at FF at 10 ps or more. The setup margin keeps what the hold cells take from the paths into the
+# macros (settings).
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
 set slew_margin 15
 # The platform's fill cells in every threshold voltage, since each gap is filled to the implant beside it.
 set fill_cells {}
@@ -130,9 +132,16 @@ switch $eco_repair {
       fail "eco_repair routed needs the router's routed repair, and no hook file provides routed_repair"
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    routed_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin $slew_margin $routing_args
+    unset_dont_use [hold_delay_cells]
+    set hold_args {}
+    if {$hold_repair_exact} {
+      set hold_args [hold_repair_args]
+    }
+    routed_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin $slew_margin $routing_args $hold_args
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    if {$eco_power_recovery} {
+      swap_threshold_voltage $setup_margin $hold_margin
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -162,7 +171,7 @@ switch $eco_repair {
     }
     repair_timing -setup -setup_margin $setup_margin
     # hold repair may use the kit's delay cells, as after the tree
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use [hold_delay_cells]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 

@@ -20,7 +20,6 @@ report_scenes global $report_dir/route_slack.txt
 
 # repair on global routes
 set setup_margin 0
-set hold_margin 15
 global_route -start_incremental
 repair_design
 
@@ -43,8 +42,10 @@ foreach port $constant_trees {
 
 repair_timing -setup -setup_margin $setup_margin
 # hold repair may use the kit's delay cells, as after the tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [hold_delay_cells]
+if {$route_hold_margin ne ""} {
+  repair_hold $route_hold_margin
+}
 
 # Sign-off takes the ports' clock reference, the register nearest the mean arrival, with one corner loaded.
 # Behind the register clock gates its reference at FF came 22 ps earlier than this session's (run signoff-4),

@@ -57,6 +57,47 @@ set scan_chain_count 8
 set ring_chain 7
 set scan_leaf_fanout 32
 
+# hold repair
+# The hold margin of each stage that repairs hold; a stage whose margin is empty repairs none. Hold is mended
+# once, on the extracted routed wires of the ECO stage, each end that misses padded to the margin and no
+# further. Repaired in the tree stage and again on global routes (15 ps each, release 1.0), the cells went in
+# against estimates whose clock arrivals at FF were 20 to 40 ps off the routed ones, were resized by the slew
+# repair and padded again: 3,975 hold cells, whose paths met hold by 50 ps at the median on the routed layout
+# (runs/recovery.rst, route-15). Mended on the routed wires alone the layout took 645 (trial xG).
+set cts_hold_margin ""
+set route_hold_margin ""
+set eco_hold_margin 12
+# each end that misses hold is padded to the margin and no further (1), or as the repair chooses (0)
+set hold_repair_exact 1
+# the kit's delay cells that hold repair may use (the dont-use list bars them elsewhere)
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+# Setup slack that the routed repair of the ECO stage aims for, in ps: the hold cells that it adds sit on the
+# paths into the macros, which also set the clock, and with no margin they left +3.4 ps (trial xG).
+set eco_setup_margin 25
+# After the routed repair, logic cells with setup slack to spare may take the regular threshold voltage of the
+# same footprint (1), which leaves the wires as they are; cells go over in batches, most slack first, while
+# setup keeps the ECO margin and hold at FF its margin. On the release 1.1 layout it moved 1,625 cells, cut the
+# standard cells' leakage at SS by 8% and took 7 ps of setup and 18 minutes (trial zB), so it is left off.
+set eco_power_recovery 0
+set vt_swap_least_slack 40
+set vt_swap_batch 400
+
+# clock tree: skew limit and sinks per leaf cluster
+# Leaves of 28 sinks in place of 20 took the tree from 1,147 to 1,014 buffers and the registers' spread at SS
+# from 77 to 39 ps on the routed layout (trials yA and yD).
+set clock_max_skew 30
+set clock_cluster_size 28
+# clock tree: the lane boxes serve global placement alone and are released ahead of the tree (1), so that clock
+# and repair buffers may stand among the registers that they drive; with 0 they stay to the end. Released, the
+# tree's skew on placement estimates fell from 82.5 to 30.2 ps and its wire from 42.5 to 29.6 mm (trial xE).
+set release_lane_boxes 1
+# clock tree: skew that the tree builder may build on purpose for data paths, in ps (empty: the builder's own
+# choice); 0 left the tree as it was (trial xD)
+set tree_skew_on_purpose ""
+# clock tree: evening out of the built tree ahead of timing repair, as a limit on skew in ps (0: none); it
+# widened the spread (trials xB and zC)
+set tree_balance_skew 0
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

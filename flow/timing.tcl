@@ -253,3 +253,124 @@ proc buffer_tree {net} {
   }
   return $cells
 }
+
+# the kit's delay cells that hold repair may use, in every threshold voltage
+proc hold_delay_cells {} {
+  global hold_cells
+  set cells {}
+  foreach name $hold_cells {
+    lappend cells {*}[get_lib_cells */${name}_ASAP7_75t_*]
+  }
+  return $cells
+}
+
+# hold repair to a margin, padded no further than it where hold_repair_exact is set
+proc repair_hold {margin} {
+  global hold_repair_exact
+  set args {}
+  if {$hold_repair_exact} {
+    if {[info procs hold_repair_args] eq ""} {
+      fail "hold_repair_exact needs the repair's options for it, and no hook file provides hold_repair_args"
+    }
+    set args [hold_repair_args]
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+}
+
+# leakage of the standard cells by threshold voltage, in the first scene, for the record
+proc report_power_leakage {label} {
+  set leakage [dict create R 0.0 L 0.0 SL 0.0]
+  set count [dict create R 0 L 0 SL 0]
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    set power [sta::instance_power $inst [sta::cmd_scene]]
+    dict set leakage $vt [expr {[dict get $leakage $vt] + [lindex $power 2]}]
+    dict incr count $vt
+  }
+  puts [format "leakage %s: RVT %d cells %.2f uW, LVT %d cells %.2f uW, SLVT %d cells %.2f uW" $label \
+    [dict get $count R] [expr {[dict get $leakage R] * 1e6}] [dict get $count L] [expr {[dict get $leakage L] * 1e6}] \
+    [dict get $count SL] [expr {[dict get $leakage SL] * 1e6}]]
+}
+
+# worst setup and hold slack over the scenes of a corner
+proc worst_of_corner {corner side} {
+  set worst 1e9
+  foreach scene $::scene_names {
+    if {[string match *_$corner $scene]} {
+      set worst [expr {min($worst, [worst_slack_of $scene $side])}]
+    }
+  }
+  return $worst
+}
+
+# Threshold voltage swap on a routed layout: logic cells in SLVT or LVT whose output has more setup slack than
+# vt_swap_least_slack take the RVT cell of the same name, a batch at a time, most slack first; a batch that
+# takes setup at SS under the setup margin or hold at FF under the hold margin is taken back and ends the swap.
+# Clock tree cells, clock gates, dont-touch cells and the kit's delay cells stay.
+proc swap_threshold_voltage {setup_margin hold_margin} {
+  global vt_swap_least_slack vt_swap_batch
+  report_power_leakage before
+  set candidates {}
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL|HB|ICG)} $base]} continue
+    set name [get_full_name $inst]
+    if {[string match clkbuf_* $name] || [string match macro_clock_buffer_* $name] || [get_property $inst is_clock_gate]
+        || [get_property $inst is_sequential]} continue
+    set odb_inst [[ord::get_db_block] findInst $name]
+    if {$odb_inst ne "NULL" && [$odb_inst isDoNotTouch]} continue
+    set target [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if {$target eq ""} continue
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    # outputs without a finite slack are on clock paths or untimed; they stay
+    if {$worst >= 1e9 || $worst < $vt_swap_least_slack} continue
+    lappend candidates [list $worst $name $master ${base}_ASAP7_75t_R]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts "vt swap: [llength $candidates] cells with setup slack of $vt_swap_least_slack ps or more"
+  # batches, most slack first; a batch that breaks a margin is taken back and tried again in halves, down to
+  # a tenth of a batch, below which it is left out
+  set queue {}
+  for {set first 0} {$first < [llength $candidates]} {incr first $vt_swap_batch} {
+    lappend queue [lrange $candidates $first [expr {$first + $vt_swap_batch - 1}]]
+  }
+  set swapped 0
+  set refused 0
+  while {[llength $queue]} {
+    set queue [lassign $queue batch]
+    foreach entry $batch {
+      lassign $entry - name - target
+      replace_cell [get_cells $name] $target
+    }
+    set setup [worst_of_corner ss max]
+    set hold [worst_of_corner ff min]
+    if {$setup >= $setup_margin && $hold >= $hold_margin} {
+      incr swapped [llength $batch]
+      continue
+    }
+    foreach entry $batch {
+      lassign $entry - name master -
+      replace_cell [get_cells $name] $master
+    }
+    set size [llength $batch]
+    if {$size > $vt_swap_batch / 10} {
+      set half [expr {$size / 2}]
+      set queue [concat [list [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]] $queue]
+    } else {
+      incr refused $size
+    }
+  }
+  puts "vt swap: $refused cells left as they were, since their swap broke a margin"
+  puts [format "vt swap: %d cells to RVT; setup at SS %.1f ps, hold at FF %.1f ps" $swapped \
+    [worst_of_corner ss max] [worst_of_corner ff min]]
+  report_power_leakage after
+}
