@@ -325,6 +325,24 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (1,192)
      - 0
      - 
+   * - ``xA`` to ``zC``
+     - trials of the recovery from the placement of ``route-15`` (``recovery.rst``)
+     - GDS, or global routing (``xA``, ``xF``), or the tree stage (``xB``, ``xD``)
+     - ``yD``: +32.2
+     - 0
+     - +27.9 (FF +11.2)
+     - 
+     - 
+     - 
+   * - ``route-16``
+     - 9b5baa4 (hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28)
+     - GDS; sign-off ``signoff-9``
+     - +32.3 (bist +32.3)
+     - 0
+     - +29.6 (FF +12.2)
+     - 0 (1,555)
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
@@ -333,7 +351,8 @@ global router keeps 25% of each edge in reserve, and edges that use part of it a
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
 ``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-8``, ``release-1`` and ``release-2``), ``pin_order.rst`` (``place-4``
 and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
-``route-15``), ``lane_areas.rst`` (``lanes-none`` to ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
+``route-15``), ``recovery.rst`` (``xA`` to ``zC``, ``route-16``), ``lane_areas.rst`` (``lanes-none`` to
+``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

@@ -412,3 +412,66 @@ The checks of ``release-2`` as the sign-off command printed them (its notes left
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff-9``: PASS on the release 1.1 layout
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in the working checkout at commit 9b5baa4 (flow of release
+1.1: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks), after
+``make gds picture views placement-picture`` had built the layout ``route-16`` (its placement byte for byte that
+of ``route-15``), with the DRC runs of seeds 2 and 3 beside it (``drc_windows.rst``), 60 minutes. It wrote
+``runs/signoff.csv``. Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures against ``signoff-7``: setup at SS +41.96 ps in ``func`` and ``bist`` (+24.25), ``shift`` +1,240.7 ps;
+setup at TT +222.2 ps, at FF +263.4 ps; hold +28.1 ps at SS, +19.2 ps at TT, +10.13 ps at FF (+13.65) in every
+mode; no pin over a slew, capacitance or fanout limit; register clock slew 34.9 ps at TT (46.5); power at the
+workload 58.12 mW (59.02), of which macros 39.77, sequential 6.95, combinational 7.48 and clock tree 3.92 mW,
+leakage 1.38 mW; IR at the workload VDD 0.80%, VSS 1.36% (9.54 mV); 59,424 placed cells (63,170); 644 mm of
+wire (676); cell area 9,121.7 um^2 (9,422.3). The ``rtl`` check proved the next states of 11,995 of 12,091
+registers and ran the rest through 64 random runs of 20,000 cycles without a difference. The DRC judged its 107
+windows with no violation (160,632 markers in the rules that are not judged). Every own check passed: 216 feed
+points equal to a fresh generation, start utilization 53.42%, 0 unknown in 1,927 and 178 samples, SLVT 9.54%, 8
+chains with 0 mismatches, BIST passing and failing on macro 9 and macro 4, IR at 1.25 times VDD 1.11% and VSS
+1.89% of 0.63 V, the views check passing (242 pins; 153 setup, 151 hold and 85 clock-to-output arcs; clock tree
+paths of ``clk`` 243.0 to 303.2 ps in the SS view, 153.4 to 192.1 ps in the FF view), 200 gates over 10,374 of
+12,081 flip-flops.
+
+The checks as the sign-off command printed them (its notes left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  size         2 of 2 items passed, 108 s
+   PASS  structure    6 of 6 items passed, 121 s
+   PASS  grid         7 of 7 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 682 s
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  crossings    9 of 9 items passed, 866 s
+   PASS  bench        16 of 16 items passed, 1103 s
+   PASS  coverage     3 of 3 items passed, 1108 s
+   PASS  rtl          7 of 7 items passed, 1326 s
+   PASS  electrical   19 of 19 items passed, 1449 s
+   PASS  parasitics   3 of 3 items passed, 1457 s
+   PASS  slack        54 of 54 items passed, 1468 s
+   PASS  corners      14 of 14 items passed, 1470 s
+   PASS  power        4 of 4 items passed, 1903 s
+   PASS  macros       11 of 11 items passed, 2329 s
+   PASS  ir           2 of 2 items passed, 2737 s
+   PASS  gatesim      24 of 24 items passed, 2891 s
+   PASS  exceptions   3 of 3 items passed, 2966 s
+   PASS  constrained  26 of 26 items passed, 2968 s
+   PASS  clocks       24 of 24 items passed, 2968 s
+   PASS  sdc          30 of 30 items passed, 2969 s
+   PASS  routing      6 of 6 items passed, 2987 s
+   PASS  drc          3 of 3 items passed, 3474 s
+   PASS  mutants      2 of 2 items passed, 3516 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
