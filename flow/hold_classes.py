@@ -110,7 +110,7 @@ def main():
         if reader.fieldnames != FIELDS:
             fail(f"{args.cells}: columns {reader.fieldnames}, not {FIELDS}")
         for row in reader:
-            if None in row.values() or not re.fullmatch(r"hold\d+", row["cell"] or ""):
+            if None in row.values() or not re.fullmatch(r"(port_)?hold_?\d+", row["cell"] or ""):
                 fail(f"{args.cells}: unreadable line {row}")
             rows.append(row)
     if args.expect is not None and len(rows) != args.expect:

@@ -1,5 +1,5 @@
 # Hold cells of a layout by the path that each one delays, at the fast corner.
-# Each cell named hold<N> is followed through the chain of hold cells that it starts to the pins that the chain
+# Each cell named hold<N> (or port_hold_<N>, with HOLD_CELLS=port) is followed through the chain of hold cells that it starts to the pins that the chain
 # ends on; the worst hold path to each such pin, in the modes at the fast corner with the layout's extracted
 # parasitics, gives the start, the end and the clock arrivals at both. One line a hold cell goes to
 # $build_dir/reports/hold_cells.tsv, which flow/hold_classes.py sums by class.
@@ -22,8 +22,11 @@ proc cell_of {iterm} {
   return [[$iterm getInst] getName]
 }
 
+# the repair's hold cells by default; HOLD_CELLS=port gives the delay cells that the routing stage puts on paths
+# from input ports (port_hold_<N>)
+set hold_pattern [expr {[env_or HOLD_CELLS repair] eq "port" ? {^port_hold_[0-9]+$} : {^hold[0-9]+$}}]
 proc is_hold_cell {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp $::hold_pattern [$inst getName]]
 }
 
 # the pins that a hold cell's chain ends on, and the chain's cells
