@@ -233,3 +233,153 @@ What the trials found:
 
 On ``route-16`` the hold cells, by the classification of section 1 (power from ``signoff-9`` below):
 
+.. code-block:: text
+
+   class                             cells  ends  area um2  power uW   capture-launch at FF, ps   hold slack now, ps
+   into macros                         350   337      22.2       5.1 mean   -1.8,   -9.4 to  +19.4 min  15.5, median  26.0
+   scan links                           46    46       2.8       1.3 mean   +5.5,   -1.8 to  +14.9 min  14.4, median  23.2
+   functional, gate and free tree        1     1       0.1       0.0 mean  +16.2,  +16.2 to  +16.2 min  23.6, median  23.6
+   functional, one branch                2     2       0.1       0.0 mean  +12.9,  +12.4 to  +13.4 min  18.8, median  20.6
+   all                                 399            25.2       6.5
+
+Beside these, the routing stage puts a delay cell (``port_hold_<N>``, ``HB1xp67``) at the end of each path from
+an input port whose hold slack there is under 25 ps, to cover the sign-off's clock reference for the ports
+(README, Known weaknesses). In release 1.0 the earlier hold repairs had left no such path; in ``route-16`` the
+stage put in 436 of them, and classed in the same way (``HOLD_CELLS=port``) they sit on 146 ends:
+
+.. code-block:: text
+
+   class                             cells  ends  area um2  power uW   capture-launch at FF, ps   hold slack now, ps
+   from input ports                    436   146      25.4      20.9                          - min  23.0, median  25.6
+
+Three cells to an end (145 ends have three, one has one): by the count, the stage's search returns each end
+once for each of the three modes at FF, and each return adds a cell; that was not traced further. One cell to an end would have served; the mend (one cell to an end) changes the layout and
+is left to the next release, so ``route-16`` carries 290 delay cells more than it needs. Counted with these,
+the layout holds 835 delay cells for hold, against 3,975 in release 1.0 (where the routing stage added none).
+
+All but three cells named ``hold<N>`` now mend a real need at the fast corner: 350 the macros' 50 ps of hold, where the data's
+clock comes 1.8 ps after the macro's on average; 46 scan links between gate groups. The hold slack of their
+paths is 26 ps at the median against 50 ps in release 1.0.
+
+3. Power and leakage
+--------------------
+
+Power at the workload by group, by the sign-off (``signoff-7`` for 1.0, ``signoff-9`` for 1.1), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0
+     - 1.1
+   * - total
+     - 59.02
+     - 58.12
+   * - macros (estimate: typical-only views and the specification's figures)
+     - 39.77
+     - 39.77
+   * - sequential
+     - 6.95
+     - 6.95
+   * - clock tree
+     - 4.35
+     - 3.92
+   * - combinational
+     - 7.95
+     - 7.48
+   * - logic, clock and leakage part (total less macros)
+     - 19.25
+     - 18.35
+   * - leakage, in the groups above
+     - 1.41
+     - 1.38
+
+By cell kind, from the sign-off's instance power tables of the same two layouts (``release-2`` for 1.0, which
+equals ``signoff-7``; ``signoff-9`` for 1.1): clock buffers 4.14 -> 3.75 mW (1,153 -> 1,052 cells), clock gates
+0.22 -> 0.17 mW, hold cells 0.13 -> 0.01 mW, other logic 7.82 -> 7.48 mW, flip-flops 6.95 -> 6.95 mW. Leakage
+of the standard cells 0.117 -> 0.092 mW at TT (the macros' views give 1.29 mW in both); the SLVT share of
+instances fell from 12.65% to 9.54% (the sign-off's own check); which repair made the difference was not
+looked into.
+
+What was tried for power, beside the hold and tree work above:
+
+- **The router's power recovery** (``repair_timing -recover_power 100``) on global routes, keeping 30 ps of
+  setup (``xF``), and on the routed layout with cells of the same footprint only (``yC``): neither changed a
+  cell, since on global routes the worst slack was under the margin, and on the routed layout the repair found
+  nothing to give (and removed the wires of 166 nets that the stage then could not extract, so ``yC`` stopped).
+- **Threshold-voltage swap** of the project's own (``swap_threshold_voltage``, ECO stage, ``zB``): 9,884 logic
+  cells in SLVT or LVT had 40 ps of setup slack or more; in batches, most slack first, 1,625 went to RVT before
+  the rest broke the ECO stage's setup margin of 25 ps, since many of them share paths. The router's leakage
+  of the standard cells at SS fell from 534 to 490 uW (8%), about 6 uW at TT, and setup at SS from +32.3 to +25.3
+  ps; the stage took 18 minutes more. It is left off (``eco_power_recovery 0``).
+- **Clock tree trim**: the lane boxes released (clock wire 42.5 -> 29.7 mm) and leaves of 28 sinks (1,147 ->
+  1,014 buffers) are what took the clock tree's power down by 0.43 mW. Only one leaf buffer of the new tree
+  stands more than 45 um from its loads' centre and takes ``BUFx12`` in the ECO stage (two in release 1.0). The
+  register clock slew at TT is 34.9 ps against the limit of 60 ps, so larger clusters may be open; they were
+  not tried.
+
+The target of 57.0 mW is missed by 1.1 mW. The flip-flops' 6.95 mW is the clock pins' power behind the gates,
+which the layout does not change; the macros' 39.77 mW is the specification's estimate. The logic, clock and
+leakage part fell by 4.7%, not the tenth the target asks; the row stands in ``signoff/pending``.
+
+4. Targets
+----------
+
+Release 1.0 is run ``signoff-7`` (layout ``route-15``); release 1.1 is run ``signoff-9`` (layout ``route-16``).
+The clock figures are the project's clock report of each layout (``reports/final_clocks.txt``), the hold cells
+the instances named ``hold<N>`` in ``final.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 target
+     - 1.1
+     - Met
+   * - hold cells
+     - 3,975
+     - at most 1,000
+     - 399, and 436 delay cells on paths from input ports (``port_hold_<N>``, none in 1.0)
+     - yes
+   * - register clock spread, SS
+     - 91.8 ps
+     - at most 50 ps
+     - 39.2 ps (255.6 to 294.8)
+     - yes
+   * - register clock spread, FF
+     - 53.6 ps
+     - at most 30 ps
+     - 33.2 ps (159.4 to 192.6)
+     - no: one gate group 12 ps late (``signoff/pending``)
+   * - mean register clock arrival at SS
+     - 302.6 ps
+     - lower
+     - 268.8 ps
+     - yes
+   * - placed cells
+     - 63,170
+     - down by at least the 3,576 hold cells recovered
+     - 59,424 (3,746 fewer)
+     - yes
+   * - power at the workload
+     - 59.02 mW (19.25 mW without the macros)
+     - at most 57.0 mW
+     - 58.12 mW (18.35 mW without the macros)
+     - no (``signoff/pending``)
+   * - setup at SS, ``func`` and ``bist``
+     - +24.2 ps
+     - at least +20 ps
+     - +42.0 ps
+     - yes
+   * - hold at FF, every mode
+     - +13.7 ps
+     - at least +10 ps
+     - +10.1 ps
+     - yes
+
+Every other figure stays inside its limit in ``signoff-9``: no slew, capacitance or fanout violator; IR at the
+workload VSS 1.36% and VDD 0.80% (limit 2.4%), at 1.25 times VSS 1.89% and VDD 1.11% of 0.63 V (limit 3%);
+SLVT 9.54% of instances (28%); block interval ratio 1.047 (1.25); register clock slew 34.9 ps at TT (60 ps).
+The sign-off's hold at FF came 2.1 ps under the flow's own (+12.2 ps), where in release 1.0 it came 0.5 ps under;
+the ECO stage's hold margin of 12 ps leaves that much.

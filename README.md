@@ -9,28 +9,80 @@ survivors of two block rows, and an 8-bit register ring carries configuration, s
 
 ![Layout](doc/layout.png)
 
-The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed release layout of run
-`route-15`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, each
-lane's cells in a box of its own (lanes 0, 2 and 3 west of the bank tier, lane 1 east of it under the notch),
-the signal wires on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring
-interpolator. `doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same layout
-with the standard cells coloured by unit, the ten macros and the pins by interface.
+The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed layout of release 1.1, run
+`route-16`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, each
+lane's cells placed in a box of its own (lanes 0, 2 and 3 west of the bank tier, lane 1 east of it under the
+notch; the boxes are released before the clock tree), the signal wires on M2 to M7 (supply nets hidden). The
+notch in the north-east holds the neighbouring interpolator. `doc/placement.png` (drawn by
+`flow/placement.py`, `make placement-picture`) shows the same layout with the standard cells coloured by unit,
+the ten macros and the pins by interface.
 
-**The block is signed off.** The full sign-off of the final layout (run `signoff-7`, layout `route-15`, commit
-55ce9d8) ended in `SIGNOFF PASS retimer: 28 passed`, and every one of the project's own checks passes on the
-final layout and netlist. `signoff/pending` is empty. The slew misses of the earlier final layout were closed
-at their cause: each lane's cells now stand in a compact box of their own (`runs/lane_areas.rst`), the ECO stage
-repairs the routed database with the router's own routed repair, and it gives the strongest clock buffer to a
-leaf buffer that legalizing left far from its registers (`runs/closure.rst`). A fresh clone of commit b8609d5,
-with empty `build/` and HOME, rebuilt the layout byte for byte and gave the same verdict and the same figures
-(`signoff-8`: its record check found no difference from `runs/signoff.csv`). The release runs at the release bars, `release-1` and, after the machine
-was replaced and the layout rebuilt from the checkout, `release-2`, gave `SIGNOFF PASS retimer: 29 passed`
-with no figure differing from the record.
+**The block is signed off at release 1.1.** The full sign-off of the release 1.1 layout (run `signoff-9`,
+layout `route-16`, commit 9b5baa4) ended in `SIGNOFF PASS retimer: 28 passed`, and every one of the project's
+own checks passes on the final layout and netlist. Release 1.1 recovers area and power on the signed-off
+release 1.0 without touching its RTL, outline, pins, macros, grid or lane boxes: hold is mended once, on the
+routed wires, the lane boxes are released before the clock tree and the tree's leaves take 28 sinks. It has 399
+hold cells instead of 3,975 and 59,424 placed cells instead of 63,170, its register clocks spread over 39.2 ps
+at SS instead of 91.8 ps, and it draws 58.1 mW at the workload instead of 59.0 mW, with setup at SS +42.0 ps
+and hold at FF +10.1 ps (`runs/recovery.rst`). Two of its recovery targets are missed and stand as the
+project's own rows in `signoff/pending`: the register clock spread at FF (33.2 ps against 30 ps) and the power
+(58.1 mW against 57.0 mW); no sign-off item is open.
+
+## Releases
+
+| Release | Commit | What it changed | Runs that sign it off |
+|---|---|---|---|
+| 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
+| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`); see Release 1.1 |
+
+Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
+layout `route-15` byte for byte.
+
+## Release 1.1
+
+**Verdict: signed off**, with two recovery targets missed (below). The runs that sign it off:
+
+| Run | What | Result |
+|---|---|---|
+| `signoff-9` | `make signoff SIGNOFF_ARGS=--record` in the working checkout at 9b5baa4, after `make gds picture views placement-picture` had built `route-16`, 60 minutes; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 28 passed`, every own check passes |
+
+Release 1.0 against 1.1 (`signoff-7` against `signoff-9`; clock figures from each layout's clock report):
+
+| Figure | 1.0 | 1.1 target | 1.1 |
+|---|---|---|---|
+| Hold cells (instances `hold*` in `final.v`) | 3,975 | at most 1,000 | 399; beside them 436 delay cells on paths from input ports (`port_hold_*`, none in 1.0) |
+| Register clock spread, SS | 91.8 ps | at most 50 ps | 39.2 ps |
+| Register clock spread, FF | 53.6 ps | at most 30 ps | 33.2 ps: missed, one gate group 12 ps late |
+| Mean register clock arrival at SS | 302.6 ps | lower | 268.8 ps |
+| Placed cells | 63,170 | down by at least the 3,576 hold cells recovered | 59,424 (3,746 fewer) |
+| Power at the workload | 59.0 mW (19.25 mW without the macros) | at most 57.0 mW | 58.1 mW (18.35 mW): missed |
+| Setup at SS, `func` and `bist` | +24.2 ps | at least +20 ps | +42.0 ps |
+| Hold at FF, every mode | +13.7 ps | at least +10 ps | +10.1 ps |
+
+Closed for the release: the hold cells at their cause (they were put in three times over against estimates of
+the tree and global routing; they are now put in once on the extracted routed wires, each miss padded to the
+margin and no further), the lane boxes that kept clock buffers away from their registers, the register clock
+spread at SS, and the clock tree's size (1,014 buffers on 29.7 mm of wire, against 1,117 on 42.5 mm).
+
+Open, each with its reason:
+
+- The register clock spread at FF is 33.2 ps against the target of 30 ps: one gate group of a field bank's
+  queue (28 registers) arrives 12 ps after the 99th percentile. Released boxes, larger leaves, the router's tree
+  balancing and no skew on purpose were tried (`runs/recovery.rst`).
+- Power at the workload is 58.1 mW against the target of 57.0 mW: the logic, clock and leakage part fell by
+  4.7%, not a tenth. The flip-flops' 6.95 mW (their clock pins behind the gates) does not move with the layout,
+  and the threshold-voltage swap and the router's power recovery gained almost nothing (`runs/recovery.rst`).
+- Hold at FF is +10.1 ps by the sign-off, 0.1 ps over the release's bar; the flow's own timer reads +12.2 ps.
+- The routing stage's delay cells on paths from input ports go in about three to an end, by the count once for
+  each of the three modes at FF: 436 cells on 146 ends, where one to an end would serve (290 more than needed, 25 um^2 and 0.02 mW in all). The
+  mend changes the layout and is left to the next release.
+- The open items of release 1.0 below stand, but for the hold cells and the lane boxes' leaf buffers.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which carries this README. Its RTL is that of 59dc277 and its flow that
-of 55ce9d8, so `make` builds from it the layout of run `route-15`, byte for byte the same DEF in a fresh clone.
+Release 1.0 is commit 2ba316b. Its RTL is that of 59dc277 and its flow that of 55ce9d8, so `make` builds from
+it the layout of run `route-15`, byte for byte the same DEF in a fresh clone. The paragraphs below are those of
+the release (its hold cells are given here as counted since: 3,975 in `route-15`).
 
 **Verdict: signed off.** The runs that sign it off:
 
@@ -58,7 +110,7 @@ Open, each with its reason:
   seeds add ever fewer new windows (4 for seed 10). The windows never judged are not known to be clean.
 - The SRAM macros are estimates: typical-only Liberty with a 10% derate, no layout (black boxes in GDS, DRC and
   LVS), and the specification's power figures, so timing, power and IR through them are estimates.
-- The gated clock tree costs about 2,000 hold cells (`runs/gating.rst`).
+- The gated clock tree costs 3,975 hold cells in `route-15` (`runs/recovery.rst`; "about 2,000" before).
 - Some compare points of the sign-off's `rtl` check rest on 20,000 random cycles, not on a proof (44 of
   37,464 in `signoff-7`, 92 in `release-2` on the same netlist), and the equivalence checks compare only with
   `scan_en` and `test_mode` at 0.
@@ -69,35 +121,37 @@ Open, each with its reason:
 
 ## Targets and results
 
-Figures from run `signoff-7` (the full sign-off of `route-15`, commit 55ce9d8) unless the row names another
-run. Runs and their records are in `runs/`. Timing and power figures that involve the SRAM macros rest on their
-typical-only Liberty and on the specification's power estimates, and are estimates.
+Figures from run `signoff-9` (the full sign-off of `route-16`, release 1.1, commit 9b5baa4) unless the row names
+another run; `signoff-7` gives those of release 1.0. Runs and their records are in `runs/`. Timing and power
+figures that involve the SRAM macros rest on their typical-only Liberty and on the specification's power
+estimates, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | `signoff-7` |
-| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +24.2 ps, `shift` +1,280.7 ps | `signoff-7` |
-| Setup at TT and FF | no negative slack | `func` and `bist` +201.9 (TT), +254.2 ps (FF) | `signoff-7` |
-| Hold, every mode | no negative slack | +36.1 (SS), +24.5 (TT), +13.7 ps (FF) | `signoff-7` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over a limit in any mode or corner | `signoff-7` |
-| Register clock slew | at most 60 ps at TT | 46.5 ps | `signoff-7` |
-| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-7` bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | `signoff-9` |
+| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +42.0 ps, `shift` +1,240.7 ps | `signoff-9` |
+| Setup at TT and FF | no negative slack | `func` and `bist` +222.2 (TT), +263.4 ps (FF) | `signoff-9` |
+| Hold, every mode | no negative slack | +28.1 (SS), +19.2 (TT), +10.1 ps (FF) | `signoff-9` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over a limit in any mode or corner | `signoff-9` |
+| Register clock slew | at most 60 ps at TT | 34.9 ps | `signoff-9` |
+| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-9` bench |
 | Lanes | 3 to 6, nearest 50,000 placed instances | 4 (the lookup model gives 1.153 at six lanes) | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
-| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-7` |
-| Placed instances | about 50,000 | 63,170 placed cells by the sign-off's count | `signoff-7` |
-| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-7` own check |
-| Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-15` |
-| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-7` goals |
-| SLVT share of instances | at most 28% | 12.65% | `signoff-7` own check |
-| Static IR drop at the workload's power, worst rail | 2.4% | 1.50% (VSS, 10.5 mV); VDD 0.85% (5.95 mV) | `signoff-7` |
-| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.18%, VSS 2.08% of the slow corner's 0.63 V | `signoff-7` own check |
-| Power at the workload | none | 59.0 mW (macros 39.8 mW), an estimate; 69.5 mW before the gating | `signoff-7`, `signoff-2` |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; 288 of 532 over ten runs, the default seed and seeds 2 to 10); LVS pass | `signoff-7`; `release-2` and `drc_seed2` to `drc_seed10` (`runs/drc_windows.rst`) |
-| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-7` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-7` |
+| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-9` |
+| Placed instances | about 50,000 | 59,424 placed cells by the sign-off's count (63,170 in release 1.0) | `signoff-9` |
+| Hold cells | none set | 399 named `hold*` (3,975 in release 1.0), and 436 delay cells on paths from input ports | `route-16` |
+| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-9` own check |
+| Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-16` |
+| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-9` goals |
+| SLVT share of instances | at most 28% | 9.54% | `signoff-9` own check |
+| Static IR drop at the workload's power, worst rail | 2.4% | 1.36% (VSS, 9.54 mV); VDD 0.80% (5.62 mV) | `signoff-9` |
+| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.11%, VSS 1.89% of the slow corner's 0.63 V | `signoff-9` own check |
+| Power at the workload | none in the specification; 57.0 mW as the release 1.1 target | 58.1 mW (macros 39.8 mW), an estimate; 59.0 mW in release 1.0, 69.5 mW before the gating | `signoff-9`, `signoff-7`, `signoff-2` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run); LVS pass | `signoff-9` |
+| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-9` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-9` |
 
 The figures of every run are in `runs/runs.rst`; `runs/signoff.csv` holds the figures that the sign-off command
-recorded for `signoff-7`.
+recorded for `signoff-9`.
 
 ## Sign-off
 
@@ -112,13 +166,13 @@ with the sign-off command's release bars, where nothing may be open. Items that 
 The project's own checks (`make check-*` and the others below, each seen to fail on the inputs in
 `tests/cases/`):
 
-| Check | Target | Result in `signoff-7` |
+| Check | Target | Result in `signoff-9` |
 |---|---|---|
 | `check-scan`: shift through every chain of `final.v` | 8 chains, a pattern in and out | 8 chains, 12,081 registers, 256 bits each, 0 mismatches |
 | `check-xprop`: four-state run after reset (R1) | no control output unknown | 1,927 samples of the core outputs, 178 of `ring_out_valid`, 0 unknown |
 | `check-bist`: BIST through the ring on `final.v` (R5) | passes, and fails on a stuck bit | passes; fails on macro 9 and on macro 4 with bit 37 stuck |
-| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.18%, VSS 2.08%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
-| `check-slvt` | 28% of instances | 12.65% |
+| `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.11%, VSS 1.89%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
+| `check-slvt` | 28% of instances | 9.54% |
 | `check-floorplan`: outline, keep-outs, pins held to `flow/pins.txt`, macros, chains, layers | 53% start utilization within half a point | all pass, 53.42% |
 | `check-power-sources` | feed points equal to a fresh generation from the bumps | equal (8 VDD, 8 VSS bumps, 216 points) |
 | `check-views`: LEF, both Liberty views, netlist, pin order, constraints | every port and pin matches | 242 pins match; 153 setup, 151 hold and 85 clock-to-output arcs |
@@ -137,7 +191,9 @@ antecedents). 59dc277 is the last commit that changed `rtl/` or `sim/`, and the 
 outline is 273.024 x 181.980 um (die of 49,685 um^2, the locked goal's bound), an L of 37,264 um^2, with 4
 lanes, and the pin order is `flow/pins.txt`. From now on an RTL change needs a reason from a report, a review
 or a failing test. The closure after `signoff-5` (lane boxes, the routed repair and the leaf-buffer resizing of
-the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is that of 59dc277.
+the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is that of 59dc277. Release 1.1
+(hold mended on the routed wires, lane boxes released before the tree, leaves of 28 sinks) changed only the
+flow too, and needed no RTL change.
 
 ## Known weaknesses
 
@@ -154,20 +210,23 @@ the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is 
   only after a write that fills it. The sign-off's mutant check runs the RTL without its assertions, so the
   assertions that state these rules (`round_robin`, `queue_room`, `write_source`) are not counted there, though
   the bench runs them on every change.
-- The lane boxes hold whole lanes, and the placer keeps every other cell out of a box, the tree's buffers
-  included: at the tree stage 485 leaf buffers stand more than 10 um from their loads' centre, and the two
-  farther than 45 um take the strongest clock buffer in the ECO stage (`runs/closure.rst`). Joining the leaf
-  buffers to their lanes' groups together with resizing 211 of them in the tree stage took the tree stage's
-  setup to -373.5 ps, so neither was kept; which of the two did it was not separated.
+- The lane boxes hold whole lanes through global placement and are released at the start of the tree stage, so
+  that clock and repair buffers may stand inside them; in release 1.0 they stayed to the end and kept the tree's
+  leaf buffers out (485 more than 10 um from their loads' centre). One leaf buffer of `route-16` still stands
+  more than 45 um from its loads' centre and takes the strongest clock buffer in the ECO stage.
 - The routed repair of the ECO stage sees no slew on nets that case analysis holds, such as the scan enable's
   tree, which the tree and routing stages repair with the case analysis lifted; on the earlier layout it left
   four scan-enable pins at 370 ps (run `route-12r`). On the release layout sign-off finds none.
 - Timing on repaired global routes moves by about 20 ps with small changes ahead of it (`route-13` against
   `route-14`), so the routing stage's bar of 5% of the period can stop a run that would have closed.
-- The gating costs about 2,000 hold cells: gated branches reach their registers earlier at FF, and the scan
-  links and port paths that cross between branches need delay (`runs/gating.rst`).
+- Hold is mended only on the routed wires, by the ECO stage's routed repair (399 cells in `route-16`, 350 of
+  them for the macros' 50 ps of hold). A layout whose routed wires missed hold by much more would load the
+  routed repair with far more cells than the 386 of this one; the routing stage does not mend hold first.
+- The sign-off's hold at FF came 2.1 ps under the flow's own (+10.1 against +12.2 ps), where release 1.0 saw 0.5
+  ps; the ECO stage's margin of 12 ps is what keeps hold at FF over 10 ps, and the difference was not traced.
 - Sign-off's `rtl` check rests some compare points on random simulation rather than on a proof: 44 of 37,464
-  in `signoff-7` and 92 in `release-2`, on the same netlist, so the count varies from run to run (`release-2`
+  in `signoff-7` and 92 in `release-2`, on the same netlist, and the next states of 96 of 12,091 registers in
+  `signoff-9`, so the count varies from run to run (`release-2`
   ran beside two DRC runs; whether the load made the difference was not tested). The equivalence checks
   compare only with `scan_en` and `test_mode` at 0.
 - The `bist` mode's multicycle paths from the BIST select (`constraints/bist.sdc`) are not proved by the
@@ -179,12 +238,13 @@ the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is 
 - The DRC deck judges a sample of the die's 532 windows in each run (107); ten runs with different seeds
   judged 288 windows without a violation, and the other 244 (126 of them wholly in the notch) are not judged.
   In each run some 155,000 to 168,000 markers in 14 or 15 rules that stock blocks break too are not judged
-  (161,755 in 14 rules in `signoff-7`).
+  (161,755 in 14 rules in `signoff-7`, 160,632 in `signoff-9`).
 - The project's IR check takes 3% of the slow corner's supply (0.63 V) as its bar, a stricter reading than 3% of
   the nominal 0.7 V; it scales the static sign-off drop, with ideal supplies at the bump points.
 - The flow times the ports against a clock reference that it takes with both corners loaded, which at FF came
   22 ps later than the sign-off's behind the gated tree; paths from input ports get a delay cell while their
-  hold slack in the flow is under 25 ps to cover it.
+  hold slack in the flow is under 25 ps to cover it. Its search gives an end three cells, by the count one for each
+  mode at FF: 436 on 146 ends in `route-16` (`runs/recovery.rst`).
 
 ## Hand-off views
 
