@@ -7,10 +7,9 @@ estimator feeds the west edge, and the register ring, the clock, the resets and 
 south edge. The block has no level below it. Its function, ports and registers are given in the Interface
 document, and its structure, clocks and floorplan in the Specification.
 
-Every figure below comes from run ``signoff-7``, the full sign-off of the final layout ``route-15`` at
-commit 55ce9d8, unless its table names another run. The release run ``release-2`` rebuilt the layout and gave
-the same recorded figures; its bump currents (``make bump-currents``), IR maps, clock tree paths and views
-check were read again and equal those below. The design rules and budgets (periods, port budgets,
+Every figure below comes from run ``signoff-9``, the full sign-off of the release 1.1 layout ``route-16`` at
+commit 9b5baa4, unless its table names another run; the figures of release 1.0 (``signoff-7``, layout
+``route-15``) are in that release's commit, 2ba316b. The design rules and budgets (periods, port budgets,
 lattice, layers), the outline and the pin order are inputs rather than run figures, and stay as they are when
 the layout is redone.
 
@@ -24,8 +23,8 @@ only that corner loaded. The pin order comes from the floorplan stage and the bu
 stage. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and the
 constraints (see Views check).
 
-The views below are those of the final layout: the finishing stage and the views stage of ``route-15`` at
-commit 55ce9d8.
+The views below are those of the final layout: the finishing stage and the views stage of ``route-16`` at
+commit 9b5baa4.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +52,7 @@ commit 55ce9d8.
        typical Liberty with 10% derate in both views). Each output carries its arc twice, with the early times
        in the group that has an ``sdf_cond``.
    * - ``final.v``
-     - flat netlist of 63,170 standard cells (12,081 flip-flops, 200 clock gates and 50,889 other cells) and the
+     - flat netlist of 59,424 standard cells (12,081 flip-flops, 200 clock gates and 47,143 other cells) and the
        ten macros, ports as in the Interface document
      - taps, fill and decap cells, and the supply nets
    * - ``final_ss.spef``, ``final_ff.spef``
@@ -84,7 +83,7 @@ settings), so it stays the same when the layout is redone. Inside the L the bloc
 from the west and east die edges and 0.27 um from the south and north die edges, and its M8 and M9 straps
 clear of the notch and die edges.
 
-.. list-table:: Outline, layout of ``route-15``
+.. list-table:: Outline, layout of ``route-16`` (the floorplan of ``route-15``, unchanged)
    :header-rows: 1
 
    * - Figure
@@ -110,7 +109,7 @@ describes a block that is not a rectangle. The kit's technology LEF has its ``OV
 A reader without that layer drops the outline with a warning and keeps every other obstruction, because the
 outline is written last. The chip's technology LEF should define it.
 
-.. list-table:: Abstract of ``route-15`` against the router's abstract
+.. list-table:: Abstract of ``route-16`` against the router's abstract
    :header-rows: 1
 
    * - Layer
@@ -129,19 +128,19 @@ outline is written last. The chip's technology LEF should define it.
      - the notch
      - nothing
    * - implants
-     - 34,734 shapes, all on the L
+     - 34,126 shapes, all on the L (34,734 in ``route-15``)
      - the same shapes; none reaches into the notch, so none is cut
    * - ``OVERLAP``
      - nothing
      - the L as two rectangles
 
-In the two abstracts of ``route-15`` the pins, 266 shapes of 244 pins, are equal. No obstruction of the
+In the two abstracts of ``route-16`` the pins, 266 shapes of 244 pins, are equal. No obstruction of the
 hand-off abstract overlaps the notch, and on each of M1 to M9 the part of the L that it leaves open equals the
 pins with their clearance, clipped to the L. These figures come from the rectangles of the two LEF files. The
 abstracts of ``views-1`` (the finishing and views stages of commit ad3a7bd on the layout of ``route-4``), which
 the same script wrote, were also read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an
 empty OpenROAD database, with the same result, and KLayout found no shape in the notch apart from the outline
-box that it draws from the size. The abstract of ``route-15`` was not read into either.
+box that it draws from the size. The abstracts of ``route-15`` and ``route-16`` were not read into either.
 
 Every signal pin stands where the pin order file (``flow/pins.txt``) puts it. The file is an input of the
 flow, so the pins stay in place when the layout is redone. It lists five groups, each with its edge, layer,
@@ -149,7 +148,7 @@ start and pitch and then its pins in order, and a pin may carry a start of its o
 follow. A start is measured along the edge from its south or west end: the west edge and the south edge from
 the die's south-west corner, the notch's west edge from the notch's corner at y = 90.990 um. The floorplan stage
 places the pins as listed and writes ``pin_order.txt`` with every pin's edge, layer and centre, and the
-floorplan check holds the placed pins to it. In ``route-15``, ``pin_order.txt`` holds the 242 pins of the file,
+floorplan check holds the placed pins to it. In ``route-16``, ``pin_order.txt`` holds the 242 pins of the file,
 each at its listed place.
 
 Signal pins are 0.5 um long. The output pins face the interpolator across the notch's west edge, beside the
@@ -219,7 +218,7 @@ cannot read, on a feed point of no bump and on a rail whose bumps do not carry t
 supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale with
 power, so 1.25 times the workload draws 1.25 times each.
 
-.. list-table:: Bumps and their currents at the workload's power, ``signoff-7``
+.. list-table:: Bumps and their currents at the workload's power, ``signoff-9`` (``make bump-currents``)
    :header-rows: 1
 
    * - Bump
@@ -231,94 +230,94 @@ power, so 1.25 times the workload draws 1.25 times each.
      - VDD
      - 25
      - 25
-     - 5.72
+     - 5.58
    * - 2
      - VSS
      - 25
      - 75
-     - 6.83
+     - 6.58
    * - 3
      - VDD
      - 25
      - 125
-     - 6.39
+     - 6.21
    * - 4
      - VSS
      - 25
      - 175
-     - 4.10
+     - 4.09
    * - 5
      - VSS
      - 75
      - 25
-     - 12.22
+     - 12.10
    * - 6
      - VDD
      - 75
      - 75
-     - 14.68
+     - 14.47
    * - 7
      - VSS
      - 75
      - 125
-     - 9.91
+     - 9.67
    * - 8
      - VDD
      - 75
      - 175
-     - 6.06
+     - 5.88
    * - 9
      - VDD
      - 125
      - 25
-     - 17.25
+     - 17.22
    * - 10
      - VSS
      - 125
      - 75
-     - 17.99
+     - 17.86
    * - 11
      - VDD
      - 125
      - 125
-     - 10.89
+     - 10.79
    * - 12
      - VSS
      - 125
      - 175
-     - 7.91
+     - 7.79
    * - 13
      - VSS
      - 175
      - 25
-     - 15.73
+     - 15.53
    * - 14
      - VDD
      - 175
      - 75
-     - 14.86
+     - 14.68
    * - 15
      - VDD
      - 225
      - 25
-     - 8.47
+     - 8.20
    * - 16
      - VSS
      - 225
      - 75
-     - 9.63
+     - 9.40
    * - all 8
      - VDD
      -
      -
-     - 84.31
+     - 83.03
    * - all 8
      - VSS
      -
      -
-     - 84.32
+     - 83.03
 
-The bumps carry 84.31 mA on VDD and 84.32 mA on VSS, against 59.0 mW over 0.7 V (84.29 mA) in the analysis'
+The bumps carry 83.03 mA on VDD and 83.03 mA on VSS, against 58.1 mW over 0.7 V (83.00 mA) in the analysis'
 own report, which gives the power to three digits.
 
 The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
@@ -329,7 +328,7 @@ is 3% per rail at that point, taken of the slow corner's 0.63 V (18.9 mV), which
 The drops of the levels add, so the package, the bumps and whatever the chip puts between them and the block's
 pads must stay within what the block leaves of the limit, per rail, at 1.25 times the block's workload power.
 
-.. list-table:: Static IR drop, ``signoff-7``
+.. list-table:: Static IR drop, ``signoff-9``
    :header-rows: 1
 
    * - Rail
@@ -337,24 +336,24 @@ pads must stay within what the block leaves of the limit, per rail, at 1.25 time
      - At 1.25 times
      - Left to the chip's levels
    * - VDD
-     - 5.95 mV (0.85% of 0.7 V)
-     - 7.43 mV (1.18% of 0.63 V)
-     - 11.47 mV (1.82% of 0.63 V)
+     - 5.62 mV (0.80% of 0.7 V)
+     - 7.02 mV (1.11% of 0.63 V)
+     - 11.88 mV (1.89% of 0.63 V)
    * - VSS
-     - 10.50 mV (1.50% of 0.7 V)
-     - 13.12 mV (2.08% of 0.63 V)
-     - 5.78 mV (0.92% of 0.63 V)
+     - 9.54 mV (1.36% of 0.7 V)
+     - 11.93 mV (1.89% of 0.63 V)
+     - 6.97 mV (1.11% of 0.63 V)
 
-The worst drops lie in the east part of the L just below the notch, on VSS at (163.1, 86.1) um and on VDD at
-(203.6, 85.9) um.
+The worst drop on VSS lies in the east part of the L just below the notch, at (164.7, 86.1) um; the worst on VDD
+lies at field bank 3's macro, at (150.8, 42.2) um.
 
-The block draws 59.0 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
-its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the combinational cells 8.0, the
-sequential cells 6.9 and the clock tree 4.4, and 1.4 mW of the total is leakage. Glitch power is left out.
+The block draws 58.1 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
+its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the combinational cells 7.5, the
+sequential cells 6.9 and the clock tree 3.9, and 1.4 mW of the total is leakage. Glitch power is left out.
 The macros' figures are estimates, each the specification's power of the macro plus what its Liberty gives,
 mostly clock energy.
 
-.. list-table:: Macro power, ``signoff-7``
+.. list-table:: Macro power, ``signoff-9``
    :header-rows: 1
 
    * - Macro
@@ -403,7 +402,7 @@ Register groups that load under one enable are clocked through their own clock g
 and so is each macro, as the Specification gives under Clocks, resets and modes. Every gate is open while its
 domain's reset is asserted and takes ``scan_en`` as its test enable.
 
-.. list-table:: Clock gating in ``final.v`` of ``route-15``, counted by ``make clock-gating``
+.. list-table:: Clock gating in ``final.v`` of ``route-16``, counted by ``make clock-gating``
    :header-rows: 1
 
    * - Figure
@@ -421,19 +420,20 @@ The gating matters to the chip in three ways:
   without gates. The chip's test power must allow for this.
 - In capture (``test_mode`` high, ``scan_en`` low) each gate follows its functional enable, so a gated
   flip-flop captures only when its gate is enabled. A pattern generator must model the gate cell.
-- In functional use the gates cut the power at the workload to 59.0 mW, against 69.5 mW for the ungated
+- In functional use the gates cut the power at the workload to 58.1 mW, against 69.5 mW for the ungated
   block in ``signoff-2`` (commit 5766492). The sequential cells take 6.9 mW instead of 16.6 mW and the clock
-  tree 4.4 mW instead of 6.3 mW (see Power). Because the gates are open in reset, the clocks must run while a
+  tree 3.9 mW instead of 6.3 mW (see Power). Because the gates are open in reset, the clocks must run while a
   reset is asserted (see Resets).
 
 The gates add levels to the clock tree, so its paths are longer than in the ungated layout of ``route-4``: the
-late path of ``clk`` in ``retimer_ss`` below is 341.1 ps, against 232.6 ps in those of ``views-1``.
+late path of ``clk`` in ``retimer_ss`` below is 303.2 ps, against 232.6 ps in those of ``views-1`` (341.1 ps in
+release 1.0, whose tree was built with the lane boxes in place).
 
 The timing views model the clock tree from the clock port to the registers as an early and a late clock tree
 path, each a table against the transition at the port. Their setup, hold and output arcs count from the clock
 port, so a chip timed with the views needs no reference register for the ports.
 
-.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``route-15``
+.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``route-16``
    :header-rows: 1
 
    * - View
@@ -444,35 +444,35 @@ port, so a chip timed with the views needs no reference register for the ports.
      - Minimum period
    * - ``retimer_ss``
      - ``clk``
-     - 236.2 ps
-     - 341.1 ps
-     - 104.9 ps
-     - 923.6 ps
+     - 243.0 ps
+     - 303.2 ps
+     - 60.2 ps
+     - 910.7 ps
    * - ``retimer_ss``
      - ``ring_clk``
-     - 126.6 ps
-     - 148.1 ps
-     - 21.6 ps
-     - 907.7 ps
+     - 175.4 ps
+     - 194.2 ps
+     - 18.8 ps
+     - 980.7 ps
    * - ``retimer_ff``
      - ``clk``
-     - 148.4 ps
-     - 207.0 ps
-     - 58.6 ps
-     - 616.8 ps
+     - 153.4 ps
+     - 192.1 ps
+     - 38.7 ps
+     - 594.9 ps
    * - ``retimer_ff``
      - ``ring_clk``
-     - 79.2 ps
-     - 106.9 ps
-     - 27.7 ps
-     - 446.4 ps
+     - 112.3 ps
+     - 122.8 ps
+     - 10.5 ps
+     - 479.3 ps
 
 The port budgets (see Ports) count from the mean clock arrival at the block's registers rather than from the
 clock port. In ``final.sdc`` each budget names as its reference the clock pin of a register that arrives at that
 mean. Sign-off holds every port register within 5% of the period or 30 ps, whichever is more, of the mean. Its
 figures include the driving cell that the constraints put on the clock port.
 
-.. list-table:: Mean clock arrival at the registers, ``signoff-7``
+.. list-table:: Mean clock arrival at the registers, ``signoff-9``
    :header-rows: 1
 
    * - Clock
@@ -480,13 +480,13 @@ figures include the driving cell that the constraints put on the clock port.
      - FF
      - Farthest port register from the mean (SS, ``func``)
    * - ``clk``
-     - 298.2 ps
-     - 183.0 ps
-     - 39.1 ps, against 47.2 ps
+     - 264.8 ps
+     - 167.8 ps
+     - 11.4 ps, against 47.2 ps
    * - ``ring_clk``
-     - 169.1 ps
-     - 98.0 ps
-     - 7.2 ps, against 500 ps
+     - 191.5 ps
+     - 119.9 ps
+     - 7.7 ps, against 500 ps
 
 Ports
 -----
@@ -589,7 +589,7 @@ since each flip-flop passes its complement. ``scan_en`` opens every clock gate, 
 shift alike (see Clocks). With ``test_mode`` high the reset ports act directly and the tester drives them on
 the chains' clocks.
 
-.. list-table:: Scan chains of the netlist of ``route-15`` (``scan_chains.txt``)
+.. list-table:: Scan chains of the netlist of ``route-16`` (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -613,7 +613,7 @@ the chains' clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - inverted
 
-The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-7`` with no
+The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-9`` with no
 mismatch.
 
 The BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on every word of all ten
@@ -632,7 +632,7 @@ around the BIST select. It is run over the ring as follows:
 After the test the band is empty and the ingest waits for a start of frame. The BIST check ran the test on
 ``final.v`` through the ring with these results:
 
-.. list-table:: BIST on the netlist of ``route-15`` in ``signoff-7``
+.. list-table:: BIST on the netlist of ``route-16`` in ``signoff-9``
    :header-rows: 1
 
    * - Macros
@@ -659,7 +659,7 @@ Views check
 from ``build/pnr`` (``VIEWS_DIR``) and the pin order (``PIN_ORDER``). It fails on any mismatch and on any
 input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
 
-.. list-table:: Views check on the views of ``route-15`` in ``signoff-7``, commit 55ce9d8
+.. list-table:: Views check on the views of ``route-16`` in ``signoff-9``, commit 9b5baa4
    :header-rows: 1
    :widths: 32 34 34
 
@@ -683,7 +683,7 @@ input that it cannot read, and it fails on the small faulty block in ``tests/cas
        153 setup, 151 hold (the resets have no hold check), 85 clock to output
 
 The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It
-reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``route-15`` it passes
+reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``route-16`` it passes
 as well. With ``final_shift.sdc`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in both
 views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
 have none.
@@ -691,12 +691,12 @@ have none.
 Open items
 ----------
 
-``signoff-7`` signs the block off: ``SIGNOFF PASS``, 28 checks passed and none failed, and the project's own
-checks all passed. No pin is over a transition or capacitance limit in any mode or corner, and ``signoff/pending``
-is empty. The release runs ``release-1`` and ``release-2`` (``make release`` at commit e3133ac, the flow and RTL
-of 55ce9d8; ``release-2`` on a rebuilt layout) repeat the sign-off at its release bars, where nothing may be
-open, and compare its figures with those that ``signoff-7`` recorded: both gave ``SIGNOFF PASS retimer: 29
-passed`` with no figure differing. What stays open:
+``signoff-9`` signs release 1.1 off: ``SIGNOFF PASS``, 28 checks passed and none failed, and the project's own
+checks all passed. No pin is over a transition or capacitance limit in any mode or corner, and no sign-off item
+stands in ``signoff/pending`` (its two rows are the project's own recovery targets, power and the register
+clock spread at FF, which are not sign-off limits). Release 1.0 was signed off by ``signoff-7`` and its
+release runs ``release-1`` and ``release-2``; the runs that sign off release 1.1 are listed in the README.
+What stays open:
 
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
   views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
@@ -709,10 +709,9 @@ passed`` with no figure differing. What stays open:
   parasitics.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
-- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-7`` with no
-  violation in the judged rules, and 161,755 markers in 14 rules that stock blocks break too were not judged.
-  Together with the runs of seeds 2 to 10 on the layout of ``route-15``, 288 of the 532 windows (54.1%; 288
-  of the 406 that touch the L) have been judged, with no violation; the others have not
-  (``runs/drc_windows.rst``). The kit has no antenna rules.
+- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-9`` with no
+  violation in the judged rules, and 160,632 markers in the rules that stock blocks break too were not judged.
+  The windows judged over several seeds on ``route-16`` are counted in ``runs/drc_windows.rst``; the others
+  have not been judged. The kit has no antenna rules.
 - One set of extraction rules serves both corners.
 - The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged.
