@@ -475,3 +475,18 @@ The checks as the sign-off command printed them (its notes left out)::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff-10``: PASS from a fresh clone of release 1.1
+------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8 THREADS=8`` in a fresh clone of commit 07769d0 (the flow of 9b5baa4 and the record
+of ``signoff-9``), with an empty ``build/`` and an empty HOME, 68 minutes from synthesis, with the DRC runs of
+seeds 4 to 7 beside it. Its ``final.def`` is byte for byte that of the working checkout (``route-16``).
+Verdict::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv`` and passed all 22 items: no
+difference from ``signoff-9`` (setup +41.96 ps, hold +10.126 ps, 58.119 mW, 644 mm of wire, 9,121.7 um^2 of
+cells). Every own check passed with the figures of ``signoff-9``. ``lock`` is not applicable in the clone, which
+holds no locked copy of the limits to compare with; in the working checkout it passes.

@@ -33,7 +33,7 @@ project's own rows in `signoff/pending`: the register clock spread at FF (33.2 p
 | Release | Commit | What it changed | Runs that sign it off |
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
-| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`); see Release 1.1 |
+| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone); see Release 1.1 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte.
@@ -45,6 +45,7 @@ layout `route-15` byte for byte.
 | Run | What | Result |
 |---|---|---|
 | `signoff-9` | `make signoff SIGNOFF_ARGS=--record` in the working checkout at 9b5baa4, after `make gds picture views placement-picture` had built `route-16`, 60 minutes; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 28 passed`, every own check passes |
+| `signoff-10` | `make signoff` in a fresh clone of 07769d0 (flow of 9b5baa4, record of `signoff-9`), empty `build/` and HOME, 68 minutes from synthesis | `SIGNOFF PASS retimer: 28 passed`; `record` 22 of 22, no difference from `signoff-9`; `final.def` byte for byte the working checkout's; every own check passes |
 
 Release 1.0 against 1.1 (`signoff-7` against `signoff-9`; clock figures from each layout's clock report):
 
