@@ -1,6 +1,36 @@
 DRC windows
 ===========
 
+Release 1.1 (layout ``route-16``)
+---------------------------------
+
+On the release 1.1 layout (``route-16``, commit 9b5baa4) every run found no violation in the windows it judged.
+The default seed is that of the full sign-off (``signoff-9``, ``signoff-10``; the folder of ``signoff-10`` is
+the one counted, since the release run empties the working checkout's); seeds 2 to 9 ran as
+``signoff run signoff/retimer.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN``, two at a time beside
+the full sign-offs and the release run (37 to 49 minutes each). ``make drc-windows`` over the nine runs
+(``build/checks/drc_windows.txt``, the list of windows not judged left out here):
+
+.. code-block:: text
+
+   retimer: drc pass, 107 windows, 107 new, 107 of 532 so far
+   drc_seed2: drc pass, 106 windows, 60 new, 167 of 532 so far, 1 layouts not placed and not counted
+   drc_seed3: drc pass, 107 windows, 37 new, 204 of 532 so far
+   drc_seed4: drc pass, 107 windows, 16 new, 220 of 532 so far
+   drc_seed5: drc pass, 107 windows, 20 new, 240 of 532 so far
+   drc_seed6: drc pass, 104 windows, 11 new, 251 of 532 so far, 3 layouts not placed and not counted
+   drc_seed7: drc pass, 106 windows, 12 new, 263 of 532 so far, 1 layouts not placed and not counted
+   drc_seed8: drc pass, 107 windows, 11 new, 274 of 532 so far
+   drc_seed9: drc pass, 106 windows, 10 new, 284 of 532 so far, 1 layouts not placed and not counted
+   windows judged: 284 of 532 (53.4%)
+
+284 of the die's 532 windows are judged, more than half; of the 406 windows that touch the L, 284 (70.0%), and
+122 are not. Markers in the rules that the sign-off does not judge, by run: 160,632 (default seed), 168,347,
+160,317, 163,672, 156,374, 160,116, 156,175, 162,414 and 165,439 (seeds 2 to 9); they are not looked at here.
+
+Release 1.0 (layout ``route-15``)
+---------------------------------
+
 The sign-off's DRC runs the deck on a sample of the die's 532 windows (an even grid of 28 x 19 windows of about
 10 um), drawn by a seeded hash that favours windows with more signal wires; ``--seed`` draws others.
 ``make drc-windows DRC_RUNS="..."`` (``checks/drc_windows.py``) places each window layout of the runs named and

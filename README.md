@@ -33,7 +33,7 @@ project's own rows in `signoff/pending`: the register clock spread at FF (33.2 p
 | Release | Commit | What it changed | Runs that sign it off |
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
-| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone); see Release 1.1 |
+| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte.
@@ -46,6 +46,7 @@ layout `route-15` byte for byte.
 |---|---|---|
 | `signoff-9` | `make signoff SIGNOFF_ARGS=--record` in the working checkout at 9b5baa4, after `make gds picture views placement-picture` had built `route-16`, 60 minutes; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 28 passed`, every own check passes |
 | `signoff-10` | `make signoff` in a fresh clone of 07769d0 (flow of 9b5baa4, record of `signoff-9`), empty `build/` and HOME, 68 minutes from synthesis | `SIGNOFF PASS retimer: 28 passed`; `record` 22 of 22, no difference from `signoff-9`; `final.def` byte for byte the working checkout's; every own check passes |
+| DRC windows | the sign-off's DRC of `route-16` with seeds 2 to 9 (`signoff run --only drc --seed N`), with the default seed of `signoff-10`, counted by `make drc-windows` | 284 of the die's 532 windows judged (53.4%; 284 of the 406 that touch the L), no violation in any (`runs/drc_windows.rst`) |
 
 Release 1.0 against 1.1 (`signoff-7` against `signoff-9`; clock figures from each layout's clock report):
 
@@ -147,7 +148,7 @@ estimates, and are estimates.
 | Static IR drop at the workload's power, worst rail | 2.4% | 1.36% (VSS, 9.54 mV); VDD 0.80% (5.62 mV) | `signoff-9` |
 | Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.11%, VSS 1.89% of the slow corner's 0.63 V | `signoff-9` own check |
 | Power at the workload | none in the specification; 57.0 mW as the release 1.1 target | 58.1 mW (macros 39.8 mW), an estimate; 59.0 mW in release 1.0, 69.5 mW before the gating | `signoff-9`, `signoff-7`, `signoff-2` |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run); LVS pass | `signoff-9` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; 284 of 532 over nine runs, the default seed and seeds 2 to 9); LVS pass | `signoff-9`; `signoff-10` and `drc_seed2` to `drc_seed9` (`runs/drc_windows.rst`) |
 | Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-9` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-9` |
 
@@ -236,8 +237,9 @@ flow too, and needed no RTL change.
 - The SRAM macros have typical-only Liberty, no layout and the specification's power estimates: their timing,
   power and IR figures are estimates, and GDS and LVS hold them as black boxes. One set of extraction rules
   serves all corners. Glitch power is left out.
-- The DRC deck judges a sample of the die's 532 windows in each run (107); ten runs with different seeds
-  judged 288 windows without a violation, and the other 244 (126 of them wholly in the notch) are not judged.
+- The DRC deck judges a sample of the die's 532 windows in each run (107); on `route-16` nine runs with
+  different seeds judged 284 windows without a violation, and the other 248 (126 of them wholly in the notch)
+  are not judged (288 and 244 on `route-15` over ten runs).
   In each run some 155,000 to 168,000 markers in 14 or 15 rules that stock blocks break too are not judged
   (161,755 in 14 rules in `signoff-7`, 160,632 in `signoff-9`).
 - The project's IR check takes 3% of the slow corner's supply (0.63 V) as its bar, a stricter reading than 3% of
@@ -270,7 +272,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 (`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
 against the RTL and the floorplan check (`checks/floorplan_check.py`): 11 steps passed, 0 failed, in 14 minutes
-at commit b03e17d (fresh clone, empty HOME, the machine to itself; 19 minutes at e3133ac beside three DRC runs).
+at commit b03e17d (fresh clone, empty HOME, the machine to itself; 19 minutes at e3133ac beside three DRC runs;
+52 minutes at 70940c5 at the lowest priority beside the release run and two DRC runs).
 The commits after b03e17d change only this README. It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
