@@ -9,7 +9,9 @@ document, and its structure, clocks and floorplan in the Specification.
 
 Every figure below comes from run ``signoff-9``, the full sign-off of the release 1.1 layout ``route-16`` at
 commit 9b5baa4, unless its table names another run; the figures of release 1.0 (``signoff-7``, layout
-``route-15``) are in that release's commit, 2ba316b. The design rules and budgets (periods, port budgets,
+``route-15``) are in that release's commit, 2ba316b. The release run ``release-3`` gave the same recorded
+figures on the same layout; its bump currents (``make bump-currents``), IR drops, clock tree paths and views
+check were read again and equal those below. The design rules and budgets (periods, port budgets,
 lattice, layers), the outline and the pin order are inputs rather than run figures, and stay as they are when
 the layout is redone.
 
@@ -694,8 +696,9 @@ Open items
 ``signoff-9`` signs release 1.1 off: ``SIGNOFF PASS``, 28 checks passed and none failed, and the project's own
 checks all passed. No pin is over a transition or capacitance limit in any mode or corner, and no sign-off item
 stands in ``signoff/pending`` (its two rows are the project's own recovery targets, power and the register
-clock spread at FF, which are not sign-off limits). Release 1.0 was signed off by ``signoff-7`` and its
-release runs ``release-1`` and ``release-2``; the runs that sign off release 1.1 are listed in the README.
+clock spread at FF, which are not sign-off limits). The fresh clone of ``signoff-10`` and the release run ``release-3`` (``make release``, where nothing
+may be open) gave the same verdict with no figure differing from the record of ``signoff-9``. Release 1.0 was
+signed off by ``signoff-7`` and its release runs ``release-1`` and ``release-2``.
 What stays open:
 
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing

@@ -336,7 +336,7 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
    * - ``route-16``
      - 9b5baa4 (hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28)
-     - GDS; sign-off ``signoff-9``
+     - GDS; sign-off ``signoff-9``, ``signoff-10`` and ``release-3``: PASS
      - +32.3 (bist +32.3)
      - 0
      - +29.6 (FF +12.2)
@@ -349,7 +349,7 @@ also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gce
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
-``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-10``, ``release-1`` and ``release-2``), ``pin_order.rst`` (``place-4``
+``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-10``, ``release-1`` to ``release-3``), ``pin_order.rst`` (``place-4``
 and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
 ``route-15``), ``recovery.rst`` (``xA`` to ``zC``, ``route-16``), ``lane_areas.rst`` (``lanes-none`` to
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``

@@ -490,3 +490,58 @@ The ``record`` check compared the run's figures with ``runs/signoff.csv`` and pa
 difference from ``signoff-9`` (setup +41.96 ps, hold +10.126 ps, 58.119 mW, 644 mm of wire, 9,121.7 um^2 of
 cells). Every own check passed with the figures of ``signoff-9``. ``lock`` is not applicable in the clone, which
 holds no locked copy of the limits to compare with; in the working checkout it passes.
+
+``release-3``: PASS at the release bars on the release 1.1 layout
+-----------------------------------------------------------------
+
+``make release SIGNOFF_JOBS=8`` (``signoff run --release``, then the project's checks) in the working checkout
+at commit 70940c5 (the flow of 9b5baa4 and the record of ``signoff-9``) on the layout ``route-16``, 50 minutes,
+with the DRC runs of seeds 8 and 9 and a CI run beside it. ``signoff/pending`` held the project's own two rows
+for the missed recovery targets, which are no sign-off items. Verdict::
+
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed, and the ``record`` check found all 22 recorded figures equal to those of ``signoff-9``. The
+``rtl`` check again proved the next states of 11,995 of 12,091 registers and ran the rest through random cycles
+without a difference. Every own check passed with the figures of ``signoff-9`` (SLVT 9.54%, IR at 1.25 times
+VDD 1.11% and VSS 1.89% of 0.63 V, the views check passing with the same clock tree paths, 8 chains with 0
+mismatches, BIST passing and failing on macro 9 and macro 4), and ``make bump-currents`` on its folder gave 83.03
+mA a rail, as in the Integration document.
+
+The checks as the sign-off command printed them (its notes left out)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  structure    6 of 6 items passed, 116 s
+   PASS  grid         7 of 7 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 534 s
+   PASS  lvs          7 of 7 items passed, 676 s
+   PASS  crossings    9 of 9 items passed, 874 s
+   PASS  bench        16 of 16 items passed, 1166 s
+   PASS  coverage     3 of 3 items passed, 1481 s
+   PASS  macros       11 of 11 items passed, 1488 s
+   PASS  electrical   19 of 19 items passed, 1535 s
+   PASS  parasitics   3 of 3 items passed, 1535 s
+   PASS  slack        54 of 54 items passed, 1545 s
+   PASS  corners      14 of 14 items passed, 1547 s
+   PASS  rtl          7 of 7 items passed, 1706 s
+   PASS  routing      6 of 6 items passed, 2080 s
+   PASS  gatesim      24 of 24 items passed, 2470 s
+   PASS  power        4 of 4 items passed, 2568 s
+   PASS  ir           2 of 2 items passed, 2782 s
+   PASS  exceptions   3 of 3 items passed, 2886 s
+   PASS  constrained  26 of 26 items passed, 2887 s
+   PASS  clocks       24 of 24 items passed, 2887 s
+   PASS  sdc          30 of 30 items passed, 2888 s
+   PASS  drc          3 of 3 items passed, 2910 s
+   PASS  mutants      2 of 2 items passed, 2965 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

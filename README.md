@@ -19,7 +19,9 @@ the ten macros and the pins by interface.
 
 **The block is signed off at release 1.1.** The full sign-off of the release 1.1 layout (run `signoff-9`,
 layout `route-16`, commit 9b5baa4) ended in `SIGNOFF PASS retimer: 28 passed`, and every one of the project's
-own checks passes on the final layout and netlist. Release 1.1 recovers area and power on the signed-off
+own checks passes on the final layout and netlist. A fresh clone rebuilt the layout byte for byte and gave the
+same verdict and figures (`signoff-10`), and the release run at the release bars gave `SIGNOFF PASS retimer: 29
+passed` with no figure differing from the record (`release-3`). Release 1.1 recovers area and power on the signed-off
 release 1.0 without touching its RTL, outline, pins, macros, grid or lane boxes: hold is mended once, on the
 routed wires, the lane boxes are released before the clock tree and the tree's leaves take 28 sinks. It has 399
 hold cells instead of 3,975 and 59,424 placed cells instead of 63,170, its register clocks spread over 39.2 ps
@@ -33,7 +35,7 @@ project's own rows in `signoff/pending`: the register clock spread at FF (33.2 p
 | Release | Commit | What it changed | Runs that sign it off |
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
-| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
+| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte.
@@ -44,6 +46,7 @@ layout `route-15` byte for byte.
 
 | Run | What | Result |
 |---|---|---|
+| `release-3` | `make release` in the working checkout at 70940c5 (flow of 9b5baa4, record of `signoff-9`) on `route-16`: the full sign-off at its release bars, where nothing may be open, compared with `runs/signoff.csv`, then every own check, 50 minutes | `SIGNOFF PASS retimer: 29 passed`; `record` 22 of 22: no figure differs from `signoff-9`; every own check passes |
 | `signoff-9` | `make signoff SIGNOFF_ARGS=--record` in the working checkout at 9b5baa4, after `make gds picture views placement-picture` had built `route-16`, 60 minutes; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 28 passed`, every own check passes |
 | `signoff-10` | `make signoff` in a fresh clone of 07769d0 (flow of 9b5baa4, record of `signoff-9`), empty `build/` and HOME, 68 minutes from synthesis | `SIGNOFF PASS retimer: 28 passed`; `record` 22 of 22, no difference from `signoff-9`; `final.def` byte for byte the working checkout's; every own check passes |
 | DRC windows | the sign-off's DRC of `route-16` with seeds 2 to 9 (`signoff run --only drc --seed N`), with the default seed of `signoff-10`, counted by `make drc-windows` | 284 of the die's 532 windows judged (53.4%; 284 of the 406 that touch the L), no violation in any (`runs/drc_windows.rst`) |
