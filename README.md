@@ -35,10 +35,12 @@ project's own rows in `signoff/pending`: the register clock spread at FF (33.2 p
 | Release | Commit | What it changed | Runs that sign it off |
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
-| 1.1 | named in the commit after it | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
+| 1.1 | 34ea0bd | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
-layout `route-15` byte for byte.
+layout `route-15` byte for byte, and release 1.1 from 34ea0bd, which gives `route-16` (the fresh clone of
+`signoff-10`). The figures in this README come from the runs named with them; the commits after 34ea0bd change
+only this README.
 
 ## Release 1.1
 
