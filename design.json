@@ -14,6 +14,7 @@
     "rtl/ingest.sv",
     "rtl/layer_unit.sv",
     "rtl/egress.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/config_sync.sv",
     "rtl/memory_bist.sv",
