@@ -41,3 +41,10 @@ proc clock_tree_skew_args {skew} {
 proc hold_repair_args {} {
   return {-hold_beyond 0 -hold_missed_only}
 }
+
+# netlist_patch: changes the loaded design until its registers, macros and output ports take the signals of a
+# new netlist, keeping every cell that still serves; new cells get a place near their loads, not a legal one
+#   netlist  Verilog of the new netlist
+proc netlist_patch {netlist} {
+  return [update_netlist $netlist]
+}
