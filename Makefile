@@ -28,6 +28,13 @@ BENCH_JOBS ?= 12
 PIN_ORDER ?= flow/pins.txt
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
+# the release layout: the functional ECO on the release 1.1 layout (build/eco), or a layout of its own
+# (LAYOUT_DIR=build/pnr after make eco)
+ECO_DIR := build/eco
+LAYOUT_DIR ?= $(ECO_DIR)
+layout_env = BUILD_DIR=$(1) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
+LAYOUT_ENV = $(call layout_env,$(LAYOUT_DIR))
 
 .PHONY: all synth floorplan pdn place early equiv check-floorplan bench ci clean FORCE
 .DELETE_ON_ERROR:
@@ -112,8 +119,10 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
 	touch $@
 
 # floorplan rules on the placed design
-check-floorplan: $(PNR_DIR)/3_place.def
-	$(PYTHON) checks/floorplan_check.py $(PNR_DIR) --pins $(PIN_ORDER)
+FLOORPLAN_DIR ?= $(PNR_DIR)
+
+check-floorplan: $(FLOORPLAN_DIR)/3_place.def
+	$(PYTHON) checks/floorplan_check.py $(FLOORPLAN_DIR) --pins $(PIN_ORDER)
 
 # project checks, written to build/checks
 CHECK_DIR := build/checks
@@ -146,7 +155,7 @@ SCAN_SIM = $(call SIM_NETLIST_RUN,scan_shift_tb,$(call SIM_INCLUDE,$(CHECK_DIR)/
 check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/scan
 	$(NETLIST_MODELS)
-	$(PYTHON) checks/scan_chains.py $(CHECK_CHAINS) $(CHECK_NETLIST) --out $(CHECK_DIR)/scan/scan_chains.svh
+	$(PYTHON) checks/scan_chains.py $(CHECK_CHAINS) $(CHECK_NETLIST) --spares 'spare_*' --out $(CHECK_DIR)/scan/scan_chains.svh
 	$(call sim_check,$(SCAN_SIM),$(CHECK_DIR)/scan/shift.log,SCAN SHIFT PASS)
 
 # files named in XPROP_REPLACE stand in for the RTL files of the same name
@@ -184,6 +193,15 @@ check-bist: $(CHECK_NETLIST) $(CELL_MODELS)
 		'+expect_fail=u_buffer.macro[3]'),$(CHECK_DIR)/bist/stuck_buffer.log,BIST CHECK PASS)
 	$(call sim_check,$(call BIST_SIM,$(BIST_STUCK_MODELS),'+stuck_macro=bank[4]' '+expect_fail=bank[4]'),$(CHECK_DIR)/bist/stuck_bank.log,BIST CHECK PASS)
 
+# distance from the core rows to the nearest spare cells, by kind
+SPARE_LIMIT_UM ?= 40
+
+.PHONY: spare-reach
+
+spare-reach: $(CHECK_DEF)
+	$(PYTHON) checks/spare_reach.py $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(SPARE_LIMIT_UM) \
+		--out $(CHECK_DIR)/spare_reach.txt
+
 # clock gates and the flip-flops behind them, by unit
 .PHONY: clock-gating
 
@@ -196,7 +214,7 @@ DRC_RUNS ?= $(SIGNOFF_DIR)
 
 drc-windows:
 	@mkdir -p $(CHECK_DIR)
-	$(GDS_PYTHON) checks/drc_windows.py $(DRC_RUNS) --def $(PNR_DIR)/final.def --out $(CHECK_DIR)/drc_windows.txt
+	$(GDS_PYTHON) checks/drc_windows.py $(DRC_RUNS) --def $(LAYOUT_DIR)/final.def --out $(CHECK_DIR)/drc_windows.txt
 
 # sign-off feed points from the bump list of the power grid stage
 power-sources:
@@ -258,7 +276,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha $(BENCH_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(START_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha $(BENCH_DIR)
 
 FORCE:
 
@@ -267,7 +285,7 @@ BACK_END := flow/timing.tcl
 MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GDS_PYTHON ?= $(PYTHON_EXE)
 OPENROAD ?= openroad
-FINAL_FILES := $(addprefix $(PNR_DIR)/final,.def .v .sdc _shift.sdc _bist.sdc .lef _views.sdc _ss.spef _ff.spef)
+FINAL_FILES := $(addprefix $(LAYOUT_DIR)/final,.def .v .sdc _shift.sdc _bist.sdc .lef _views.sdc _ss.spef _ff.spef)
 
 .PHONY: cts route finish gds views eco picture
 
@@ -287,15 +305,17 @@ $(PNR_DIR)/5_route.sha: $(PNR_DIR)/4_cts.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/r
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha
 	$(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 || { tail -n 40 $(PNR_DIR)/5_route.log; exit 1; }
 
-finish: $(PNR_DIR)/final.odb
+finish: $(LAYOUT_DIR)/final.odb
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl flow/abstract_lef.py $(BACK_END) FORCE
-	$(call stamp,$(PNR_ENV) $(PNR))
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/6_eco.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/finish.tcl flow/abstract_lef.py \
+		flow/extract.tcl $(BACK_END) FORCE
+	$(call stamp,OPENROAD=$(OPENROAD) $(LAYOUT_ENV) $(PNR))
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
-	$(PNR_ENV) $(PNR) flow/finish.tcl > $(PNR_DIR)/final.log 2>&1 || { tail -n 40 $(PNR_DIR)/final.log; exit 1; }
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
+	OPENROAD=$(OPENROAD) $(LAYOUT_ENV) $(PNR) flow/finish.tcl > $(LAYOUT_DIR)/final.log 2>&1 \
+		|| { tail -n 40 $(LAYOUT_DIR)/final.log; exit 1; }
 
-$(FINAL_FILES): $(PNR_DIR)/final.odb
+$(FINAL_FILES): $(LAYOUT_DIR)/final.odb
 	@test -s $@ || { echo "$@ was not written by the finishing stage"; exit 1; }
 
 # GDS of the final layout, the macros without a layout of their own left as black boxes
@@ -305,29 +325,29 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
 BLACK_BOXES = $(foreach macro,$(MACROS),$(if $(wildcard $(PLATFORM_DIR)/gds/$(macro).gds),,$(macro)))
-GDS_RUN = $(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+GDS_RUN = $(GDS_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) $(addprefix --black-box ,$(BLACK_BOXES)) \
-	--top $(TOP) --out $(PNR_DIR)/final.gds
+	--top $(TOP) --out $(LAYOUT_DIR)/final.gds
 
-gds: $(PNR_DIR)/final.gds
+gds: $(LAYOUT_DIR)/final.gds
 
-$(PNR_DIR)/final.gds.sha: $(PNR_DIR)/final.def flow/gds.py FORCE
+$(LAYOUT_DIR)/final.gds.sha: $(LAYOUT_DIR)/final.def flow/gds.py FORCE
 	$(call stamp,$(GDS_RUN))
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.gds.sha
-	$(GDS_RUN) > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.gds.sha
+	$(GDS_RUN) > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # timing views, one session a corner
-views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib $(PNR_DIR)/final.lef
+views: $(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP)_ff.lib $(LAYOUT_DIR)/final.lef
 
-$(PNR_DIR)/views.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final_views.sdc $(FLOW_SETUP) flow/views.tcl $(BACK_END) FORCE
-	$(call stamp,$(PNR_ENV) $(PNR))
+$(LAYOUT_DIR)/views.sha: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_views.sdc $(FLOW_SETUP) flow/views.tcl $(BACK_END) FORCE
+	$(call stamp,$(LAYOUT_ENV) $(PNR))
 
-$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/views.sha
-	CORNER=$* $(PNR_ENV) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || { tail -n 40 $(PNR_DIR)/views_$*.log; exit 1; }
+$(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views.sha
+	CORNER=$* $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/views_$*.log; exit 1; }
 
 # hand-off views against the netlist, the pin order and the constraints, after make gds views
-VIEWS_DIR ?= $(PNR_DIR)
+VIEWS_DIR ?= $(LAYOUT_DIR)
 # the pin order as the floorplan placed it, which the floorplan check holds to flow/pins.txt
 VIEWS_PIN_ORDER ?= $(VIEWS_DIR)/pin_order.txt
 
@@ -345,17 +365,72 @@ $(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/e
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha
 	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 || { tail -n 40 $(PNR_DIR)/6_eco.log; exit 1; }
 
+# release 1.1 layout, the start of the functional ECO
+# It is built from its own commit with the thread count of its release, and must come out as the layout that was
+# signed off (route-16), whose DEF's hash flow/start_layout.sha256 holds.
+START_COMMIT := 34ea0bd14103b7322ee791bd09751e96dcc8e8bc
+START_THREADS := 8
+START_DIR := build/start
+START_LAYOUT := $(START_DIR)/src/build/pnr
+START_FILES := $(addprefix $(START_LAYOUT)/,final.def final.v scan_chains.txt bumps.txt pin_order.txt 2_pdn.def \
+	3_place.def)
+
+.PHONY: start patch
+
+start: $(START_LAYOUT)/final.odb
+
+$(START_DIR)/commit.sha: flow/start_layout.sha256 FORCE
+	$(call stamp,$(START_COMMIT) $(START_THREADS))
+
+$(START_LAYOUT)/final.odb: $(START_DIR)/commit.sha
+	rm -rf $(START_DIR)/src
+	mkdir -p $(START_DIR)/src
+	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(START_DIR)/src finish THREADS=$(START_THREADS) > $(START_DIR)/build.log 2>&1 \
+		|| { tail -n 40 $(START_DIR)/build.log; exit 1; }
+	cd $(START_LAYOUT) && sha256sum --check --strict $(abspath flow/start_layout.sha256)
+
+$(START_FILES): $(START_LAYOUT)/final.odb
+	@test -s $@ || { echo "$@ was not written by the start's build"; exit 1; }
+
+# the functional ECO
+# The new synthesis, with the start's scan registers and chains and each new register stitched in, is the target
+# that the router patches the start layout towards. The revision's tie cells are cut out of the target, so that
+# the patch keeps them, and are put back by the stage.
+ECO_KEPT_CELLS := u_ring.revision_bit*
+ECO_TARGET_RUN = $(PYTHON) flow/eco_target.py $(SYNTH_DIR)/$(TOP).v --layout $(START_LAYOUT)/final.v \
+	--chains $(START_LAYOUT)/scan_chains.txt --cut '$(ECO_KEPT_CELLS)' --cuts-out $(ECO_DIR)/cuts.txt \
+	--out $(ECO_DIR)/target.v --chains-out $(ECO_DIR)/scan_chains.txt
+
+patch: $(ECO_DIR)/6_eco.odb
+
+$(ECO_DIR)/target.sha: $(SYNTH_DIR)/$(TOP).v $(START_LAYOUT)/final.v $(START_LAYOUT)/scan_chains.txt flow/eco_target.py FORCE
+	$(call stamp,$(ECO_TARGET_RUN))
+
+$(ECO_DIR)/target.v: $(ECO_DIR)/target.sha
+	$(ECO_TARGET_RUN) > $(ECO_DIR)/target.log 2>&1 || { cat $(ECO_DIR)/target.log; exit 1; }
+
+$(ECO_DIR)/6_eco.sha: $(ECO_DIR)/target.v $(START_LAYOUT)/final.odb $(START_LAYOUT)/bumps.txt $(CONSTRAINTS) $(FLOW_SETUP) \
+		flow/eco_patch.tcl $(PNR_HOOKS) $(BACK_END) FORCE
+	$(call stamp,$(call layout_env,$(ECO_DIR)) $(PNR))
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.sha
+	cp $(START_LAYOUT)/final.odb $(ECO_DIR)/0_start.odb
+	cp $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/pin_order.txt $(ECO_DIR)/
+	$(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_patch.tcl > $(ECO_DIR)/6_eco.log 2>&1 \
+		|| { tail -n 40 $(ECO_DIR)/6_eco.log; exit 1; }
+
 # picture of the final layout
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png \
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -gui -no_splash flow/picture.tcl
 
-picture: $(PNR_DIR)/final.png
+picture: $(LAYOUT_DIR)/final.png
 
-$(PNR_DIR)/final.png.sha: $(PNR_DIR)/final.def flow/picture.tcl FORCE
+$(LAYOUT_DIR)/final.png.sha: $(LAYOUT_DIR)/final.def flow/picture.tcl FORCE
 	$(call stamp,$(PICTURE_RUN))
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.png.sha
-	$(PICTURE_RUN) > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.png.sha
+	$(PICTURE_RUN) > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # worst paths of the final layout
 # The sign-off ranks the paths and the router times them again for depth and wire delay. The record names the
@@ -368,7 +443,7 @@ WORST_PATHS_RUN ?=
 WORST_PATHS_COMMIT ?=
 WORST_PATHS_SELECT = $(PYTHON) flow/worst_paths.py $(1) --signoff $(WORST_PATHS_SIGNOFF) --modes $(WORST_PATHS_MODES)
 WORST_PATHS_TIMER = CORNER=$(1) PATH_DELAY=$(2) MODES="$(WORST_PATHS_MODES)" BUILD_DIR=$(WORST_PATHS_DIR) \
-	LAYOUT_DIR=$(PNR_DIR) THREADS=$(THREADS) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) flow/worst_paths.tcl \
+	LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) flow/worst_paths.tcl \
 	> $(WORST_PATHS_DIR)/timer_$(1).log 2>&1 || { tail -n 40 $(WORST_PATHS_DIR)/timer_$(1).log; exit 1; }
 
 .PHONY: worst-paths
@@ -385,18 +460,18 @@ worst-paths:
 		--commit $(WORST_PATHS_COMMIT) --out $(WORST_PATHS_RECORD)
 
 # placement picture, standard cells coloured by unit
-PLACEMENT_PICTURE_RUN = $(GDS_PYTHON) flow/placement.py --def $(PNR_DIR)/final.def \
-	$(addprefix --lef ,$(PLATFORM_LEFS)) --out $(PNR_DIR)/placement.png
+PLACEMENT_PICTURE_RUN = $(GDS_PYTHON) flow/placement.py --def $(LAYOUT_DIR)/final.def \
+	$(addprefix --lef ,$(PLATFORM_LEFS)) --out $(LAYOUT_DIR)/placement.png
 
 .PHONY: placement-picture
 
-placement-picture: $(PNR_DIR)/placement.png
+placement-picture: $(LAYOUT_DIR)/placement.png
 
-$(PNR_DIR)/placement.png.sha: $(PNR_DIR)/final.def flow/placement.py FORCE
+$(LAYOUT_DIR)/placement.png.sha: $(LAYOUT_DIR)/final.def flow/placement.py FORCE
 	$(call stamp,$(PLACEMENT_PICTURE_RUN))
 
-$(PNR_DIR)/placement.png: $(PNR_DIR)/placement.png.sha
-	$(PLACEMENT_PICTURE_RUN) > $(PNR_DIR)/placement.log 2>&1 || { tail -n 20 $(PNR_DIR)/placement.log; exit 1; }
+$(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/placement.png.sha
+	$(PLACEMENT_PICTURE_RUN) > $(LAYOUT_DIR)/placement.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/placement.log; exit 1; }
 
 # sign-off of the final layout, then the project's own checks on it; every step runs and the target fails
 # if any of them failed
@@ -404,7 +479,7 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir check-views \
-	clock-gating
+	clock-gating spare-reach
 
 .PHONY: signoff
 
@@ -414,12 +489,13 @@ FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(RELEASE_ARGS)"
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP)_ff.lib
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(FINAL_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_NETLIST=$(PNR_DIR)/final.v CHECK_DEF=$(PNR_DIR)/final.def \
-			CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt IR_DIR=$(SIGNOFF_DIR)/ir \
+		$(MAKE) --no-print-directory $$check CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(LAYOUT_DIR)/final.def \
+			CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt IR_DIR=$(SIGNOFF_DIR)/ir BUMPS=$(LAYOUT_DIR)/bumps.txt \
+			FLOORPLAN_DIR=$(START_LAYOUT) \
 			|| { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$failed

@@ -2,6 +2,7 @@
 """Reads the stitched scan chains of a netlist and writes their lengths for the shift testbench."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -64,11 +65,35 @@ def scan_cells(path):
     return cells
 
 
+def spare_registers(path, pattern):
+    """Spare registers of a netlist, each with every input on the output of a tie-low cell."""
+    text = open(path).read()
+    instances = re.finditer(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", text, re.M | re.S)
+    ties = set()
+    registers = {}
+    for match in instances:
+        cell, name, body = match.groups()
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        if cell.startswith("TIELO"):
+            ties.add(pins.get("L", ""))
+        elif cell.startswith("SDFH") and fnmatch.fnmatchcase(plain(name), pattern):
+            registers[plain(name)] = pins
+    spares = set()
+    for name, pins in registers.items():
+        inputs = [pins.get(pin, "") for pin in ("CLK", "D", "SE", "SI")]
+        if not all(net and net in ties for net in inputs) or pins.get("QN"):
+            fail(f"spare register {name} is not tied low on CLK, D, SE and SI with QN open: {pins}")
+        spares.add(name)
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains")
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True, help="include file for the testbench")
+    parser.add_argument("--spares", help="names of spare registers, which stand outside the chains with their "
+                        "inputs tied low")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -78,7 +103,8 @@ def main():
     listed = [register for entry in chains.values() for register in entry["registers"]]
     repeated = sorted(register for register, count in Counter(listed).items() if count > 1)
     unknown = sorted(set(listed) - cells)
-    unchained = sorted(cells - set(listed))
+    spares = spare_registers(args.netlist, args.spares) if args.spares else set()
+    unchained = sorted(cells - set(listed) - spares)
     for words, names in (("in two places", repeated), ("not scan registers of the netlist", unknown),
                          ("in no chain", unchained)):
         if names:
@@ -93,7 +119,8 @@ def main():
     for chain in range(CHAINS):
         entry = chains[chain]
         print(f"chain {chain}: {entry['length']} registers on {entry['clock']}")
-    print(f"scan chains: {len(listed)} registers, every scan register of the netlist in one chain")
+    print(f"scan chains: {len(listed)} registers, every scan register of the netlist in one chain"
+          + (f" but {len(spares)} tied spare registers" if spares else ""))
 
 
 if __name__ == "__main__":

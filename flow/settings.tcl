@@ -103,3 +103,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # the last violations: the router's repair on the routed database (routed), or the scripted incremental round
 set eco_repair routed
+
+# functional ECO on the release layout
+# spare cells: groups on a grid over the core, each a mix of the netlist's most used cells and a tie cell that
+# holds their inputs low
+set spare_pitch_x 34.0
+set spare_pitch_y 30.0
+set spare_mix {
+  INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
