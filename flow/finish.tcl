@@ -60,12 +60,25 @@ close $source
 close $target
 
 # parasitics
-# The platform has one set of extraction rules, so both corners get the same parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss ff} {
-  write_spef $build_dir/final_$corner.spef
+# The final timing and the views take the open extractor's parasitics of the DEF written above. The router's own
+# extraction gives the routed wires about 9% more capacitance from the same rules, which read hold at FF up to
+# 2.9 ps better than the sign-off (runs/hold_difference.rst).
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_spef $build_dir/final_ss.spef
+lappend lefs $lef_dir/$bank_macro.lef $lef_dir/$buffer_macro.lef
+set ::env(EXTRACT_LEFS) $lefs
+set ::env(EXTRACT_DEF) $build_dir/final.def
+set ::env(EXTRACT_SPEF) [list $build_dir/final_ss.spef $build_dir/final_ff.spef]
+set ::env(PLATFORM_DIR) $platform_dir
+set extract_log $report_dir/extract.log
+if {[catch {exec [env_or OPENROAD openroad] -no_splash -no_init -exit $flow_dir/extract.tcl >& $extract_log}]} {
+  fail "extraction: see $extract_log"
+}
+foreach scene $::scene_names {
+  read_spef -corner $scene $build_dir/final_[lindex [split $scene _] end].spef
+}
 
 # reports by mode and corner
 file delete $report_dir/final_slack.txt
