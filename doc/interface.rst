@@ -340,7 +340,10 @@ The result of the surviving candidate holds ``v0``, the displacement ``px = (v0x
 (v0y * phase) >>> 6`` with the 6-bit phase as an unsigned number, the lowest of the three confidences,
 ``min(255, cost >> 4)``, ``k`` and ``A``'s occlusion flags. The block is foreground when its chain is valid,
 ``cost >> 4`` is at most ``COST_LIMIT``, the lowest confidence is at least ``CONF_LIMIT``, and none of the
-six occlusion flags of ``A``, ``B`` and ``C`` is set.
+six occlusion flags of ``A``, ``B`` and ``C`` is set. With ``ignore_past_flags`` set, the flags of the past
+field's record ``C`` no longer veto foreground, and only the four flags of ``A`` and ``B`` count. Near the
+next field the past field's flags say least about the interpolated instant. The result's fields, its
+occlusion flags included, are the same under both settings.
 
 Stored data are addressed by field, band slot and stored column. Slot is ``row mod 8`` with rows counted from
 the frame's row 0. Bank is bit 2 of the column, word address is ``{slot, column[7:3]}`` and the record in the
@@ -429,6 +432,11 @@ addresses read as zero.
      - read, write
      - 0x40
      - foreground confidence limit
+   * - 0x09
+     - ``LAYER_CONTROL``
+     - read, write
+     - 0
+     - bit 0 ``ignore_past_flags``, bits 7:1 read as zero
    * - 0x10
      - ``STATUS``
      - read
@@ -450,12 +458,21 @@ addresses read as zero.
      - read
      - 
      - number of trajectory lanes
+   * - 0x14
+     - ``REVISION``
+     - read
+     - 0x12
+     - revision of the block, 0x12 for release 1.2
 
-Registers 0x02 to 0x08 are shadows. Writing ``commit`` copies them into the committed set and sends that set
+Registers 0x02 to 0x09 are shadows. Writing ``commit`` copies them into the committed set and sends that set
 to the core. The core adopts it at the next start of frame, so the frame in progress keeps its set and a
 multi-byte value never arrives torn. A commit written while the previous set is still in transit is carried
 out when the core has acknowledged that set. A commit of a set with ``W + 2M > 256`` or ``H = 0`` is refused:
 nothing is sent and ``BIST_FAIL_HIGH`` bit 7 is set until the next accepted commit.
+
+``REVISION`` reads 0x12 in release 1.2, and ``ID`` stays 0x5A. Each bit of ``REVISION`` is taken from one of a
+pair of tie cells, one high and one low, placed side by side, so that a later revision can be set by a change
+of metal and vias alone.
 
 Macro numbers for the BIST are 0 and 1 for the past field's banks 0 and 1, 2 and 3 for the current field, 4
 and 5 for the next field, 6 and 7 for the low and high macros of trajectory pair 0, and 8 and 9 for pair 1.

@@ -134,7 +134,7 @@ Unit interfaces
 ---------------
 
 All core units run on ``clk`` with an active-high synchronous reset ``rst`` from the core's reset
-synchronizer. The frame's register set travels as one vector ``config`` of 46 bits.
+synchronizer. The frame's register set travels as one vector ``config`` of 47 bits.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,13 @@ synchronizer. The frame's register set travels as one vector ``config`` of 46 bi
      - ``cost_limit``
    * - 45:38
      - ``conf_limit``
+   * - 46
+     - ``ignore_past_flags``
+
+Every unit that holds the set carries all 47 bits: the ring node's shadow registers and committed set, the core
+copy in ``config_sync``, and the ingest's offered set, frame set and two queued sets. The lanes read the
+geometry and the phase from ``row_config``, and the layer unit takes ``cost_limit``, ``conf_limit`` and
+``ignore_past_flags`` into its row registers when it accepts a finished row.
 
 Lane request, one per lane, from the lane's request register. ``tag`` names the lane's slot and is returned
 with the record.
@@ -205,14 +212,14 @@ Bank read register, from each bank to the crossbar: ``read_valid``, ``read_lane`
 ``read_record`` (32), and ``read_accept`` back.
 
 Row control, from the ingest to the lanes: ``row_start`` (pulse), ``row_index`` (10), ``row_pair`` (1) and
-``row_config`` (46). Each lane answers ``lane_idle``, high when it has no block of the row left and its last
+``row_config`` (47). Each lane answers ``lane_idle``, high when it has no block of the row left and its last
 survivor has been written.
 
 Survivor write, from each lane to the trajectory buffer: ``survivor_valid``, ``survivor_ready``,
 ``survivor_pair`` (1), ``survivor_column`` (8, the output column ``j``) and ``survivor_data`` (128).
 
 Finished row, from the ingest to the layer unit: ``row_ready_valid``, ``row_ready_ready``, ``row_ready_pair``,
-``row_ready_first`` (row 0 of a frame) and ``row_ready_config`` (46). The layer unit reads the pair with
+``row_ready_first`` (row 0 of a frame) and ``row_ready_config`` (47). The layer unit reads the pair with
 ``buffer_read_valid``, ``buffer_read_pair`` and ``buffer_read_column`` (8), gets ``buffer_read_data`` (128)
 one cycle later, and pulses ``pair_release`` with ``pair_release_pair`` after the row's last read.
 

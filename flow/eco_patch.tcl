@@ -84,6 +84,40 @@ foreach net [$block getNets] {
 set changed_nets [netlist_patch $target]
 puts "eco: the patch changed $changed_nets nets"
 
+# new gates
+# The patch puts a new gate near its inputs. Each is moved to the centre of the cells that it connects, its
+# drivers and its loads, a few rounds over, so that gates in a row of new ones spread along it.
+set new_gates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+    lappend new_gates $inst
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_gates {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      set output [$iterm isOutputSignal]
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $inst && ($output ? [$other isInputSignal] : [$other isOutputSignal])} {
+          set box [[$other getInst] getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "eco: [llength $new_gates] new gates moved among the cells that they connect"
+
 # kept cells of the new netlist
 # Their outputs stood as inputs in the patch's target, so that it could not fold them into its logic. Each input
 # now takes the cell's output, and the cell is placed where its load is.
@@ -92,7 +126,8 @@ set cut_cells {}
 set handle [open $cuts_file]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string match "#*" $line]} continue
-  lassign $line name master_name port
+  # names keep their escapes, so the line is split by hand
+  lassign [regexp -all -inline {\S+} $line] name master_name port
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     fail "no master $master_name for $name"
@@ -108,6 +143,7 @@ foreach line [split [read $handle] "\n"] {
     set net [$bterm getNet]
     odb::dbBTerm_destroy $bterm
     $output connect $net
+    $net rename [regsub {u_(high|low)$} $name value]
     incr cut_count
   }
 }
@@ -330,6 +366,34 @@ puts $report "nets_changed $rerouted"
 puts $report "spare_cells $spare_count"
 puts $report "spare_groups $group"
 puts $report "new_registers [llength $new_registers]"
+# each added cell against the centre of the cells that it drives
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] || [string match spare_* $name]
+      || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [pin_location $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+  }
+  lassign [pin_location [output_of $inst]] x y
+  if {$loads} {
+    set offset [um [expr {hypot($sum_x / $loads - $x, $sum_y / $loads - $y)}]]
+    puts $report [format "placed %s %s %.1f um from its %d loads' centre" $name [[$inst getMaster] getName] \
+      $offset $loads]
+  } else {
+    puts $report [format "placed %s %s with no load" $name [[$inst getMaster] getName]]
+  }
+}
 foreach name $removed {
   puts $report "removed $name"
 }
