@@ -66,7 +66,7 @@
       "+test=bist",
       "+test=backpressure",
       "+test=malformed",
-      "+test=commit",
+      "+test=commit +then=layer",
       "+test=ring"
     ],
     "timescale": "1ns/1ps"

@@ -3,7 +3,9 @@ Design review
 
 The plan's review worked concrete cases through it before design work and found R1 to R12; a second reading
 of the plan added D1 to D5. The register clock gating, a later change of the clock structure, had the same
-kind of review of the change before it landed, which found G1 to G4. Each row gives the failing case against the plan as first
+kind of review of the change before it landed, which found G1 to G4. The functional change of release 1.2
+(``LAYER_CONTROL``, the foreground rule and ``REVISION``) changed four checks of the testbench, F1 to F4, each
+because the change alters what the check expected. Each row gives the failing case against the plan as first
 written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) unless marked otherwise.
 
@@ -157,3 +159,28 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
      - The copy stays gated. Its gate opens on the synchronized request toggle, its own load condition, so it
        remains a qualified crossing, and the specification says so.
      - ``signoff-4`` crossings
+   * - F1
+     - low
+     - The ``commit`` run listed 0x09 and 0x14 among the unused addresses that read as zero. 0x09 is now
+       ``LAYER_CONTROL`` and 0x14 is ``REVISION``, which reads 0x12.
+     - The list takes the unused neighbours 0x0b and 0x15 in their place, and the register map after reset
+       checks 0x09 at 0x00 and 0x14 at 0x12.
+     - ``commit``
+   * - F2
+     - low
+     - The ``commit`` run wrote 0x55 to 0x09 and read back 0x00 to show that unused addresses ignore writes.
+       The write now sets ``ignore_past_flags``, which the run's next commit would carry into its frames.
+     - The write and read-back move to 0x15, and a write to ``REVISION`` that must leave it at 0x12 is added.
+     - ``commit``
+   * - F3
+     - medium
+     - The reference model vetoed foreground on any of the six occlusion flags, which is wrong for frames
+       committed with ``ignore_past_flags`` set.
+     - The model leaves the past field's two flags out of the veto when the frame's set has the bit.
+     - ``commit`` with its layer part (``+then=layer``), every run through the model
+   * - F4
+     - low
+     - The ring's register model answered reads of 0x09 and 0x14 with zero, so every response byte to those
+       addresses, the random reads of the ``ring`` run included, expected the old map.
+     - The model holds ``LAYER_CONTROL`` (bit 0 kept on writes) and answers 0x12 at 0x14.
+     - ``ring``, ``commit``
