@@ -420,6 +420,21 @@ $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.sha
 	$(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_patch.tcl > $(ECO_DIR)/6_eco.log 2>&1 \
 		|| { tail -n 40 $(ECO_DIR)/6_eco.log; exit 1; }
 
+# a revision change as a metal change on the final layout: the named bits of REVISION take the other tie cell
+# of their pair, and the comparison with the final layout lists the layers that the change needs
+REVISION_DIR := build/revision
+REVISION_BITS ?= 0
+
+.PHONY: revision-change
+
+revision-change: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(REVISION_DIR)
+	BUILD_DIR=$(REVISION_DIR) LAYOUT_DIR=$(LAYOUT_DIR) REVISION_BITS="$(REVISION_BITS)" THREADS=$(THREADS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) $(PNR) flow/revision_change.tcl \
+		> $(REVISION_DIR)/change.log 2>&1 || { tail -n 40 $(REVISION_DIR)/change.log; exit 1; }
+	$(PYTHON) checks/metal_change.py $(LAYOUT_DIR)/final.def $(REVISION_DIR)/final.def \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(REVISION_DIR)/comparison.txt
+
 # picture of the final layout
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -gui -no_splash flow/picture.tcl

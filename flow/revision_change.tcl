@@ -29,8 +29,12 @@ foreach bit $bits {
   if {$net eq "NULL"} {
     fail "revision bit $bit drives nothing"
   }
+  $high setDoNotTouch 0
+  $low setDoNotTouch 0
   $from disconnect
   $to connect $net
+  $high setDoNotTouch 1
+  $low setDoNotTouch 1
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
