@@ -3,8 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/retimer.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# Release 1.2 is a functional ECO on the release 1.1 layout: the outline, the pins and every placed cell of the
+# start stay, but for the cells that the patch takes out and the spare cells that it adds.
+[frozen]
+start = "build/start/src/build/pnr/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["_059552_", "_072905_"]
+reason = "the patch removes two gates whose logic the new foreground rule and register read replace (_059552_, an AND4, and _072905_, an AND5); spare cells are added on free sites"
 
 # The project's models hold a read's data only in the cycle after it, as the macros' use in the design
 # assumes, so a stray write or a read outside that cycle shows at the outputs.
