@@ -33,6 +33,7 @@ UNITS = [
     ("ingest", "ingest", "#303030"),
     ("ring", "ring node, config sync", "#a8d800"),
     ("bist", "memory BIST", "#ff00ff"),
+    ("spare", "spare cells", "#000080"),
     ("other", "clock tree, repair buffers", "#c4c4c4"),
 ]
 
@@ -54,6 +55,7 @@ NAMED_UNITS = [
     (re.compile(r"u_ingest\."), "ingest"),
     (re.compile(r"u_(ring|sync)\."), "ring"),
     (re.compile(r"u_bist\."), "bist"),
+    (re.compile(r"spare_\d+_"), "spare"),
     (re.compile(r"u_(core|ring)_reset\."), "other"),
 ]
 OTHER_CELLS = re.compile(
@@ -292,7 +294,7 @@ for name, shape in pins:
 # legend in the notch, which is the neighbouring block's, or east of the die
 panel = blockages[0] if blockages else db.Box(die.right, die.bottom, die.right + 140 * um, die.top)
 text_height = 2.9 * um
-row = 5.6 * um
+row = 5.2 * um
 left = panel.left + 8 * um
 right = panel.center().x + 6 * um
 y = panel.top - 8 * um - text_height
