@@ -343,15 +343,26 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (1,555)
      - 0
      - 
+   * - ``eco-4``
+     - c34a422 (functional ECO of release 1.2 on ``route-16``; final parasitics from the open extractor)
+     - GDS; sign-off ``signoff-11``
+     - +35.9 (bist +35.9)
+     - 0
+     - +28.2 (FF +10.2)
+     - 
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
-also at FF), and ``signoff-1`` gives the sign-off command's. Overflow counts gcell edges short of tracks; the
+also at FF), and ``signoff-1`` gives the sign-off command's. From ``eco-4`` on the finishing stage takes the
+open extractor's wires, as the sign-off does; the router's own read hold at FF about 2 ps better. Overflow counts gcell edges short of tracks; the
 global router keeps 25% of each edge in reserve, and edges that use part of it are given in brackets.
 
 Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``place-3`` and ``route-1`` to
 ``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-10``, ``release-1`` to ``release-3``), ``pin_order.rst`` (``place-4``
 and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
-``route-15``), ``recovery.rst`` (``xA`` to ``zC``, ``route-16``), ``lane_areas.rst`` (``lanes-none`` to
+``route-15``), ``recovery.rst`` (``xA`` to ``zC``, ``route-16``), ``eco.rst`` (``start-1``, ``eco-0`` to
+``eco-4``), ``hold_difference.rst`` (``hold-1`` to ``hold-9``), ``lane_areas.rst`` (``lanes-none`` to
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.

@@ -545,3 +545,79 @@ The checks as the sign-off command printed them (its notes left out)::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``so-part-1`` and ``signoff-11``: PASS on the release 1.2 layout
+---------------------------------------------------------------
+
+``signoff run signoff/retimer.toml --only logic,timing,layout -j 6`` (``so-part-1``) ran first on the layout
+``eco-4``, the functional ECO of release 1.2 on ``route-16`` (``eco.rst``), and passed all 20 of its checks,
+``frozen`` and ``equiv`` among them. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in the working
+checkout at commit c34a422 (``signoff-11``) then ran on the same layout, with the DRC runs of seeds 2 and 3
+beside it (``drc_windows.rst``), 55 minutes. It wrote ``runs/signoff.csv``. Verdict::
+
+   SIGNOFF PASS retimer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` passed its five items (pins, pin order, outline and placement with no change, and both names under
+``except`` used) and counted 683 cells added, 2 removed, none resized or moved, and 387 nets routed again. The
+ECO stage counts 691 added (``reports/eco_patch.txt``: 8 registers, 16 tie cells, 55 gates and 612 spare
+cells); where the sign-off's count of 8 fewer comes from was not traced.
+Figures against ``signoff-9``: setup at SS +41.84 ps in ``func`` and ``bist`` (+41.96), ``shift`` +1,236.7 ps;
+setup at TT +222.2 ps, at FF +263.2 ps; hold +28.2 ps at SS, +19.2 ps at TT and +10.11 ps at FF (+10.13) in every
+mode, on the same scan link in lane 3; no pin over a slew, capacitance or fanout limit; register clock slew 34.9
+ps at TT; power at the workload 58.12 mW (58.12), of which macros 39.77, sequential 6.95, combinational 7.49 and
+clock tree 3.92 mW, leakage 1.38 mW; IR at the workload VDD 0.80%, VSS 1.36% (9.54 mV); 60,113 placed cells
+(59,424), of which 612 spare cells; 645.0 mm of wire (644.1); cell area 9,209.3 um^2 (9,121.7). The ``rtl`` check
+proved all but 99 of 37,488 compare points and ran those through 64 random runs of 20,000 cycles without a
+difference (40 in ``so-part-1`` on the same netlist). The DRC judged its 107 windows with no violation (169,489
+markers in the rules that are not judged). The bench's twelve runs passed, coverage and the mutants met their
+bars with the three survivors of release 1.1. Every own check passed: 216 feed points equal to a fresh generation,
+the floorplan check on the start's placement (53.42%), 0 unknown in 1,927 and 178 samples, SLVT 9.44%, 8 chains
+of 12,089 registers with 0 mismatches and 102 tied spare registers apart, BIST passing and failing on macro 9 and
+macro 4, IR at 1.25 times VDD 1.11% and VSS 1.89% of 0.63 V, the views check passing (242 pins; 153 setup, 151
+hold and 85 clock-to-output arcs; clock tree paths of ``clk`` 239.7 to 298.8 ps in the SS view, 151.7 to 190.1
+ps in the FF view), 200 gates over 10,382 of 12,191 flip-flops (the 102 spare flip-flops among the ungated),
+and every row site within 32.9 um of a spare cell.
+
+During the run, synthesis was run again twice by other make calls with other thread counts (a placement of
+the new RTL from scratch with four threads, and the sign-off's own check targets with eight), since its stamp
+holds the thread count. Both wrote the same netlist, byte for byte the one that the ECO had taken (the ECO
+target's stamp, which hashes it, is unchanged), so the sign-off read one netlist throughout.
+
+The checks as the sign-off command printed them (its notes left out)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  structure    6 of 6 items passed, 108 s
+   PASS  frozen       5 of 5 items passed, 350 s
+   PASS  equiv        6 of 6 items passed, 421 s
+   PASS  crossings    9 of 9 items passed, 638 s
+   PASS  lvs          7 of 7 items passed, 700 s
+   PASS  electrical   19 of 19 items passed, 956 s
+   PASS  parasitics   3 of 3 items passed, 959 s
+   PASS  slack        54 of 54 items passed, 970 s
+   PASS  corners      14 of 14 items passed, 970 s
+   PASS  bench        16 of 16 items passed, 1186 s
+   PASS  macros       11 of 11 items passed, 1339 s
+   PASS  coverage     3 of 3 items passed, 1378 s
+   PASS  rtl          7 of 7 items passed, 1539 s
+   PASS  power        4 of 4 items passed, 1689 s
+   PASS  routing      6 of 6 items passed, 1902 s
+   PASS  ir           2 of 2 items passed, 2199 s
+   PASS  exceptions   3 of 3 items passed, 2379 s
+   PASS  constrained  26 of 26 items passed, 2379 s
+   PASS  clocks       24 of 24 items passed, 2379 s
+   PASS  sdc          30 of 30 items passed, 2380 s
+   PASS  gatesim      24 of 24 items passed, 2469 s
+   PASS  drc          3 of 3 items passed, 2814 s
+   PASS  mutants      2 of 2 items passed, 2853 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS retimer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+

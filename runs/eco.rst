@@ -1,0 +1,195 @@
+Functional ECO (release 1.2)
+============================
+
+Release 1.2 changes the function of the signed-off release 1.1 block: a new register ``LAYER_CONTROL``
+(0x09) whose bit ``ignore_past_flags`` takes the past field's occlusion flags out of the foreground rule, and a
+read-only ``REVISION`` (0x14) of 0x12 whose bits come from tie cells that a change of metal can swap. The change
+reaches the layout as a patch on the release 1.1 layout (``route-16``), not as a new layout from synthesis.
+This record gives the start, the patch cell by cell, the placement and routing of the change, the spare cells,
+the revision's metal change and the figures of each run.
+
+Start
+-----
+
+The start is the release 1.1 layout built from its own commit: ``make start`` unpacks 34ea0bd into
+``build/start/src`` with ``git archive``, runs its own ``make finish`` there with eight threads, as in its
+release, and checks the hash of the DEF against ``flow/start_layout.sha256``, the hash of ``route-16``. A
+committed database would have put some 40 MB of binary into the repository for a layout that its commit
+already rebuilds exactly: ``signoff-10`` rebuilt ``route-16`` byte for byte in a fresh clone. The rebuild takes
+12 minutes on eight threads, and it matched the hash on its first run here (run ``start-1``).
+
+Patch
+-----
+
+No tool computes the change from the RTL, so the stage takes the new synthesis (``build/synth/retimer.v``, the
+sign-off's ``files.synth``) as the target and has the router change the routed start until every register,
+macro and output port takes the target's signal, keeping the cells that still serve. ``flow/eco_target.py``
+first makes the target fit the layout:
+
+- Every register of the start keeps its scan cell (the start's ``SDFH`` kind and size), its scan enable and its
+  place in its chain, and each chain's scan output takes the chain's last register in place of the tie that the
+  synthesis left there. Without this the patch turned all 12,081 scan flip-flops back into the synthesis's
+  plain flip-flops and dropped 697 scan and hold buffers (trial ``eco-0``).
+- Each new register is a scan flip-flop (``SDFHx1_ASAP7_75t_R``) stitched into the chain behind a register of
+  its own clock gate whose name it shares most, so the new registers stand in the chains of their neighbours.
+- The revision's 16 tie cells are cut out of the target, and each tie output that drives logic becomes an
+  input. Left in, the patch folds the constants into its gates and keeps no tie cell. The stage puts the cells
+  back by their names, each used one on the net that stood for it, both of a bit side by side at the bit's load.
+
+The router then reported (``build/eco/6_eco.log``)::
+
+   [INFO ECO-0020] Of 50175 inputs of registers, blocks and output ports 48 get another signal. 15 gates of the new netlist come, 8 signals are mended by a few gates, 8 inputs of gates move. The solver proved 7367 nets equal and gave up on 0.
+   [INFO ECO-0022] Registers, blocks and cells that pair by name: 8 come, 0 go, 0 change their kind, 0 their name, 0 hold the inverse. Ports: 8 come, 0 go.
+   [INFO ECO-0023] Of 65879 cells 2 go and 63 come; 18 pins of cells that stay change nets; 147 nets have other pins.
+
+The eight ports are the cut tie inputs, which the stage removes again. The patch, cell by cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - new registers, scan flip-flops in the chains
+     - ``u_ring.ignore_past_flags`` (behind ``u_ring.conf_limit[0]``), ``u_ring.committed_config[46]``,
+       ``u_sync.config_next[46]``, ``u_ingest.offered_config[46]``, ``u_ingest.frame_config[46]``,
+       ``u_ingest.queue_config[0][46]`` and ``[1][46]`` (each behind bit 40 of its set),
+       ``u_layer.ignore_past_flags`` (behind ``u_layer.buffer_read_pair``)
+   * - revision tie cells, a ``TIEHIx1`` and a ``TIELOx1`` for each of the 8 bits
+     - ``u_ring.revision_bit[0..7].u_tie.u_high`` and ``u_low``; the used one drives the read logic (high for
+       bits 1 and 4, low for the rest), the other stands open beside it, 0.16 to 0.42 um away
+   * - new gates of the register read, the write response and the foreground rule
+     - 55: 14 ``INVx1``, 9 ``AO32x1``, 8 ``AND3x1``, 6 ``AND4x1``, 4 ``AND2x2``, 3 ``OR2x2``, 3 ``NOR2x1``, 2
+       ``NOR3x1``, 2 ``AO21x1``, 2 ``TIEHIx1`` (on unused inputs of reshaped gates), 1 ``OR4x1``, 1 ``AND5x1``;
+       15 of them take the names of start gates that they replace (``_054459__eco11914`` and so on)
+   * - removed gates
+     - ``_059552_`` (``AND4x1``) and ``_072905_`` (``AND5x1``), whose functions the new gates take over
+   * - start cells resized or moved
+     - none
+
+Each new register takes the clock net of the register ahead of it in its chain, a leaf of the same gate's
+branch, in place of whichever equal clock net the patch chose. ``flow/eco_patch.tcl`` lists every added cell
+with its distance from the centre of its loads (``reports/eco_patch.txt``).
+
+Placement and routing of the change
+-----------------------------------
+
+Fill is removed, the constant trees lose their ``dont_touch`` for the patch and get it back after it, and every
+start cell is locked while the new cells are legalized, so no start cell moves. The patch puts its gates near
+their inputs, up to 51 um from their loads (``eco-2``). Moved onto their loads, they left the start cells that
+drive them with long nets, and the routed repair then resized 10 start cells and moved 7 (``eco-3``). Each
+gate now stands at the centre of the cells that it connects, its drivers and its loads, over four rounds so
+that a row of new gates spreads along its path. The gates then lie 6.0 um from their loads' centre on average
+and 31.6 um at most (an ``OR2x2`` between its far inputs and its one load), the registers within 2.5 um and
+the used tie cells within 0.9 um, and the repair changes nothing (``eco-4``).
+
+The changed nets, 198 of them with the spare cells' tie nets, lose their wires and are routed again, the rest
+keep theirs: the incremental global route, then detailed routing, which ended with no violation after six
+rounds (310, 70, 31, 25, 10 and 0 violations) in 6 s. The routed repair of the release's ECO stage
+follows with its margins (setup 25 ps, hold 12 ps, slew 15%), and found nothing to repair: ``Routed: setup
+slack 32.237, total 0.000, hold slack 12.188, pins at or over limits 0``. Fill goes back into the gaps.
+
+Spare cells
+-----------
+
+612 spare cells (1.0% of the layout's placed cells) stand in 51 groups on a grid of 9 by 7 points over the
+core, 30.3 um apart in x and 25.9 um in y, the points in the notch left out and the rest moved 3 um clear of
+the macros. The grid covers the lane areas, the channels between them, the bank tier and the areas of the
+ingest, ring node and BIST engine. Each group holds the netlist's most used cells of each kind that the
+release 1.1 netlist has: two ``INVx1`` (11,595 in the netlist), two ``NAND2x1`` (630), two ``NOR2x1`` (1,663),
+an ``OAI22x1`` (1,460, the most used AOI or OAI), two ``BUFx4`` (902) and two ``SDFHx1`` (12,050), all RVT as
+most of the netlist, and a ``TIELOx1`` whose output holds every input of the group low. Outputs stay open.
+The spares are placed with the new cells, with the start cells locked, on sites that fill held, and are joined
+to the grid by the global connection. They are under ``dont_touch``, have no clock (their flip-flops' clock
+pins are tied low like their other inputs) and stand in no scan chain.
+
+The project's scan check required every scan register in a chain, so it now lets registers named ``spare*``
+stand outside the chains if their clock, data, scan enable and scan input are on a tie-low cell's output and
+their output is open, and fails otherwise (case ``tests/cases/scan_spare_clocked``). The sign-off's checks
+took the spares without any entry: ``structure``, ``equiv``, ``rtl``, ``power`` and ``placement`` passed in
+``so-part-1``, and ``frozen`` needed no ``except`` for them, since its placement item judges start cells
+alone (a first run with ``except = ["spare*"]`` failed on the unused name).
+
+The largest distance from any site of the core rows (1,672,788 sites) to the nearest spare of each kind
+(``make spare-reach``, ``checks/spare_reach.py``, centre of the site to centre of the cell), at the points
+east of the bank tier where the macros leave no place for a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Largest distance
+   * - ``INVx1``
+     - 102
+     - 33.3 um
+   * - ``NAND2x1``
+     - 102
+     - 33.1 um
+   * - ``NOR2x1``
+     - 102
+     - 33.3 um
+   * - ``OAI22x1``
+     - 51
+     - 33.9 um
+   * - ``BUFx4``
+     - 102
+     - 33.1 um
+   * - ``SDFHx1``
+     - 102
+     - 34.1 um
+   * - ``TIELOx1``
+     - 51
+     - 33.3 um
+   * - any spare
+     - 612
+     - 32.9 um
+
+The check fails above 40 um (case ``tests/cases/spare_reach_far``).
+
+Revision by metal
+-----------------
+
+``make revision-change`` (``flow/revision_change.tcl``) moves the net of a revision bit from its tie cell to
+the other cell of its pair on the final layout and routes that net again. ``checks/metal_change.py`` then
+compares the result with the final DEF. For bit 0 (0x12 to 0x13) every cell, place, fill cell and supply wire
+is the same, and one net differs (``build/revision/comparison.txt``)::
+
+   net u_ring.revision_bit\[0\].u_tie.value: pins and wiring differ on M1 M2 V1
+   metal change: 161853 cells and the supply wiring unchanged; 1 nets rewired on M1 M2 V1
+
+The via from M2 down to the tie pin moves from the low cell's pin to the high cell's pin, 0.16 um west, and the
+M2 stub shortens. A revision change thus needs V1 and M2, with the via's M1 landing on the pin, and no base
+layer. The check fails on a moved cell (case ``tests/cases/metal_change_moved``).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``start-1``
+     - ``make finish`` of 34ea0bd in ``build/start/src``, eight threads, 12 minutes
+     - ``final.def`` equals ``route-16``'s hash
+   * - ``eco-0``
+     - the patch towards the plain synthesis netlist, on a copy of ``route-16``
+     - refused (``ECO-0017``, a cell of a constant tree under ``dont_touch``); with that lifted, 12,081
+       registers changed kind and 12,778 cells went, so the target was made to fit the layout
+   * - ``eco-1``
+     - the stage with groups of 16 spare cells
+     - 816 spares (1.4%), 99 of them legalized over 12 rows from their point; groups cut to 12
+   * - ``eco-2``
+     - groups of 12, the gates where the patch put them
+     - 691 cells added, 2 removed, routed clean, repair changes nothing; gates up to 51 um from their loads
+   * - ``eco-3``
+     - gates on their loads' centre
+     - repair resized 10 start cells and moved 7; not kept
+   * - ``eco-4``
+     - gates at the centre of their drivers and loads: the release 1.2 layout (``build/eco``)
+     - as ``eco-2``, gates within 31.6 um of their loads; finishing stage: setup at SS +35.9 ps, hold at FF +10.2
+       ps
+   * - ``so-part-1``
+     - ``signoff run --only logic,timing,layout`` on ``eco-4``
+     - see Sign-off
