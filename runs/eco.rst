@@ -192,4 +192,61 @@ Runs
        ps
    * - ``so-part-1``
      - ``signoff run --only logic,timing,layout`` on ``eco-4``
-     - see Sign-off
+     - ``SIGNOFF PARTIAL``: 20 passed, none failed
+   * - ``signoff-11``
+     - ``make signoff SIGNOFF_ARGS=--record`` at c34a422 on ``eco-4`` (``signoff.rst``)
+     - ``SIGNOFF PASS retimer: 29 passed``, every own check passing
+
+Figures
+-------
+
+Release 1.1 (``signoff-9``) against release 1.2 (``signoff-11``), the spare cells counted apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - placed cells, sign-off's count
+     - 59,424
+     - 60,113 (59,501 and 612 spare cells)
+   * - cells added, removed, resized, moved (sign-off's ``frozen``)
+     -
+     - 683, 2, 0, 0 (the stage counts 691 added: 79 of the patch and 612 spares)
+   * - nets routed again (sign-off's ``frozen``)
+     -
+     - 387: the 198 nets whose pins the patch and the spares changed, and 189 whose wires the detailed router moved
+       while it routed those (not looked at one by one)
+   * - cell area
+     - 9,121.7 um^2
+     - 9,209.3 um^2
+   * - power at the workload
+     - 58.12 mW
+     - 58.12 mW (leakage 1.38 mW)
+   * - wire
+     - 644.1 mm
+     - 645.0 mm
+   * - setup at SS, ``func`` and ``bist``
+     - +41.96 ps
+     - +41.84 ps
+   * - hold at FF, every mode
+     - +10.13 ps
+     - +10.11 ps, the same scan link in lane 3
+   * - registers
+     - 12,081
+     - 12,089 and 102 spare flip-flops
+
+The power at the workload moved by less than 0.01 mW: the new logic toggles only on ring accesses and at
+frame starts, and the spare cells hold still. Setup and hold keep their paths of release 1.1 (``bank[3]``'s
+``output_count`` into its macro's address, and the scan link into ``lane[3]``'s ``older[7][1]``), which the
+patch does not touch.
+
+Not checked
+-----------
+
+- The sign-off's ``frozen`` count of added cells (683) is 8 under the stage's (691); which cells it leaves out
+  was not traced.
+- The new gates' places were judged by their distance to their loads and by the routed repair, not by a timing
+  path through each; the sign-off's slack holds them all.
+- The spare cells were not used in a trial metal change; only the revision bit was.

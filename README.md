@@ -5,30 +5,30 @@ The retimer is the motion-trajectory stage of an 8K frame-rate converter, one fl
 trajectories per output block through the past, current and next fields in four trajectory lanes, labels the
 surviving trajectory of each block foreground or background and sends 64-bit results in raster order over a
 64-bit AXI4-Stream. Six 256x128 SRAM banks hold an eight-row band of each field, four 256x64 macros hold the
-survivors of two block rows, and an 8-bit register ring carries configuration, status and the memory BIST.
+survivors of two block rows, and an 8-bit register ring carries configuration, status, the revision code and the
+memory BIST.
 
 ![Layout](doc/layout.png)
 
-The picture (drawn by `flow/picture.tcl` from `build/pnr/final.def`) is the routed layout of release 1.1, run
-`route-16`: the six field banks in the south tier, the four trajectory-buffer macros in the north-west, each
-lane's cells placed in a box of its own (lanes 0, 2 and 3 west of the bank tier, lane 1 east of it under the
-notch; the boxes are released before the clock tree), the signal wires on M2 to M7 (supply nets hidden). The
-notch in the north-east holds the neighbouring interpolator. `doc/placement.png` (drawn by
-`flow/placement.py`, `make placement-picture`) shows the same layout with the standard cells coloured by unit,
-the ten macros and the pins by interface.
+The picture (drawn by `flow/picture.tcl` from `build/eco/final.def`) is the routed layout of release 1.2, run
+`eco-4`: the release 1.1 layout `route-16` with the functional patch of release 1.2 and 612 spare cells. The six
+field banks stand in the south tier, the four trajectory-buffer macros in the north-west, each lane's cells in
+an area of its own (lanes 0, 2 and 3 west of the bank tier, lane 1 east of it under the notch), and the signal
+wires run on M2 to M7 (supply nets hidden). The notch in the north-east holds the neighbouring interpolator.
+`doc/placement.png` (drawn by `flow/placement.py`, `make placement-picture`) shows the same layout with the
+standard cells coloured by unit, the spare cells' 51 groups on their grid, the ten macros and the pins by
+interface.
 
-**The block is signed off at release 1.1.** The full sign-off of the release 1.1 layout (run `signoff-9`,
-layout `route-16`, commit 9b5baa4) ended in `SIGNOFF PASS retimer: 28 passed`, and every one of the project's
-own checks passes on the final layout and netlist. A fresh clone rebuilt the layout byte for byte and gave the
-same verdict and figures (`signoff-10`), and the release run at the release bars gave `SIGNOFF PASS retimer: 29
-passed` with no figure differing from the record (`release-3`). Release 1.1 recovers area and power on the signed-off
-release 1.0 without touching its RTL, outline, pins, macros, grid or lane boxes: hold is mended once, on the
-routed wires, the lane boxes are released before the clock tree and the tree's leaves take 28 sinks. It has 399
-hold cells instead of 3,975 and 59,424 placed cells instead of 63,170, its register clocks spread over 39.2 ps
-at SS instead of 91.8 ps, and it draws 58.1 mW at the workload instead of 59.0 mW, with setup at SS +42.0 ps
-and hold at FF +10.1 ps (`runs/recovery.rst`). Two of its recovery targets are missed and stand as the
-project's own rows in `signoff/pending`: the register clock spread at FF (33.2 ps against 30 ps) and the power
-(58.1 mW against 57.0 mW); no sign-off item is open.
+**The block is signed off at release 1.2.** Release 1.2 adds the register `LAYER_CONTROL` (0x09), whose bit
+`ignore_past_flags` takes the past field's occlusion flags out of the foreground rule from the next start of
+frame, and the read-only `REVISION` (0x14, 0x12), whose bits come from tie cells that a change of metal can swap.
+The change was made as a functional ECO on the signed-off release 1.1 layout: the layout was patched towards a
+synthesis of the new RTL, 79 cells added and 2 removed, no start cell moved or resized, and 612 spare cells
+added for later metal-only changes (`runs/eco.rst`). The full sign-off of the release 1.2 layout (run
+`signoff-11`, layout `eco-4`, commit c34a422) ended in `SIGNOFF PASS retimer: 29 passed`, with `frozen`, `equiv`
+and `rtl` run, and every one of the project's own checks passes on the final layout and netlist. Setup at SS is
++41.8 ps and hold at FF +10.1 ps. The two recovery targets of release 1.1 that were missed stay open as the
+project's own rows in `signoff/pending`; no sign-off item is open.
 
 ## Releases
 
@@ -36,11 +36,70 @@ project's own rows in `signoff/pending`: the register clock spread at FF (33.2 p
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
 | 1.1 | 34ea0bd | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
+| 1.2 | see Release 1.2 | Functional ECO on the release 1.1 layout: `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, layout `eco-4` from `route-16`); outline, pins and start placement of 1.1 | `signoff-11` (working checkout, `--record`), see Release 1.2 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte, and release 1.1 from 34ea0bd, which gives `route-16` (the fresh clone of
-`signoff-10`). The figures in this README come from the runs named with them; the commits after 34ea0bd change
-only this README.
+`signoff-10`, and `make start` of release 1.2, which checks it by its hash). Release 1.2 builds the release 1.1
+layout from 34ea0bd first and patches it, so its `make` needs the repository's history. The figures in this
+README come from the runs named with them.
+
+## Release 1.2
+
+**Verdict: signed off.** The runs that sign it off:
+
+| Run | What | Result |
+|---|---|---|
+| `signoff-11` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` in the working checkout at c34a422 on the layout `eco-4`, which `make gds views picture placement-picture` had built from `make start` (release 1.1 from 34ea0bd, `route-16` by its hash) and the ECO stage; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 29 passed`, `frozen`, `equiv` and `rtl` among them; every own check passes |
+| `so-part-1` | `signoff run --only logic,timing,layout` on the same layout, ahead of `signoff-11` | `SIGNOFF PARTIAL`: 20 passed, none failed |
+
+Release 1.1 against 1.2 (`signoff-9` against `signoff-11`; the spare cells counted apart):
+
+| Figure | 1.1 | 1.2 |
+|---|---|---|
+| Placed cells, sign-off's count | 59,424 | 60,113: 59,501 and 612 spare cells |
+| Cells of the patch | | 79 added (8 registers, 16 tie cells, 55 gates), 2 removed, 0 resized, 0 moved |
+| Nets routed again (sign-off's `frozen` count) | | 387 |
+| Cell area | 9,121.7 um^2 | 9,209.3 um^2 |
+| Power at the workload | 58.12 mW (macros 39.77 mW) | 58.12 mW (macros 39.77 mW, leakage 1.38 mW) |
+| Wire | 644.1 mm | 645.0 mm |
+| Setup at SS, `func` and `bist` | +42.0 ps | +41.8 ps (target at least +20 ps) |
+| Hold at FF, every mode | +10.1 ps | +10.1 ps (target at least +10 ps) |
+| Cells after synthesis | 51,943 | 51,623 (a new synthesis, which the patch takes as its target) |
+| Registers | 12,081 | 12,089 and 102 spare flip-flops |
+
+The ECO (`runs/eco.rst`): the start is the release 1.1 layout rebuilt from its own commit (`make start`, checked
+against the hash of `route-16`); `flow/eco_target.py` turns the new synthesis into the patch's target with the
+start's scan registers and chains; the router's netlist update patches the routed start, keeping every cell
+that still serves; the stage puts back the revision's tie cells by name, legalizes the new cells with every
+start cell locked, adds the spare cells, routes the changed nets and runs the routed repair and fill of the
+release's ECO stage, which changed nothing. The sign-off's `frozen` check holds the pins, the pin order, the
+outline and the placement of every start cell to the release 1.1 layout, but for the two gates that the patch
+removes (`_059552_`, `_072905_`), and found no other change.
+
+`REVISION` reads 0x12 (the bench's layer part of the `commit` run) and can be changed by metal alone: `make
+revision-change` swaps a bit to the other tie cell of its pair and compares the result with the final layout,
+which needs V1 and M2 with the via's M1 landing on the pin, every cell and fill cell in place
+(`build/revision/comparison.txt`).
+
+Closed for the release: the functional change in RTL, bench, model and documents (the Interface document's
+register table and foreground rule, the Specification's register set); the ECO from the signed-off layout with
+its `frozen`, `equiv` and `rtl` proofs; spare cells within 32.9 um of every row site; the revision by metal;
+and the hold difference of release 1.1, traced to the extraction (`runs/hold_difference.rst`): the router's
+extractor gives the routed wires 8.8% more capacitance than the sign-off's, and the finishing stage now takes
+the open extractor's parasitics, so the flow reads hold at FF as +10.2 ps where the sign-off reads +10.1 ps.
+
+Open, each with its reason:
+
+- The register clock spread at FF and the power at the workload miss their release 1.1 targets as before
+  (33.2 ps against 30 ps, 58.1 mW against 57.0 mW): the ECO leaves the tree and the start cells as they were.
+- The routing stage's delay cells on paths from input ports still go in three to an end (436 cells on 146
+  ends); the mend changes the layout from placement on, which the ECO keeps.
+- Hold at FF is +10.1 ps by the sign-off, 0.1 ps over the bar. The ECO stage's routed repair still times with
+  the router's extraction, which reads up to 2.9 ps better than the sign-off's, so its 12 ps margin is what
+  keeps hold over 10 ps.
+- The new test has no run of its own: the sign-off allows twelve runs, so it follows the `commit` run's checks.
+- The open items of releases 1.0 and 1.1 below stand.
 
 ## Release 1.1
 
@@ -128,43 +187,47 @@ Open, each with its reason:
 
 ## Targets and results
 
-Figures from run `signoff-9` (the full sign-off of `route-16`, release 1.1, commit 9b5baa4) unless the row names
-another run; `signoff-7` gives those of release 1.0. Runs and their records are in `runs/`. Timing and power
-figures that involve the SRAM macros rest on their typical-only Liberty and on the specification's power
-estimates, and are estimates.
+Figures from run `signoff-11` (the full sign-off of `eco-4`, release 1.2, commit c34a422) unless the row names
+another run; `signoff-9` gives those of release 1.1 and `signoff-7` those of release 1.0. Runs and their
+records are in `runs/`. Timing and power figures that involve the SRAM macros rest on their typical-only Liberty
+and on the specification's power estimates, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | `signoff-9` |
-| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +42.0 ps, `shift` +1,240.7 ps | `signoff-9` |
-| Setup at TT and FF | no negative slack | `func` and `bist` +222.2 (TT), +263.4 ps (FF) | `signoff-9` |
-| Hold, every mode | no negative slack | +28.1 (SS), +19.2 (TT), +10.1 ps (FF) | `signoff-9` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over a limit in any mode or corner | `signoff-9` |
-| Register clock slew | at most 60 ps at TT | 34.9 ps | `signoff-9` |
-| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-9` bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, `frozen` among them | `signoff-11` |
+| Setup at SS, routed, every mode | no negative slack at 0.943 ns; at least +20 ps in `func` and `bist` for release 1.2 | `func` and `bist` +41.8 ps, `shift` +1,236.7 ps | `signoff-11` |
+| Setup at TT and FF | no negative slack | `func` and `bist` +222.2 (TT), +263.2 ps (FF) | `signoff-11` |
+| Hold, every mode | no negative slack; at least +10 ps at FF for release 1.2 | +28.2 (SS), +19.2 (TT), +10.1 ps (FF) | `signoff-11` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over a limit in any mode or corner | `signoff-11` |
+| Register clock slew | at most 60 ps at TT | 34.9 ps | `signoff-11` |
+| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 (37,686 cycles, 4,000 blocks, 4 lanes) | `signoff-11` bench |
 | Lanes | 3 to 6, nearest 50,000 placed instances | 4 (the lookup model gives 1.153 at six lanes) | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
-| Cells after synthesis | at most 100,000 | 51,943 (12,081 registers) | `signoff-9` |
-| Placed instances | about 50,000 | 59,424 placed cells by the sign-off's count (63,170 in release 1.0) | `signoff-9` |
-| Hold cells | none set | 399 named `hold*` (3,975 in release 1.0), and 436 delay cells on paths from input ports | `route-16` |
-| Clock gating | full | 200 gates, 10,374 of 12,081 flip-flops behind a gate (85.9%) | `signoff-9` own check |
+| Cells after synthesis | at most 100,000 | 51,623 (12,089 registers) | `signoff-11` |
+| Placed instances | about 50,000 | 60,113 placed cells by the sign-off's count, 612 of them spare cells (59,424 in release 1.1, 63,170 in release 1.0) | `signoff-11` |
+| Spare cells | about 1% of the placed cells, within about 40 um of every row site | 612 (1.0%) in 51 groups, every row site within 32.9 um | `signoff-11` own check |
+| Hold cells | none set | 399 named `hold*` (3,975 in release 1.0), and 436 delay cells on paths from input ports, as in release 1.1 | `route-16` |
+| Clock gating | full | 200 gates, 10,382 of 12,089 functional flip-flops behind a gate (85.9%) | `signoff-11` own check |
 | Utilization over the L at the start of placement | 53%, within half a point | 53.42% | `route-16` |
-| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2 | `signoff-9` goals |
-| SLVT share of instances | at most 28% | 9.54% | `signoff-9` own check |
-| Static IR drop at the workload's power, worst rail | 2.4% | 1.36% (VSS, 9.54 mV); VDD 0.80% (5.62 mV) | `signoff-9` |
-| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.11%, VSS 1.89% of the slow corner's 0.63 V | `signoff-9` own check |
-| Power at the workload | none in the specification; 57.0 mW as the release 1.1 target | 58.1 mW (macros 39.8 mW), an estimate; 59.0 mW in release 1.0, 69.5 mW before the gating | `signoff-9`, `signoff-7`, `signoff-2` |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; 284 of 532 over nine runs, the default seed and seeds 2 to 9); LVS pass | `signoff-9`; `signoff-10` and `drc_seed2` to `drc_seed9` (`runs/drc_windows.rst`) |
-| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-9` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-9` |
+| Outline | 3:2 rectangle less its north-east quarter; die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), L of 37,264 um^2, unchanged from release 1.1 (`frozen`) | `signoff-11` goals |
+| SLVT share of instances | at most 28% | 9.44% | `signoff-11` own check |
+| Static IR drop at the workload's power, worst rail | 2.4% | 1.36% (VSS, 9.54 mV); VDD 0.80% (5.62 mV) | `signoff-11` |
+| Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.11%, VSS 1.89% of the slow corner's 0.63 V | `signoff-11` own check |
+| Power at the workload | none in the specification; 57.0 mW as the release 1.1 target | 58.1 mW (macros 39.8 mW), an estimate; 58.1 mW in release 1.1, 59.0 mW in release 1.0, 69.5 mW before the gating | `signoff-11`, `signoff-9`, `signoff-7`, `signoff-2` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; see Release 1.2 for the seeds); LVS pass | `signoff-11`; `runs/drc_windows.rst` |
+| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-11` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-11` |
 
 The figures of every run are in `runs/runs.rst`; `runs/signoff.csv` holds the figures that the sign-off command
-recorded for `signoff-9`.
+recorded for `signoff-11`.
 
 ## Sign-off
 
-`make signoff` builds the design from the checkout to GDS (synthesis, floorplan, power grid, placement, clock
-tree, routing, the ECO stage, the final DEF, netlist, GDS and timing views), runs the sign-off command in full on
-it (modes `func`, `shift`, `bist`; corners SS, TT, FF; configuration `signoff/retimer.toml`, which includes the
+`make signoff` builds the release layout from the checkout to GDS and runs the sign-off command in full on it.
+The layout of release 1.2 is the functional ECO on release 1.1: `make start` builds the release 1.1 layout from
+its commit (34ea0bd, which runs synthesis, floorplan, power grid, placement, clock tree, routing and its ECO
+stage) and checks it against the hash of `route-16`, synthesis takes the new RTL, `make patch` runs the
+functional ECO stage on the start, and the finishing stage writes the final DEF, netlist, abstract, SDC and
+SPEF, then the GDS and the timing views. The sign-off runs (modes `func`, `shift`, `bist`; corners SS, TT, FF; configuration `signoff/retimer.toml`, which includes the
 locked limits `signoff/retimer.limits.toml` and the bump feed points `signoff/power_sources.toml`), and then the
 project's own checks on the final layout and netlist. It fails when either fails. `make release` does the same
 with the sign-off command's release bars, where nothing may be open. Items that still fail stand in
@@ -173,17 +236,19 @@ with the sign-off command's release bars, where nothing may be open. Items that 
 The project's own checks (`make check-*` and the others below, each seen to fail on the inputs in
 `tests/cases/`):
 
-| Check | Target | Result in `signoff-9` |
+| Check | Target | Result in `signoff-11` |
 |---|---|---|
-| `check-scan`: shift through every chain of `final.v` | 8 chains, a pattern in and out | 8 chains, 12,081 registers, 256 bits each, 0 mismatches |
+| `check-scan`: shift through every chain of `final.v` | 8 chains, a pattern in and out; spare registers tied and outside | 8 chains, 12,089 registers, 256 bits each, 0 mismatches; 102 tied spare registers |
 | `check-xprop`: four-state run after reset (R1) | no control output unknown | 1,927 samples of the core outputs, 178 of `ring_out_valid`, 0 unknown |
 | `check-bist`: BIST through the ring on `final.v` (R5) | passes, and fails on a stuck bit | passes; fails on macro 9 and on macro 4 with bit 37 stuck |
 | `check-ir`: IR map at 1.25 times the workload (R10) | 3% per rail | VDD 1.11%, VSS 1.89%; maps in `doc/ir_vdd.png`, `doc/ir_vss.png` |
-| `check-slvt` | 28% of instances | 9.54% |
-| `check-floorplan`: outline, keep-outs, pins held to `flow/pins.txt`, macros, chains, layers | 53% start utilization within half a point | all pass, 53.42% |
+| `check-slvt` | 28% of instances | 9.44% |
+| `check-floorplan`: outline, keep-outs, pins held to `flow/pins.txt`, macros, chains, layers, on the start's placement | 53% start utilization within half a point | all pass, 53.42% |
 | `check-power-sources` | feed points equal to a fresh generation from the bumps | equal (8 VDD, 8 VSS bumps, 216 points) |
 | `check-views`: LEF, both Liberty views, netlist, pin order, constraints | every port and pin matches | 242 pins match; 153 setup, 151 hold and 85 clock-to-output arcs |
-| `clock-gating` | count of gates and gated flip-flops | 200 gates, 10,374 of 12,081 flip-flops |
+| `clock-gating` | count of gates and gated flip-flops | 200 gates, 10,382 of 12,089 flip-flops (the 102 spare flip-flops counted apart) |
+| `spare-reach`: distance from every row site to the nearest spare cell, by kind | within 40 um | 32.9 um to any spare, 33.1 to 34.1 um by kind |
+| `revision-change` (after `make signoff`, not part of it): a REVISION bit swapped by metal | cells, places and supply wires unchanged | 1 net rewired on M1, V1 and M2, 161,853 cells unchanged |
 | `x-sites` (in CI): x of the RTL at a compare point | none | 0 compare point bits (CI at the landing commit) |
 
 There is one level, so flat timing across a hierarchy does not apply to this block.
@@ -201,6 +266,14 @@ or a failing test. The closure after `signoff-5` (lane boxes, the routed repair 
 the ECO stage, runs `route-13` to `route-15`) changed only the flow; the RTL is that of 59dc277. Release 1.1
 (hold mended on the routed wires, lane boxes released before the tree, leaves of 28 sinks) changed only the
 flow too, and needed no RTL change.
+
+Release 1.2 changes the RTL at commit 7ea5a69, for a functional change of the Interface document: the register
+`LAYER_CONTROL` with `ignore_past_flags` in the register set, which lets the past field's occlusion flags,
+which say least about an instant near the next field, be left out of the foreground rule, and the register
+`REVISION`, whose bits come from tie cell pairs so that a later revision can be set by metal alone
+(`rtl/ring_node.sv`, `rtl/layer_unit.sv`, `rtl/retimer_pkg.sv`, `rtl/revision_tie.sv`). The change reached
+the frozen layout as a functional ECO, and the freeze stands at 7ea5a69: the outline, the pin order and the
+placement of release 1.1 are held by the sign-off's `frozen` check.
 
 ## Known weaknesses
 
@@ -229,11 +302,29 @@ flow too, and needed no RTL change.
 - Hold is mended only on the routed wires, by the ECO stage's routed repair (399 cells in `route-16`, 350 of
   them for the macros' 50 ps of hold). A layout whose routed wires missed hold by much more would load the
   routed repair with far more cells than the 386 of this one; the routing stage does not mend hold first.
-- The sign-off's hold at FF came 2.1 ps under the flow's own (+10.1 against +12.2 ps), where release 1.0 saw 0.5
-  ps; the ECO stage's margin of 12 ps is what keeps hold at FF over 10 ps, and the difference was not traced.
+- The sign-off's hold at FF came 2.1 ps under the flow's own in release 1.1 (+10.1 against +12.2 ps). The
+  difference is the extraction: the router's extractor gives the routed wires 8.8% more capacitance than the
+  sign-off's from the same rules (`runs/hold_difference.rst`). The finishing stage now takes the open
+  extractor's parasitics and reads the sign-off's figure, but the routed repair of both ECO stages still times
+  with the router's own, so its 12 ps margin is what keeps hold at FF over 10 ps. On the same wires the two
+  timers also differ by up to 12 ps on some paths through the kit's AO and OA cells and from input ports, and
+  by 6 ps of setup at SS (+36.0 against +41.8 ps on one path); these were not traced.
+- The layer part of the bench has no run of its own, since the sign-off allows twelve runs: it follows the
+  `commit` run's checks (`+test=commit +then=layer`), so a failure of it fails that run. None of the sign-off's
+  drawn mutants lies in the new logic; eight mutants of it written by hand were all caught. The committed set
+  after a ring reset and then a core reset with no commit between is not tested, for the new bit or the rest of
+  the set. One check of the layer part, that a frame may start while the last rows of the one before are held
+  at the output, relies on this RTL's timing, which the specification allows but does not require.
+- The functional ECO's new gates stand between their drivers and their loads, up to 31.6 um from their loads;
+  placed on their loads, the routed repair moved seven start cells (`runs/eco.rst`, `eco-3`). The sign-off's
+  `frozen` check counts 683 added cells where the stage counts 691, and the difference was not traced.
+- The spare cells stand on a fixed grid, moved off the macros; the sites farthest from them (32.9 um) lie east
+  of the bank tier. Their flip-flops have their clock pins tied low, so a metal change that uses one must also
+  reach a clock leaf and the scan chain if the register is to be tested.
 - Sign-off's `rtl` check rests some compare points on random simulation rather than on a proof: 44 of 37,464
-  in `signoff-7` and 92 in `release-2`, on the same netlist, and the next states of 96 of 12,091 registers in
-  `signoff-9`, so the count varies from run to run (`release-2`
+  in `signoff-7` and 92 in `release-2`, on the same netlist, the next states of 96 of 12,091 registers in
+  `signoff-9`, and 40 and 99 of 37,488 compare points in `so-part-1` and `signoff-11` on the netlist of
+  release 1.2, so the count varies from run to run (`release-2`
   ran beside two DRC runs; whether the load made the difference was not tested). The equivalence checks
   compare only with `scan_en` and `test_mode` at 0.
 - The `bist` mode's multicycle paths from the BIST select (`constraints/bist.sdc`) are not proved by the
@@ -256,12 +347,12 @@ flow too, and needed no RTL change.
 
 ## Hand-off views
 
-`make gds views` writes, in `build/pnr/`: `final.gds` (the cells' layouts merged in by KLayout; the SRAM macros
+`make gds views` writes, in the layout folder `build/eco/` (`LAYOUT_DIR`): `final.gds` (the cells' layouts merged in by KLayout; the SRAM macros
 are empty cells, since the kit has no layout of them), `final.def`, `final.v` (netlist without taps and fill),
 `final.lef` (abstract, obstructed on M1 to M9 over the L but for the pins, the notch free, the L on the
 `OVERLAP` layer), `final.sdc`, `final_shift.sdc` and `final_bist.sdc` (the `func`, `shift` and `bist`
-constraints after the clock tree), `final_ss.spef` and `final_ff.spef` (one set of extraction rules serves both
-corners), `retimer_ss.lib` and `retimer_ff.lib` (timing views of the `func` mode at the corner's own operating
+constraints after the clock tree), `final_ss.spef` and `final_ff.spef` (the open extractor's, as the sign-off
+extracts; one set of extraction rules serves both corners), `retimer_ss.lib` and `retimer_ff.lib` (timing views of the `func` mode at the corner's own operating
 conditions, each written in a session with only its own corner loaded, from constraints without the driving
 cells), and `pin_order.txt` (every signal pin with its edge, layer and position, as placed from
 `flow/pins.txt`). `make check-views` holds them to each other; the Integration document describes them.
@@ -292,10 +383,15 @@ placement leaves its band, and `make check-floorplan` holds the placed pins to t
 | Target | Result |
 |---|---|
 | `make synth` | `build/synth/retimer.v` |
-| `make floorplan pdn place` | `build/pnr/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `3_place.def` |
-| `make cts route eco finish` | `4_cts.odb`, `5_route.odb`, `6_eco.odb`, `final.odb` and the final files |
+| `make floorplan pdn place` | `build/pnr/1_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `3_place.def`: a placement of the RTL from scratch, which CI runs |
+| `make cts route eco` | `build/pnr/4_cts.odb`, `5_route.odb`, `6_eco.odb`, a layout from scratch (`make finish LAYOUT_DIR=build/pnr` finishes it) |
+| `make start` | the release 1.1 layout, built from 34ea0bd in `build/start/src` and checked against the hash of `route-16` |
+| `make patch` | `build/eco/6_eco.odb`: the functional ECO on the start, with `target.v`, `cuts.txt`, `scan_chains.txt` and `reports/eco_patch.txt` |
+| `make finish` | `build/eco/final.odb` and the final files |
 | `make gds views picture` | the hand-off views above and `final.png` |
-| `make placement-picture` | `build/pnr/placement.png`, the cells coloured by unit |
+| `make placement-picture` | `build/eco/placement.png`, the cells coloured by unit |
+| `make spare-reach` | `build/checks/spare_reach.txt`, the largest distance from a row site to a spare cell of each kind |
+| `make revision-change REVISION_BITS=...` | `build/revision/final.def` with the named REVISION bits swapped by metal, and its comparison with the final layout |
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placed design |
 | `make x-sites` | `build/x_sites/x_sites.txt`: every place where the RTL can give x, and the proof that none reaches a register, macro pin or output (`runs/equivalence_x.rst`) |
 | `make signoff` | the full sign-off and the project's own checks on the final layout |
