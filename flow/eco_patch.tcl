@@ -3,7 +3,8 @@ source $flow_dir/timing.tcl
 
 # The functional change reaches the release layout as a patch: the router changes the netlist until every
 # register, macro and output port takes the signal of the new netlist, and keeps the cells that still serve.
-# Start cells stay where they are, new cells go beside their loads, and only changed nets are routed again.
+# Start cells stay where they are, new cells go among the cells that they connect, and only changed nets are
+# routed again.
 read_design 0_start
 
 set block [ord::get_db_block]
