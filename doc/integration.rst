@@ -7,26 +7,65 @@ estimator feeds the west edge, and the register ring, the clock, the resets and 
 south edge. The block has no level below it. Its function, ports and registers are given in the Interface
 document, and its structure, clocks and floorplan in the Specification.
 
-Every figure below comes from run ``signoff-9``, the full sign-off of the release 1.1 layout ``route-16`` at
-commit 9b5baa4, unless its table names another run; the figures of release 1.0 (``signoff-7``, layout
-``route-15``) are in that release's commit, 2ba316b. The release run ``release-3`` gave the same recorded
-figures on the same layout; its bump currents (``make bump-currents``), IR drops, clock tree paths and views
-check were read again and equal those below. The design rules and budgets (periods, port budgets,
-lattice, layers), the outline and the pin order are inputs rather than run figures, and stay as they are when
-the layout is redone.
+Every figure below comes from run ``signoff-11``, the full sign-off of the release 1.2 layout ``eco-4`` at
+commit c34a422, or from the files of that layout, unless its table names another run. Where a figure is the same
+as in release 1.1, it was read again from ``signoff-11`` or ``eco-4`` and found equal. The figures of release
+1.1 (``signoff-9``, layout ``route-16``) are in that release's commit, 34ea0bd, and those of release 1.0
+(``signoff-7``, layout ``route-15``) in 2ba316b. The design rules and budgets (periods, port budgets, lattice,
+layers), the outline and the pin order are inputs rather than run figures, and stay as they are when the layout
+is redone.
+
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 layout with a functional patch, as the run record Functional ECO (release 1.2)
+describes. Run ``route-16``, the signed-off layout of release 1.1, is the start. The ECO stage patches it
+towards the synthesis of the new RTL and gives the layout of run ``eco-4``, which run ``signoff-11`` signs off.
+The patch adds two registers of the ring, the tie cells of the revision and 612 spare cells. It keeps the
+outline, the pins, the cells of the clock tree and every other placed cell of ``route-16``, and removes two gates
+whose logic the new gates take over. For the chip the release changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Release 1.1 (``route-16``)
+     - Release 1.2 (``eco-4``)
+   * - ring registers
+     - 0x09 and 0x14 unused, read as zero
+     - ``LAYER_CONTROL`` at 0x09 and ``REVISION`` at 0x14 (see Registers)
+   * - standard cells in ``final.v``
+     - 59,424
+     - 60,113, of them 612 spare cells (see Spare cells) and 16 tie cells of the revision (see Revision by
+       metal)
+   * - flip-flops in the scan chains
+     - 12,081
+     - 12,089 (see Test)
+   * - ports, pins, pin order, outline, bumps and abstract obstructions on M1 to M9
+     - 242 signal pins, die 273.024 x 181.980 um, 16 bumps
+     - unchanged
+   * - clock tree paths in the timing views
+     - late path of ``clk`` 303.2 ps at SS
+     - 298.8 ps, and every path 0.8 to 4.4 ps shorter (see Clocks)
+   * - power at the workload, IR drop, mean clock arrival of ``clk``
+     - 58.1 mW, 1.36% on VSS, 264.8 ps at SS
+     - unchanged
 
 Hand-off views
 --------------
 
-``make gds views`` builds the layout from the checkout and writes the views into ``build/pnr/``. The finishing
-stage writes the DEF, netlist, abstract, constraints and parasitics, the ``gds`` target merges the cells'
-layouts into the DEF, and the ``views`` target writes one timing view for each corner, each in a session with
-only that corner loaded. The pin order comes from the floorplan stage and the bump list from the power grid
-stage. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and the
-constraints (see Views check).
+``make gds views`` builds the layout from the checkout and writes the views into ``build/eco/``. It first
+rebuilds the release 1.1 layout ``route-16`` from its own commit (``make start``), and the ECO stage then
+patches that layout. The finishing stage writes the DEF, netlist, abstract, constraints and parasitics of the
+patched layout, the ``gds`` target merges the cells' layouts into the DEF, and the ``views`` target writes one
+timing view for each corner, each in a session with only that corner loaded. The pin order and the bump list
+are those that the floorplan and power grid stages of ``route-16`` wrote, and the ECO stage copies them
+unchanged. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and
+the constraints (see Views check).
 
-The views below are those of the final layout: the finishing stage and the views stage of ``route-16`` at
-commit 9b5baa4.
+The views below are those of the final layout: the ECO, finishing and views stages of ``eco-4`` at commit
+c34a422.
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +93,14 @@ commit 9b5baa4.
        typical Liberty with 10% derate in both views). Each output carries its arc twice, with the early times
        in the group that has an ``sdf_cond``.
    * - ``final.v``
-     - flat netlist of 59,424 standard cells (12,081 flip-flops, 200 clock gates and 47,143 other cells) and the
-       ten macros, ports as in the Interface document
+     - flat netlist of 60,113 standard cells (12,089 flip-flops, 200 clock gates, 47,212 other cells and 612
+       spare cells) and the ten macros, ports as in the Interface document
      - taps, fill and decap cells, and the supply nets
    * - ``final_ss.spef``, ``final_ff.spef``
-     - parasitics of every signal net of the final layout
-     - corner-specific extraction: the kit has one set of rules, so the two files are identical
+     - parasitics of every signal net of the final layout, from the open extractor with the platform's via
+       resistances. But for its date line, ``final_ss.spef`` equals the extraction of ``signoff-11``.
+     - corner-specific extraction: the kit has one set of rules, so the two files are the same but for their
+       date line
    * - ``final.sdc``, ``final_shift.sdc``, ``final_bist.sdc``
      - constraints of the ``func``, ``shift`` and ``bist`` modes after the clock tree: propagated clocks, the
        port budgets against a reference register, the driving cell and load of every port, the case analysis,
@@ -67,7 +108,7 @@ commit 9b5baa4.
      - scan capture, which is no mode of its own. ``final_views.sdc`` is ``final.sdc`` without the driving
        cells, from which the timing views are written.
    * - ``final.def``
-     - the placed and routed block with its blockages
+     - the placed and routed block with its blockages, the spare cells included
      - the cells' layouts, which the GDS adds
    * - ``pin_order.txt``
      - every signal pin with its edge, layer and centre, along each edge from its start, as the floorplan stage
@@ -81,11 +122,12 @@ The outline is a 3:2 rectangle less its north-east quarter. The notch belongs to
 picture interpolator there, and so do the lattice points of bumps over it. The block keeps out of the notch
 entirely: it has no rows, cells, straps, pins or wires there, and the notch carries a placement blockage and a
 routing obstruction on every layer. The outline is an input of the flow (the die and notch figures of the flow
-settings), so it stays the same when the layout is redone. Inside the L the block keeps its cells 0.216 um
-from the west and east die edges and 0.27 um from the south and north die edges, and its M8 and M9 straps
-clear of the notch and die edges.
+settings), so it stays the same when the layout is redone. The ECO of release 1.2 keeps it, and the sign-off's
+``frozen`` check found the outline, the pins and the pin order of ``eco-4`` equal to those of ``route-16``.
+Inside the L the block keeps its cells 0.216 um from the west and east die edges and 0.27 um from the south and
+north die edges, and its M8 and M9 straps clear of the notch and die edges.
 
-.. list-table:: Outline, layout of ``route-16`` (the floorplan of ``route-15``, unchanged)
+.. list-table:: Outline of ``eco-4`` (the floorplan of ``route-15`` and ``route-16``, unchanged)
    :header-rows: 1
 
    * - Figure
@@ -111,7 +153,7 @@ describes a block that is not a rectangle. The kit's technology LEF has its ``OV
 A reader without that layer drops the outline with a warning and keeps every other obstruction, because the
 outline is written last. The chip's technology LEF should define it.
 
-.. list-table:: Abstract of ``route-16`` against the router's abstract
+.. list-table:: Abstract of ``eco-4`` against the router's abstract
    :header-rows: 1
 
    * - Layer
@@ -130,19 +172,22 @@ outline is written last. The chip's technology LEF should define it.
      - the notch
      - nothing
    * - implants
-     - 34,126 shapes, all on the L (34,734 in ``route-15``)
+     - 34,211 shapes, all on the L (34,126 in ``route-16``, 34,734 in ``route-15``)
      - the same shapes; none reaches into the notch, so none is cut
    * - ``OVERLAP``
      - nothing
      - the L as two rectangles
 
-In the two abstracts of ``route-16`` the pins, 266 shapes of 244 pins, are equal. No obstruction of the
-hand-off abstract overlaps the notch, and on each of M1 to M9 the part of the L that it leaves open equals the
-pins with their clearance, clipped to the L. These figures come from the rectangles of the two LEF files. The
-abstracts of ``views-1`` (the finishing and views stages of commit ad3a7bd on the layout of ``route-4``), which
-the same script wrote, were also read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an
-empty OpenROAD database, with the same result, and KLayout found no shape in the notch apart from the outline
-box that it draws from the size. The abstracts of ``route-15`` and ``route-16`` were not read into either.
+In the two abstracts of ``eco-4`` the pins, 266 shapes of 244 pins, are equal, and they equal the pins of the
+hand-off abstract of ``route-16`` shape for shape. The size, the obstructions on M1 to M9 and the outline on
+``OVERLAP`` are also those of ``route-16``, rectangle for rectangle. Only the implant shapes differ, because
+the patch and the spare cells add cells. No obstruction of the hand-off abstract overlaps the notch, and on each
+of M1 to M9 the part of the L that it leaves open equals the pins with their clearance, clipped to the L. These
+figures come from the rectangles of the LEF files. The abstracts of ``views-1`` (the finishing and views stages
+of commit ad3a7bd on the layout of ``route-4``), which the same script wrote, were also read with the kit's
+technology LEF, its ``OVERLAP`` layer enabled, into an empty OpenROAD database, with the same result, and
+KLayout found no shape in the notch apart from the outline box that it draws from the size. The abstracts of
+``route-15``, ``route-16`` and ``eco-4`` were not read into either.
 
 Every signal pin stands where the pin order file (``flow/pins.txt``) puts it. The file is an input of the
 flow, so the pins stay in place when the layout is redone. It lists five groups, each with its edge, layer,
@@ -150,8 +195,8 @@ start and pitch and then its pins in order, and a pin may carry a start of its o
 follow. A start is measured along the edge from its south or west end: the west edge and the south edge from
 the die's south-west corner, the notch's west edge from the notch's corner at y = 90.990 um. The floorplan stage
 places the pins as listed and writes ``pin_order.txt`` with every pin's edge, layer and centre, and the
-floorplan check holds the placed pins to it. In ``route-16``, ``pin_order.txt`` holds the 242 pins of the file,
-each at its listed place.
+floorplan check holds the placed pins to it. In ``eco-4``, ``pin_order.txt`` is that of ``route-16``, byte for
+byte, and holds the 242 pins of the file, each at its listed place.
 
 Signal pins are 0.5 um long. The output pins face the interpolator across the notch's west edge, beside the
 trajectory buffer, and the input pins face the motion estimator on the west edge, beside the ingest.
@@ -220,7 +265,7 @@ cannot read, on a feed point of no bump and on a rail whose bumps do not carry t
 supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale with
 power, so 1.25 times the workload draws 1.25 times each.
 
-.. list-table:: Bumps and their currents at the workload's power, ``signoff-9`` (``make bump-currents``)
+.. list-table:: Bumps and their currents at the workload's power, ``signoff-11`` (``make bump-currents``)
    :header-rows: 1
 
    * - Bump
@@ -232,7 +277,7 @@ power, so 1.25 times the workload draws 1.25 times each.
      - VDD
      - 25
      - 25
-     - 5.58
+     - 5.59
    * - 2
      - VSS
      - 25
@@ -287,7 +332,7 @@ power, so 1.25 times the workload draws 1.25 times each.
      - VSS
      - 125
      - 175
-     - 7.79
+     - 7.80
    * - 13
      - VSS
      - 175
@@ -320,7 +365,8 @@ power, so 1.25 times the workload draws 1.25 times each.
      - 83.03
 
 The bumps carry 83.03 mA on VDD and 83.03 mA on VSS, against 58.1 mW over 0.7 V (83.00 mA) in the analysis'
-own report, which gives the power to three digits.
+own report, which gives the power to three digits. Bumps 1 and 12 carry 0.01 mA more than in ``signoff-9``, and
+the other bumps and both totals are equal.
 
 The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
 
@@ -330,7 +376,7 @@ is 3% per rail at that point, taken of the slow corner's 0.63 V (18.9 mV), which
 The drops of the levels add, so the package, the bumps and whatever the chip puts between them and the block's
 pads must stay within what the block leaves of the limit, per rail, at 1.25 times the block's workload power.
 
-.. list-table:: Static IR drop, ``signoff-9``
+.. list-table:: Static IR drop, ``signoff-11`` (equal to ``signoff-9``)
    :header-rows: 1
 
    * - Rail
@@ -346,16 +392,17 @@ pads must stay within what the block leaves of the limit, per rail, at 1.25 time
      - 11.93 mV (1.89% of 0.63 V)
      - 6.97 mV (1.11% of 0.63 V)
 
-The worst drop on VSS lies in the east part of the L just below the notch, at (164.7, 86.1) um; the worst on VDD
-lies at field bank 3's macro, at (150.8, 42.2) um.
+The worst drop on VSS lies in the east part of the L just below the notch, at (164.7, 86.1) um. The worst on
+VDD lies at field bank 3's macro, at (150.8, 42.2) um. Both places are those of release 1.1.
 
 The block draws 58.1 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
 its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the combinational cells 7.5, the
 sequential cells 6.9 and the clock tree 3.9, and 1.4 mW of the total is leakage. Glitch power is left out.
-The macros' figures are estimates, each the specification's power of the macro plus what its Liberty gives,
-mostly clock energy.
+At the precision given here, each of these figures equals that of release 1.1, and the total is 58.12 mW in
+both sign-offs. The 612 spare cells draw about 0.08 uW, all of it leakage. The macros' figures are estimates,
+each the specification's power of the macro plus what its Liberty gives, mostly clock energy.
 
-.. list-table:: Macro power, ``signoff-9``
+.. list-table:: Macro power, ``signoff-11`` (equal to ``signoff-9``)
    :header-rows: 1
 
    * - Macro
@@ -404,21 +451,26 @@ Register groups that load under one enable are clocked through their own clock g
 and so is each macro, as the Specification gives under Clocks, resets and modes. Every gate is open while its
 domain's reset is asserted and takes ``scan_en`` as its test enable.
 
-.. list-table:: Clock gating in ``final.v`` of ``route-16``, counted by ``make clock-gating``
+.. list-table:: Clock gating in ``final.v`` of ``eco-4``, counted by ``make clock-gating``
    :header-rows: 1
 
    * - Figure
      - Value
    * - clock gates
-     - 200 (190 on register groups, 10 on the macro clocks)
+     - 200 (190 on register groups, 10 on the macro clocks), as in release 1.1
    * - flip-flops behind a gate
-     - 10,374 of 12,081 (85.9%)
+     - 10,382 of 12,089 (85.9%). The eight registers of release 1.2 all stand behind the gates of their
+       neighbours.
    * - flip-flops on the free clock
-     - 1,707 (state machines, valid bits, counters, synchronizers and registers that load in every cycle)
+     - 1,707 (state machines, valid bits, counters, synchronizers and registers that load in every cycle), as
+       in release 1.1
+   * - spare flip-flops
+     - 102, with the clock pin tied low (see Spare cells). ``make clock-gating`` counts them as flip-flops of
+       the top level on no gate, so its total reads 10,382 of 12,191 (85.2%).
 
 The gating matters to the chip in three ways:
 
-- In shift ``scan_en`` opens every gate, so every shift edge clocks all 12,081 flip-flops, as in a block
+- In shift ``scan_en`` opens every gate, so every shift edge clocks all 12,089 flip-flops, as in a block
   without gates. The chip's test power must allow for this.
 - In capture (``test_mode`` high, ``scan_en`` low) each gate follows its functional enable, so a gated
   flip-flop captures only when its gate is enabled. A pattern generator must model the gate cell.
@@ -428,14 +480,14 @@ The gating matters to the chip in three ways:
   reset is asserted (see Resets).
 
 The gates add levels to the clock tree, so its paths are longer than in the ungated layout of ``route-4``: the
-late path of ``clk`` in ``retimer_ss`` below is 303.2 ps, against 232.6 ps in those of ``views-1`` (341.1 ps in
-release 1.0, whose tree was built with the lane boxes in place).
+late path of ``clk`` in ``retimer_ss`` below is 298.8 ps, against 232.6 ps in those of ``views-1`` (303.2 ps in
+release 1.1, and 341.1 ps in release 1.0, whose tree was built with the lane boxes in place).
 
 The timing views model the clock tree from the clock port to the registers as an early and a late clock tree
 path, each a table against the transition at the port. Their setup, hold and output arcs count from the clock
 port, so a chip timed with the views needs no reference register for the ports.
 
-.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``route-16``
+.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``eco-4``
    :header-rows: 1
 
    * - View
@@ -446,35 +498,42 @@ port, so a chip timed with the views needs no reference register for the ports.
      - Minimum period
    * - ``retimer_ss``
      - ``clk``
-     - 243.0 ps
-     - 303.2 ps
-     - 60.2 ps
-     - 910.7 ps
+     - 239.7 ps
+     - 298.8 ps
+     - 59.1 ps
+     - 907.1 ps
    * - ``retimer_ss``
      - ``ring_clk``
-     - 175.4 ps
-     - 194.2 ps
-     - 18.8 ps
-     - 980.7 ps
+     - 173.6 ps
+     - 191.6 ps
+     - 17.9 ps
+     - 1,003.5 ps
    * - ``retimer_ff``
      - ``clk``
-     - 153.4 ps
-     - 192.1 ps
-     - 38.7 ps
-     - 594.9 ps
+     - 151.7 ps
+     - 190.1 ps
+     - 38.4 ps
+     - 594.7 ps
    * - ``retimer_ff``
      - ``ring_clk``
-     - 112.3 ps
-     - 122.8 ps
-     - 10.5 ps
-     - 479.3 ps
+     - 111.5 ps
+     - 121.3 ps
+     - 9.9 ps
+     - 490.5 ps
+
+The paths are 0.8 to 4.4 ps shorter than in the views of ``route-16``. The patch moves and resizes no cell of
+the tree, and the sign-off's mean clock arrival of ``clk`` is that of release 1.1 (below). The views of release
+1.2 are written from the open extractor's parasitics, which give the wires less capacitance than the router's
+extractor, from which the views of release 1.1 were written (see the run record Hold difference at FF (release
+1.1)). The minimum period of ``ring_clk`` grew by 22.7 ps at SS and 11.2 ps at FF, and stays far below its
+10 ns period.
 
 The port budgets (see Ports) count from the mean clock arrival at the block's registers rather than from the
 clock port. In ``final.sdc`` each budget names as its reference the clock pin of a register that arrives at that
 mean. Sign-off holds every port register within 5% of the period or 30 ps, whichever is more, of the mean. Its
 figures include the driving cell that the constraints put on the clock port.
 
-.. list-table:: Mean clock arrival at the registers, ``signoff-9``
+.. list-table:: Mean clock arrival at the registers, ``signoff-11``
    :header-rows: 1
 
    * - Clock
@@ -486,9 +545,12 @@ figures include the driving cell that the constraints put on the clock port.
      - 167.8 ps
      - 11.4 ps, against 47.2 ps
    * - ``ring_clk``
-     - 191.5 ps
-     - 119.9 ps
-     - 7.7 ps, against 500 ps
+     - 191.6 ps
+     - 120.0 ps
+     - 7.8 ps, against 500 ps
+
+The figures of ``clk`` equal those of ``signoff-9``. Those of ``ring_clk``, whose domain has two more registers,
+are 0.1 ps later than in ``signoff-9`` (191.5 ps, 119.9 ps and 7.7 ps).
 
 Ports
 -----
@@ -570,19 +632,152 @@ The chip must follow this sequence:
 3. At power-up assert both resets and hold each low over at least two rising edges of its own clock, so that the
    first flip-flop of its synchronizer takes it even when the port changes near an edge. The resets may be
    released in either order. The testbench holds both for 60 ns and releases the ring reset first.
-4. Configure the block over the ring before the first frame: write the registers 0x02 to 0x08, then
+4. Configure the block over the ring before the first frame: write the registers 0x02 to 0x09, then
    ``commit`` (bit 0 of ``CONTROL``), and wait until ``STATUS`` bit 1 (set in transit) reads 0. The core
-   adopts the set at the next start of frame.
+   adopts the set at the next start of frame. ``LAYER_CONTROL`` (0x09) may be left at its reset value of 0.
 5. After a core reset alone, the estimator drops the frame in progress and starts the next one with
    ``in_tuser[2]``. Beats without a start of frame are taken and dropped, and set ``bad_beat``.
 6. Reset the ring of every node together, or send no packet through the block while its ring reset is
    asserted and for two ``ring_clk`` edges after, because those packets are dropped.
 
+Registers
+---------
+
+The register ring and its registers are given in the Interface document under Register ring. Release 1.2 adds
+two registers to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 8 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Use
+   * - 0x09
+     - ``LAYER_CONTROL``
+     - read, write
+     - 0
+     - bit 0 ``ignore_past_flags``. When it is set, the occlusion flags of the past field no longer veto
+       foreground. It is a shadow register like 0x02 to 0x08, so it takes effect with a ``commit`` at the next
+       start of frame.
+   * - 0x14
+     - ``REVISION``
+     - read
+     - 0x12
+     - revision of the block, 0x12 for release 1.2, set by tie cells (see Revision by metal)
+
+With ``LAYER_CONTROL`` at 0 the block labels foreground as release 1.1 does. A block of release 1.1 reads 0x00
+at both addresses, as at every unused address, and ignores writes to them, so software can tell the releases
+apart by ``REVISION``. ``ID`` stays 0x5A, and the ports, the ring's packets and the BIST are those of release
+1.1.
+
+Revision by metal
+-----------------
+
+Each bit of ``REVISION`` is taken from one of a pair of tie cells, a ``TIEHIx1`` and a ``TIELOx1`` placed side by
+side, 0.16 to 0.42 um apart, next to the bit's load. The cell in use drives the register read, and the other
+stands beside it with its output open. In release 1.2 bits 1 and 4 take the high cell and the other six bits the
+low cell, which gives 0x12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names
+   * - high cells
+     - ``u_ring.revision_bit[0].u_tie.u_high`` to ``u_ring.revision_bit[7].u_tie.u_high``
+   * - low cells
+     - ``u_ring.revision_bit[0].u_tie.u_low`` to ``u_ring.revision_bit[7].u_tie.u_low``
+   * - net of bit k
+     - ``u_ring.revision_bit[k].u_tie.value``
+
+A later revision moves the net of a bit from one cell of its pair to the other. ``make revision-change`` makes
+this change for the bits in ``REVISION_BITS`` (bit 0 unless given) on the final layout, routes the net again and
+compares the result with the final DEF. For bit 0 (0x12 to 0x13) on ``eco-4`` every cell, place, fill cell and
+supply wire stayed the same, and one net changed (``build/revision/comparison.txt``)::
+
+   net u_ring.revision_bit\[0\].u_tie.value: pins and wiring differ on M1 M2 V1
+   metal change: 161853 cells and the supply wiring unchanged; 1 nets rewired on M1 M2 V1
+
+The via from M2 down to the tie pin moves 0.16 um west, from the low cell's pin to the high cell's, and the M2
+stub gets shorter. A change of revision thus needs V1 and M2, with the via's landing on M1, and no base layer.
+
+Spare cells
+-----------
+
+The layout holds 612 spare cells for later changes of metal alone, 1.0% of its placed cells. They stand in 51
+groups of 12 on a grid of 9 by 7 points over the core, 30.3 um apart in x and 25.9 um in y. The points in the
+notch are left out, and the others stand 3 um clear of the macros. A spare is named ``spare_<group>_<index>``
+(index 0 to 10), and the tie cell of its group ``spare_<group>_tie``. All are RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In all
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 102
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 102
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 102
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 51
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 102
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 102
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 51
+
+The group's ``TIELOx1`` holds every input of the group low, the flip-flops' clock, data, scan enable and scan
+input included, and every output is open. The spares are under ``dont_touch``. They stand in no scan chain and
+have no clock, so they are outside the clock tree, and the timing views do not see them. They are in
+``final.v`` and ``final.def``. The scan check lets registers named ``spare_*`` stand outside the chains only
+when they are tied in this way.
+
+.. list-table:: Largest distance from a site of the core rows to the nearest spare, ``eco-4``
+   (``make spare-reach``)
+   :header-rows: 1
+
+   * - Cell
+     - Largest distance
+   * - ``INVx1``
+     - 33.3 um
+   * - ``NAND2x1``
+     - 33.1 um
+   * - ``NOR2x1``
+     - 33.3 um
+   * - ``OAI22x1``
+     - 33.9 um
+   * - ``BUFx4``
+     - 33.1 um
+   * - ``SDFHx1``
+     - 34.1 um
+   * - ``TIELOx1``
+     - 33.3 um
+   * - any spare
+     - 32.9 um
+
+Distances run from the centre of a site to the centre of a cell, over all 1,672,788 sites of the core rows. The
+largest lie at x = 177 um, east of the bank tier, where the macros leave no room for a group. The check fails
+above 40 um.
+
 Test
 ----
 
 The block has eight scan chains of the kit's scan flip-flops, stitched in layout, and a memory BIST of all ten
-macros, started over the register ring. The macros are in no chain.
+macros, started over the register ring. The macros and the spare flip-flops are in no chain.
 
 For shift, ``scan_en`` and ``test_mode`` are held high, and both clocks run at 100 MHz. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``ring_clk``, so no chain crosses a domain. A bit entered on ``scan_in[k]`` at one rising
@@ -591,7 +786,7 @@ since each flip-flop passes its complement. ``scan_en`` opens every clock gate, 
 shift alike (see Clocks). With ``test_mode`` high the reset ports act directly and the tester drives them on
 the chains' clocks.
 
-.. list-table:: Scan chains of the netlist of ``route-16`` (``scan_chains.txt``)
+.. list-table:: Scan chains of the netlist of ``eco-4`` (``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -599,11 +794,21 @@ the chains' clocks.
      - Registers
      - In, out
      - Output
-   * - 0 to 5
+   * - 0, 1, 2 and 5
      - ``clk``
      - 1,703 each
      - ``scan_in[k]``, ``scan_out[k]``
      - inverted
+   * - 3
+     - ``clk``
+     - 1,704
+     - ``scan_in[3]``, ``scan_out[3]``
+     - not inverted
+   * - 4
+     - ``clk``
+     - 1,708
+     - ``scan_in[4]``, ``scan_out[4]``
+     - not inverted
    * - 6
      - ``clk``
      - 1,704
@@ -611,11 +816,19 @@ the chains' clocks.
      - not inverted
    * - 7
      - ``ring_clk``
-     - 159
+     - 161
      - ``scan_in[7]``, ``scan_out[7]``
      - inverted
 
-The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-9`` with no
+The eight registers of release 1.2 are stitched into the chains of their neighbours, each behind a register of
+its own clock gate. Chain 3 takes ``u_sync.config_next[46]``. Chain 4 takes five, ``u_ingest.offered_config[46]``,
+``u_ingest.frame_config[46]``, ``u_ingest.queue_config[0][46]``, ``u_ingest.queue_config[1][46]`` and
+``u_layer.ignore_past_flags``. Chain 7 takes ``u_ring.ignore_past_flags`` and ``u_ring.committed_config[46]``.
+Chains 3 and 4 now have an even length, so their outputs are no longer inverted, where in release 1.1 both
+were. Chains 0, 1, 2, 5 and 6 keep their lengths. The chains hold 12,089 registers, against 12,081 in release
+1.1.
+
+The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-11`` with no
 mismatch.
 
 The BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on every word of all ten
@@ -634,7 +847,7 @@ around the BIST select. It is run over the ring as follows:
 After the test the band is empty and the ingest waits for a start of frame. The BIST check ran the test on
 ``final.v`` through the ring with these results:
 
-.. list-table:: BIST on the netlist of ``route-16`` in ``signoff-9``
+.. list-table:: BIST on the netlist of ``eco-4`` in ``signoff-11``, equal to release 1.1
    :header-rows: 1
 
    * - Macros
@@ -658,10 +871,10 @@ Views check
 -----------
 
 ``make check-views`` reads ``final.v``, ``final.lef``, ``retimer_ss.lib``, ``retimer_ff.lib`` and ``final.sdc``
-from ``build/pnr`` (``VIEWS_DIR``) and the pin order (``PIN_ORDER``). It fails on any mismatch and on any
-input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
+from ``build/eco`` (``VIEWS_DIR``) and the pin order beside them (``VIEWS_PIN_ORDER``). It fails on any mismatch
+and on any input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
 
-.. list-table:: Views check on the views of ``route-16`` in ``signoff-9``, commit 9b5baa4
+.. list-table:: Views check on the views of ``eco-4`` in ``signoff-11``, commit c34a422, equal to release 1.1
    :header-rows: 1
    :widths: 32 34 34
 
@@ -685,7 +898,7 @@ input that it cannot read, and it fails on the small faulty block in ``tests/cas
        153 setup, 151 hold (the resets have no hold check), 85 clock to output
 
 The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It
-reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``route-16`` it passes
+reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``eco-4`` it passes
 as well. With ``final_shift.sdc`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in both
 views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
 have none.
@@ -693,13 +906,15 @@ have none.
 Open items
 ----------
 
-``signoff-9`` signs release 1.1 off: ``SIGNOFF PASS``, 28 checks passed and none failed, and the project's own
-checks all passed. No pin is over a transition or capacitance limit in any mode or corner, and no sign-off item
-stands in ``signoff/pending`` (its two rows are the project's own recovery targets, power and the register
-clock spread at FF, which are not sign-off limits). The fresh clone of ``signoff-10`` and the release run ``release-3`` (``make release``, where nothing
-may be open) gave the same verdict with no figure differing from the record of ``signoff-9``. Release 1.0 was
-signed off by ``signoff-7`` and its release runs ``release-1`` and ``release-2``.
-What stays open:
+``signoff-11`` signs release 1.2 off: ``SIGNOFF PASS``, 29 checks passed and none failed, and the project's own
+checks all passed. The 29 are the 28 of release 1.1 and ``frozen``, which held the pins, the pin order, the
+outline and the placement of ``eco-4`` to those of ``route-16`` and found no change in them but the two gates
+that the patch removes, which the configuration excepts. No pin is over a transition or capacitance limit in
+any mode or corner, and no sign-off item stands in ``signoff/pending`` (its two rows are the project's own
+recovery targets of release 1.1, power and the register clock spread at FF, which are not sign-off limits). No
+fresh-clone run and no release run (``make release``) of ``eco-4`` are part of this document. Release 1.1 was
+signed off by ``signoff-9``, the fresh clone of ``signoff-10`` and the release run ``release-3``, and release
+1.0 by ``signoff-7`` and its release runs ``release-1`` and ``release-2``. What stays open:
 
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
   views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
@@ -712,9 +927,12 @@ What stays open:
   parasitics.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
-- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-9`` with no
-  violation in the judged rules, and 160,632 markers in the rules that stock blocks break too were not judged.
-  The windows judged over several seeds on ``route-16`` are counted in ``runs/drc_windows.rst``; the others
-  have not been judged. The kit has no antenna rules.
+- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-11`` with no
+  violation in the judged rules, and 160,958 markers in the rules that stock blocks break too were not judged
+  (160,632 in ``signoff-9``). The windows judged over several seeds on ``route-16`` are counted in the run
+  record DRC windows. For ``eco-4`` this document counts only the windows of ``signoff-11``. The kit has no
+  antenna rules.
+- A change of revision was made and compared for bit 0 alone, and no change that uses a spare cell has been
+  made on the layout.
 - One set of extraction rules serves both corners.
 - The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged.

@@ -578,10 +578,14 @@ hold and 85 clock-to-output arcs; clock tree paths of ``clk`` 239.7 to 298.8 ps 
 ps in the FF view), 200 gates over 10,382 of 12,191 flip-flops (the 102 spare flip-flops among the ungated),
 and every row site within 32.9 um of a spare cell.
 
-During the run, synthesis was run again twice by other make calls with other thread counts (a placement of
-the new RTL from scratch with four threads, and the sign-off's own check targets with eight), since its stamp
-holds the thread count. Both wrote the same netlist, byte for byte the one that the ECO had taken (the ECO
-target's stamp, which hashes it, is unchanged), so the sign-off read one netlist throughout.
+During the run, other make calls with four threads ran stages again, since the stages' stamps hold the thread
+count: a check target (``make clock-gating``) reran synthesis, the ECO stage and the finishing stage in its
+first minutes (23:25 to 23:29), a placement of the new RTL from scratch reran synthesis, and the sign-off's own
+check targets, with eight threads, reran synthesis once more. Each wrote the same files: the netlist of
+synthesis is byte for byte the one that the ECO took (the ECO target's stamp, which hashes it, is unchanged),
+and ``final.def`` and ``final.gds`` have the hashes that ``report.json`` records as the run's inputs
+(``cd5077f4...`` and ``28af8b73...``). The netlist ``final.v`` was rewritten from the same database and was not
+hashed before.
 
 The checks as the sign-off command printed them (its notes left out)::
 
