@@ -241,6 +241,7 @@ bump-currents:
 YOSYS ?= yosys
 X_SITES_DIR ?= build/x_sites
 X_SITES_LIBS = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)) \
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib*)) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 X_SITES_READ = read_liberty -lib $(X_SITES_LIBS); \
 	read_slang --no-implicit-memories --ignore-assertions --top $(TOP) $(RTL); hierarchy -top $(TOP); \
