@@ -625,3 +625,57 @@ The checks as the sign-off command printed them (its notes left out)::
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS retimer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff-12``: PASS from a fresh clone of release 1.2
+------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8 THREADS=8`` in a fresh clone of commit c169cb1 (the flow of c34a422 and the record
+of ``signoff-11``) beside the working checkout, so that the locked limits are there to compare with, with an
+empty ``build/`` and an empty HOME, 64 minutes: 13 minutes to build the release 1.1 layout from 34ea0bd (its
+DEF matched the hash of ``route-16``), synthesize the new RTL, run the ECO stage, finish and write the GDS and
+views, and 51 minutes of sign-off and own checks, with the DRC runs of seeds 4 to 7 beside it. Its
+``final.def`` is byte for byte that of ``eco-4`` in the working checkout (``cd5077f4...``). Verdict::
+
+   SIGNOFF PASS retimer: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` passed, and ``record`` compared the run's figures with ``runs/signoff.csv`` and passed all 22 items: no
+difference from ``signoff-11``. ``rtl`` rested 40 of 37,488 compare points on random runs. Every own check
+passed with the figures of ``signoff-11``.
+
+The checks as the sign-off command printed them (its notes left out)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  structure    6 of 6 items passed, 104 s
+   PASS  design       14 of 14 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 396 s
+   PASS  frozen       5 of 5 items passed, 444 s
+   PASS  crossings    9 of 9 items passed, 579 s
+   PASS  lvs          7 of 7 items passed, 671 s
+   PASS  bench        16 of 16 items passed, 1032 s
+   PASS  macros       11 of 11 items passed, 1113 s
+   PASS  parasitics   3 of 3 items passed, 1151 s
+   PASS  electrical   19 of 19 items passed, 1151 s
+   PASS  slack        54 of 54 items passed, 1157 s
+   PASS  corners      14 of 14 items passed, 1157 s
+   PASS  coverage     3 of 3 items passed, 1504 s
+   PASS  routing      6 of 6 items passed, 1614 s
+   PASS  power        4 of 4 items passed, 1622 s
+   PASS  ir           2 of 2 items passed, 2031 s
+   PASS  rtl          7 of 7 items passed, 2196 s
+   PASS  gatesim      24 of 24 items passed, 2306 s
+   PASS  exceptions   3 of 3 items passed, 2858 s
+   PASS  constrained  26 of 26 items passed, 2859 s
+   PASS  clocks       24 of 24 items passed, 2860 s
+   PASS  sdc          30 of 30 items passed, 2860 s
+   PASS  drc          3 of 3 items passed, 2886 s
+   PASS  mutants      2 of 2 items passed, 2896 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer: 30 passed; not applicable: antenna, rebuilt, levels, faults
+

@@ -51,6 +51,7 @@ README come from the runs named with them.
 | Run | What | Result |
 |---|---|---|
 | `signoff-11` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` in the working checkout at c34a422 on the layout `eco-4`, which `make gds views picture placement-picture` had built from `make start` (release 1.1 from 34ea0bd, `route-16` by its hash) and the ECO stage; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 29 passed`, `frozen`, `equiv` and `rtl` among them; every own check passes |
+| `signoff-12` | `make signoff` in a fresh clone of c169cb1 (flow of c34a422, record of `signoff-11`) beside the working checkout, empty `build/` and HOME, 64 minutes from `make start` | `SIGNOFF PASS retimer: 30 passed`; `lock` passes; `record` 22 of 22, no difference from `signoff-11`; `final.def` byte for byte the working checkout's; every own check passes |
 | `so-part-1` | `signoff run --only logic,timing,layout` on the same layout, ahead of `signoff-11` | `SIGNOFF PARTIAL`: 20 passed, none failed |
 
 Release 1.1 against 1.2 (`signoff-9` against `signoff-11`; the spare cells counted apart):
