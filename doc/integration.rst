@@ -911,8 +911,11 @@ checks all passed. The 29 are the 28 of release 1.1 and ``frozen``, which held t
 outline and the placement of ``eco-4`` to those of ``route-16`` and found no change in them but the two gates
 that the patch removes, which the configuration excepts. No pin is over a transition or capacitance limit in
 any mode or corner, and no sign-off item stands in ``signoff/pending`` (its two rows are the project's own
-recovery targets of release 1.1, power and the register clock spread at FF, which are not sign-off limits). No
-fresh-clone run and no release run (``make release``) of ``eco-4`` are part of this document. Release 1.1 was
+recovery targets of release 1.1, power and the register clock spread at FF, which are not sign-off limits). The
+fresh clone of ``signoff-12`` rebuilt ``eco-4`` byte for byte and the release run ``release-4`` (``make
+release``, where nothing may be open) gave ``SIGNOFF PASS`` with 30 checks passed, the 29 and ``record``, with no
+figure differing from the record of ``signoff-11``; their bump currents, IR drops and views check were not read
+again for this document. Release 1.1 was
 signed off by ``signoff-9``, the fresh clone of ``signoff-10`` and the release run ``release-3``, and release
 1.0 by ``signoff-7`` and its release runs ``release-1`` and ``release-2``. What stays open:
 
@@ -929,9 +932,9 @@ signed off by ``signoff-9``, the fresh clone of ``signoff-10`` and the release r
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
 - DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-11`` with no
   violation in the judged rules, and 160,958 markers in the rules that stock blocks break too were not judged
-  (160,632 in ``signoff-9``). The windows judged over several seeds on ``route-16`` are counted in the run
-  record DRC windows. For ``eco-4`` this document counts only the windows of ``signoff-11``. The kit has no
-  antenna rules.
+  (160,632 in ``signoff-9``). Over nine runs with different seeds, 284 of the 532 windows of ``eco-4`` were
+  judged without a violation, as the run record DRC windows counts, and the other 248 (126 of them wholly in
+  the notch) were not. The kit has no antenna rules.
 - A change of revision was made and compared for bit 0 alone, and no change that uses a spare cell has been
   made on the layout.
 - One set of extraction rules serves both corners.

@@ -1,6 +1,37 @@
 DRC windows
 ===========
 
+Release 1.2 (layout ``eco-4``)
+------------------------------
+
+On the release 1.2 layout (``eco-4``, the functional ECO on ``route-16``, commit c34a422) every run found no
+violation in the windows it judged. The default seed is that of the full sign-offs (``signoff-11``,
+``signoff-12``, ``release-4``; the folder of ``signoff-12`` in its fresh clone is the one counted, since the
+release run empties the working checkout's); seeds 2 to 9 ran as ``signoff run signoff/retimer.toml --only drc
+--seed N -j 4 --out build/signoff/drc_seedN``, two at a time beside the full sign-offs and the release run (31 to
+39 minutes each). ``make drc-windows`` over the nine runs (``build/checks/drc_windows.txt``, the list of
+windows not judged left out here):
+
+.. code-block:: text
+
+   retimer: drc pass, 107 windows, 107 new, 107 of 532 so far
+   drc_seed2: drc pass, 106 windows, 61 new, 168 of 532 so far, 1 layouts not placed and not counted
+   drc_seed3: drc pass, 107 windows, 37 new, 205 of 532 so far
+   drc_seed4: drc pass, 107 windows, 16 new, 221 of 532 so far
+   drc_seed5: drc pass, 107 windows, 20 new, 241 of 532 so far
+   drc_seed6: drc pass, 104 windows, 11 new, 252 of 532 so far, 3 layouts not placed and not counted
+   drc_seed7: drc pass, 106 windows, 12 new, 264 of 532 so far, 1 layouts not placed and not counted
+   drc_seed8: drc pass, 107 windows, 11 new, 275 of 532 so far
+   drc_seed9: drc pass, 106 windows, 9 new, 284 of 532 so far, 1 layouts not placed and not counted
+   windows judged: 284 of 532 (53.4%)
+
+284 of the die's 532 windows are judged, more than the 267 that the release asks for. The seeds draw nearly
+the same windows as on ``route-16`` (61 new windows for seed 2 there against 60). Markers in the rules that the
+sign-off does not judge, by run: 160,958 (default seed), 169,489, 160,586, 164,379, 156,282, 160,430, 157,301,
+162,677 and 165,791 (seeds 2 to 9); they are not looked at here. The spare cells and the patch's cells lie in
+judged and unjudged windows alike; which of them lie in judged ones was not counted.
+
+
 Release 1.1 (layout ``route-16``)
 ---------------------------------
 

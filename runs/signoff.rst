@@ -568,7 +568,7 @@ ps at TT; power at the workload 58.12 mW (58.12), of which macros 39.77, sequent
 clock tree 3.92 mW, leakage 1.38 mW; IR at the workload VDD 0.80%, VSS 1.36% (9.54 mV); 60,113 placed cells
 (59,424), of which 612 spare cells; 645.0 mm of wire (644.1); cell area 9,209.3 um^2 (9,121.7). The ``rtl`` check
 proved all but 99 of 37,488 compare points and ran those through 64 random runs of 20,000 cycles without a
-difference (40 in ``so-part-1`` on the same netlist). The DRC judged its 107 windows with no violation (169,489
+difference (40 in ``so-part-1`` on the same netlist). The DRC judged its 107 windows with no violation (160,958
 markers in the rules that are not judged). The bench's twelve runs passed, coverage and the mutants met their
 bars with the three survivors of release 1.1. Every own check passed: 216 feed points equal to a fresh generation,
 the floorplan check on the start's placement (53.42%), 0 unknown in 1,927 and 178 samples, SLVT 9.44%, 8 chains
@@ -673,6 +673,59 @@ The checks as the sign-off command printed them (its notes left out)::
    PASS  sdc          30 of 30 items passed, 2860 s
    PASS  drc          3 of 3 items passed, 2886 s
    PASS  mutants      2 of 2 items passed, 2896 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``release-4``: PASS at the release bars on the release 1.2 layout
+-----------------------------------------------------------------
+
+``make release SIGNOFF_JOBS=8 THREADS=8`` (``signoff run --release``, then the project's checks) in the working
+checkout at commit 6d2766f (the flow of c34a422, a comment of the ECO stage aside, and the record of
+``signoff-11``) on the layout ``eco-4``, 50 minutes, with the DRC runs of seeds 8 and 9 and a CI run beside it.
+The ECO stage ran again for its changed comment and wrote the same database, so nothing after it was redone.
+``signoff/pending`` held the project's own two rows for the missed recovery targets of release 1.1, which are no
+sign-off items. Verdict::
+
+   SIGNOFF PASS retimer: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed all 22 items, with no difference from ``signoff-11``, and every own check passed with the
+figures of ``signoff-11``.
+
+The checks as the sign-off command printed them (its notes left out)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 83 s
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 120 s
+   PASS  structure    6 of 6 items passed, 125 s
+   PASS  frozen       5 of 5 items passed, 365 s
+   PASS  equiv        6 of 6 items passed, 365 s
+   PASS  lvs          7 of 7 items passed, 571 s
+   PASS  crossings    9 of 9 items passed, 634 s
+   PASS  macros       11 of 11 items passed, 1020 s
+   PASS  bench        16 of 16 items passed, 1039 s
+   PASS  coverage     3 of 3 items passed, 1234 s
+   PASS  parasitics   3 of 3 items passed, 1279 s
+   PASS  electrical   19 of 19 items passed, 1279 s
+   PASS  slack        54 of 54 items passed, 1288 s
+   PASS  corners      14 of 14 items passed, 1289 s
+   PASS  rtl          7 of 7 items passed, 1475 s
+   PASS  routing      6 of 6 items passed, 1759 s
+   PASS  power        4 of 4 items passed, 1986 s
+   PASS  gatesim      24 of 24 items passed, 2269 s
+   PASS  ir           2 of 2 items passed, 2331 s
+   PASS  constrained  26 of 26 items passed, 2460 s
+   PASS  exceptions   3 of 3 items passed, 2460 s
+   PASS  clocks       24 of 24 items passed, 2461 s
+   PASS  sdc          30 of 30 items passed, 2462 s
+   PASS  drc          3 of 3 items passed, 2726 s
+   PASS  mutants      2 of 2 items passed, 2791 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run

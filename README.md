@@ -26,8 +26,10 @@ The change was made as a functional ECO on the signed-off release 1.1 layout: th
 synthesis of the new RTL, 79 cells added and 2 removed, no start cell moved or resized, and 612 spare cells
 added for later metal-only changes (`runs/eco.rst`). The full sign-off of the release 1.2 layout (run
 `signoff-11`, layout `eco-4`, commit c34a422) ended in `SIGNOFF PASS retimer: 29 passed`, with `frozen`, `equiv`
-and `rtl` run, and every one of the project's own checks passes on the final layout and netlist. Setup at SS is
-+41.8 ps and hold at FF +10.1 ps. The two recovery targets of release 1.1 that were missed stay open as the
+and `rtl` run, and every one of the project's own checks passes on the final layout and netlist. A fresh clone
+rebuilt the layout byte for byte from the release 1.1 commit and gave the same verdict and figures
+(`signoff-12`), and the release run at the release bars gave `SIGNOFF PASS retimer: 30 passed` with no figure
+differing from the record (`release-4`). Setup at SS is +41.8 ps and hold at FF +10.1 ps. The two recovery targets of release 1.1 that were missed stay open as the
 project's own rows in `signoff/pending`; no sign-off item is open.
 
 ## Releases
@@ -36,7 +38,7 @@ project's own rows in `signoff/pending`; no sign-off item is open.
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
 | 1.1 | 34ea0bd | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
-| 1.2 | see Release 1.2 | Functional ECO on the release 1.1 layout: `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, layout `eco-4` from `route-16`); outline, pins and start placement of 1.1 | `signoff-11` (working checkout, `--record`), see Release 1.2 |
+| 1.2 | see Release 1.2 | Functional ECO on the release 1.1 layout: `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, flow of c34a422, layout `eco-4` from `route-16`); outline, pins and start placement of 1.1 | `signoff-11` (working checkout, `--record`), `signoff-12` (fresh clone), `release-4` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.2 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte, and release 1.1 from 34ea0bd, which gives `route-16` (the fresh clone of
@@ -50,9 +52,13 @@ README come from the runs named with them.
 
 | Run | What | Result |
 |---|---|---|
+| `release-4` | `make release` in the working checkout at 6d2766f (flow of c34a422, record of `signoff-11`) on `eco-4`: the full sign-off at its release bars, where nothing may be open, compared with `runs/signoff.csv`, then every own check, 50 minutes | `SIGNOFF PASS retimer: 30 passed`; `record` 22 of 22: no figure differs from `signoff-11`; every own check passes |
 | `signoff-11` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` in the working checkout at c34a422 on the layout `eco-4`, which `make gds views picture placement-picture` had built from `make start` (release 1.1 from 34ea0bd, `route-16` by its hash) and the ECO stage; it wrote `runs/signoff.csv` | `SIGNOFF PASS retimer: 29 passed`, `frozen`, `equiv` and `rtl` among them; every own check passes |
 | `signoff-12` | `make signoff` in a fresh clone of c169cb1 (flow of c34a422, record of `signoff-11`) beside the working checkout, empty `build/` and HOME, 64 minutes from `make start` | `SIGNOFF PASS retimer: 30 passed`; `lock` passes; `record` 22 of 22, no difference from `signoff-11`; `final.def` byte for byte the working checkout's; every own check passes |
 | `so-part-1` | `signoff run --only logic,timing,layout` on the same layout, ahead of `signoff-11` | `SIGNOFF PARTIAL`: 20 passed, none failed |
+| DRC windows | the sign-off's DRC of `eco-4` with seeds 2 to 9 (`signoff run --only drc --seed N`), with the default seed of `signoff-12`, counted by `make drc-windows` | 284 of the die's 532 windows judged (53.4%), no violation in any (`runs/drc_windows.rst`) |
+| Views | `make views check-views` in `signoff-11`, `signoff-12` and `release-4` | `VIEWS CHECK PASS`: 242 pins; 153 setup, 151 hold and 85 clock-to-output arcs; the Integration document's figures are those of `signoff-11` and `eco-4` |
+| CI | `.ci/run` in a fresh clone of 6d2766f, empty HOME, at the lowest priority beside `release-4` | 11 passed, 0 failed, 20 minutes |
 
 Release 1.1 against 1.2 (`signoff-9` against `signoff-11`; the spare cells counted apart):
 
@@ -214,7 +220,7 @@ and on the specification's power estimates, and are estimates.
 | Static IR drop at the workload's power, worst rail | 2.4% | 1.36% (VSS, 9.54 mV); VDD 0.80% (5.62 mV) | `signoff-11` |
 | Static IR drop at 1.25 times that power, per rail | 3% | VDD 1.11%, VSS 1.89% of the slow corner's 0.63 V | `signoff-11` own check |
 | Power at the workload | none in the specification; 57.0 mW as the release 1.1 target | 58.1 mW (macros 39.8 mW), an estimate; 58.1 mW in release 1.1, 59.0 mW in release 1.0, 69.5 mW before the gating | `signoff-11`, `signoff-9`, `signoff-7`, `signoff-2` |
-| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; see Release 1.2 for the seeds); LVS pass | `signoff-11`; `runs/drc_windows.rst` |
+| Routing, DRC, LVS | clean | 0 router faults; DRC 0 in the judged rules (107 of 532 windows in the run; 284 of 532 over nine runs, the default seed and seeds 2 to 9); LVS pass | `signoff-11`; `signoff-12` and `drc_seed2` to `drc_seed9` (`runs/drc_windows.rst`) |
 | Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-11` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff-11` |
 
@@ -334,9 +340,9 @@ placement of release 1.1 are held by the sign-off's `frozen` check.
 - The SRAM macros have typical-only Liberty, no layout and the specification's power estimates: their timing,
   power and IR figures are estimates, and GDS and LVS hold them as black boxes. One set of extraction rules
   serves all corners. Glitch power is left out.
-- The DRC deck judges a sample of the die's 532 windows in each run (107); on `route-16` nine runs with
+- The DRC deck judges a sample of the die's 532 windows in each run (107); on `eco-4` nine runs with
   different seeds judged 284 windows without a violation, and the other 248 (126 of them wholly in the notch)
-  are not judged (288 and 244 on `route-15` over ten runs).
+  are not judged (284 on `route-16` over nine runs, 288 on `route-15` over ten).
   In each run some 155,000 to 168,000 markers in 14 or 15 rules that stock blocks break too are not judged
   (161,755 in 14 rules in `signoff-7`, 160,632 in `signoff-9`).
 - The project's IR check takes 3% of the slow corner's supply (0.63 V) as its bar, a stricter reading than 3% of
@@ -368,10 +374,12 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the x-sites proof of the RTL
 (`checks/x_sites.py`), synthesis, floorplan, power
 grid and placement, the early sign-off on the placed design, the equivalence check of the placed netlist
-against the RTL and the floorplan check (`checks/floorplan_check.py`): 11 steps passed, 0 failed, in 14 minutes
-at commit b03e17d (fresh clone, empty HOME, the machine to itself; 19 minutes at e3133ac beside three DRC runs;
-52 minutes at 70940c5 at the lowest priority beside the release run and two DRC runs).
-The commits after b03e17d change only this README. It needs the tools
+against the RTL and the floorplan check (`checks/floorplan_check.py`). The placement there is one of the RTL
+from scratch, not the release layout, which needs the release 1.1 layout built from its commit. At commit
+6d2766f (fresh clone, empty HOME, at the lowest priority beside the release run and two DRC runs) 11 steps
+passed and none failed, in 20 minutes; 14 minutes at b03e17d with the machine to itself. At 4510e65 it had
+failed at x-sites, whose RTL front end did not yet read the tie cells' library. The commits after 6d2766f
+change only records and documents. It needs the tools
 listed in `tools/README.rst`, the ASAP7 platform of the open flow under `$FLOW_HOME`, and the installed
 `signoff` command, which is the project's sign-off. `build/` holds every result and is never committed. Runs use
 eight threads (`THREADS`), so that they repeat exactly.
