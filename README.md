@@ -38,13 +38,13 @@ project's own rows in `signoff/pending`; no sign-off item is open.
 |---|---|---|---|
 | 1.0 | 2ba316b | The first release: RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7` (working checkout, `--record`), `signoff-8` (fresh clone), `release-1` and `release-2` (`make release`), DRC over 288 of 532 windows (seeds 2 to 10) |
 | 1.1 | 34ea0bd | Area and power recovery: hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`); the RTL, outline, pins, macros, grid and lane boxes of 1.0 | `signoff-9` (working checkout, `--record`), `signoff-10` (fresh clone), `release-3` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.1 |
-| 1.2 | see Release 1.2 | Functional ECO on the release 1.1 layout: `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, flow of c34a422, layout `eco-4` from `route-16`); outline, pins and start placement of 1.1 | `signoff-11` (working checkout, `--record`), `signoff-12` (fresh clone), `release-4` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.2 |
+| 1.2 | 35e5ffe | Functional ECO on the release 1.1 layout: `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, flow of c34a422, layout `eco-4` from `route-16`); outline, pins and start placement of 1.1 | `signoff-11` (working checkout, `--record`), `signoff-12` (fresh clone), `release-4` (`make release`), DRC over 284 of 532 windows (seeds 2 to 9); see Release 1.2 |
 
 Each release builds from its own commit with `make`; release 1.0 stays buildable from 2ba316b, which gives the
 layout `route-15` byte for byte, and release 1.1 from 34ea0bd, which gives `route-16` (the fresh clone of
 `signoff-10`, and `make start` of release 1.2, which checks it by its hash). Release 1.2 builds the release 1.1
 layout from 34ea0bd first and patches it, so its `make` needs the repository's history. The figures in this
-README come from the runs named with them.
+README come from the runs named with them; the commits after 35e5ffe change only this README.
 
 ## Release 1.2
 
