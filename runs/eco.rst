@@ -36,11 +36,11 @@ first makes the target fit the layout:
   input. Left in, the patch folds the constants into its gates and keeps no tie cell. The stage puts the cells
   back by their names, each used one on the net that stood for it, both of a bit side by side at the bit's load.
 
-The router then reported (``build/eco/6_eco.log``)::
-
-   [INFO ECO-0020] Of 50175 inputs of registers, blocks and output ports 48 get another signal. 15 gates of the new netlist come, 8 signals are mended by a few gates, 8 inputs of gates move. The solver proved 7367 nets equal and gave up on 0.
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 8 come, 0 go, 0 change their kind, 0 their name, 0 hold the inverse. Ports: 8 come, 0 go.
-   [INFO ECO-0023] Of 65879 cells 2 go and 63 come; 18 pins of cells that stay change nets; 147 nets have other pins.
+The router's report (``build/eco/6_eco.log``; its lines are quoted in ``tools/README.rst``, Netlist patch):
+48 of the 50,175 inputs of registers, macros and output ports take another signal, 15 gates of the new netlist
+come in, 8 signals are mended by a few gates and 8 gate inputs move, after its solver proved 7,367 nets equal
+and gave up on none. The 8 new registers pair by name, no register changes its kind, 2 cells go and 63 come,
+18 pins of cells that stay change nets, and 147 nets change their pins; 8 ports come.
 
 The eight ports are the cut tie inputs, which the stage removes again. The patch, cell by cell:
 
@@ -85,8 +85,8 @@ the used tie cells within 0.9 um, and the repair changes nothing (``eco-4``).
 The changed nets, 198 of them with the spare cells' tie nets, lose their wires and are routed again, the rest
 keep theirs: the incremental global route, then detailed routing, which ended with no violation after six
 rounds (310, 70, 31, 25, 10 and 0 violations) in 6 s. The routed repair of the release's ECO stage
-follows with its margins (setup 25 ps, hold 12 ps, slew 15%), and found nothing to repair: ``Routed: setup
-slack 32.237, total 0.000, hold slack 12.188, pins at or over limits 0``. Fill goes back into the gaps.
+follows with its margins (setup 25 ps, hold 12 ps, slew 15%), and found nothing to repair: on its own extraction setup slack was 32.2 ps, hold slack
+12.2 ps and no pin stood at or over a limit. Fill goes back into the gaps.
 
 Spare cells
 -----------
@@ -175,7 +175,7 @@ Runs
      - ``final.def`` equals ``route-16``'s hash
    * - ``eco-0``
      - the patch towards the plain synthesis netlist, on a copy of ``route-16``
-     - refused (``ECO-0017``, a cell of a constant tree under ``dont_touch``); with that lifted, 12,081
+     - refused, since a cell of a constant tree was under ``dont_touch``; with that lifted, 12,081
        registers changed kind and 12,778 cells went, so the target was made to fit the layout
    * - ``eco-1``
      - the stage with groups of 16 spare cells
