@@ -44,7 +44,8 @@ Each release builds from its own commit with `make`; release 1.0 stays buildable
 layout `route-15` byte for byte, and release 1.1 from 34ea0bd, which gives `route-16` (the fresh clone of
 `signoff-10`, and `make start` of release 1.2, which checks it by its hash). Release 1.2 builds the release 1.1
 layout from 34ea0bd first and patches it, so its `make` needs the repository's history. The figures in this
-README come from the runs named with them; the commits after 35e5ffe change only this README.
+README come from the runs named with them; the commits after 35e5ffe change only this README and the wording
+of the ECO record (`runs/eco.rst`).
 
 ## Release 1.2
 
