@@ -42,7 +42,8 @@ come in, 8 signals are mended by a few gates and 8 gate inputs move, after its s
 and gave up on none. The 8 new registers pair by name, no register changes its kind, 2 cells go and 63 come,
 18 pins of cells that stay change nets, and 147 nets change their pins; 8 ports come.
 
-The eight ports are the cut tie inputs, which the stage removes again. The patch, cell by cell:
+The eight ports are the cut tie inputs, which the stage removes again. The patch by kind of cell (each cell
+by name under The cells of the patch):
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,96 @@ is the same, and one net differs (``build/revision/comparison.txt``)::
 The via from M2 down to the tie pin moves from the low cell's pin to the high cell's pin, 0.16 um west, and the
 M2 stub shortens. A revision change thus needs V1 and M2, with the via's M1 landing on the pin, and no base
 layer. The check fails on a moved cell (case ``tests/cases/metal_change_moved``).
+
+The cells of the patch
+----------------------
+
+Every cell that the stage added but the spares, with its distance from the centre of its loads before
+routing (``reports/eco_patch.txt`` of ``eco-4``):
+
+.. code-block:: text
+
+   u_ingest.frame_config[46]$_DFFE_PP_              SDFHx1_ASAP7_75t_R       1.1 um from its 2 loads' centre
+   u_ingest.offered_config[46]$_DFFE_PP_            SDFHx1_ASAP7_75t_R       0.7 um from its 2 loads' centre
+   u_ingest.queue_config[0][46]$_DFFE_PP_           SDFHx1_ASAP7_75t_R       1.0 um from its 2 loads' centre
+   u_ingest.queue_config[1][46]$_DFFE_PP_           SDFHx1_ASAP7_75t_R       1.8 um from its 2 loads' centre
+   u_layer.ignore_past_flags$_DFFE_PP_              SDFHx1_ASAP7_75t_R       0.8 um from its 2 loads' centre
+   u_ring.committed_config[46]$_DFFE_PP_            SDFHx1_ASAP7_75t_R       3.3 um from its 2 loads' centre
+   u_ring.ignore_past_flags$_DFFE_PP_               SDFHx1_ASAP7_75t_R       2.7 um from its 3 loads' centre
+   u_sync.config_next[46]$_DFFE_PP_                 SDFHx1_ASAP7_75t_R       1.7 um from its 2 loads' centre
+   u_ring.revision_bit[0].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[0].u_tie.u_low               TIELOx1_ASAP7_75t_R      0.3 um from its 1 loads' centre
+   u_ring.revision_bit[1].u_tie.u_high              TIEHIx1_ASAP7_75t_R      0.6 um from its 1 loads' centre
+   u_ring.revision_bit[1].u_tie.u_low               TIELOx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[2].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[2].u_tie.u_low               TIELOx1_ASAP7_75t_R      1.2 um from its 1 loads' centre
+   u_ring.revision_bit[3].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[3].u_tie.u_low               TIELOx1_ASAP7_75t_R      0.2 um from its 1 loads' centre
+   u_ring.revision_bit[4].u_tie.u_high              TIEHIx1_ASAP7_75t_R      0.6 um from its 1 loads' centre
+   u_ring.revision_bit[4].u_tie.u_low               TIELOx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[5].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[5].u_tie.u_low               TIELOx1_ASAP7_75t_R      0.7 um from its 1 loads' centre
+   u_ring.revision_bit[6].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[6].u_tie.u_low               TIELOx1_ASAP7_75t_R      0.4 um from its 1 loads' centre
+   u_ring.revision_bit[7].u_tie.u_high              TIEHIx1_ASAP7_75t_R      with no load
+   u_ring.revision_bit[7].u_tie.u_low               TIELOx1_ASAP7_75t_R      0.3 um from its 1 loads' centre
+   _053956__eco11935                                NOR2x1_ASAP7_75t_R       0.4 um from its 1 loads' centre
+   _053957__eco11931                                AND4x1_ASAP7_75t_R       1.5 um from its 2 loads' centre
+   _053959__eco11929                                AO21x1_ASAP7_75t_R       2.0 um from its 1 loads' centre
+   _054199__eco11934                                AO21x1_ASAP7_75t_R       5.1 um from its 1 loads' centre
+   _054286__eco11933                                AO32x1_ASAP7_75t_R       3.3 um from its 1 loads' centre
+   _054459__eco11914                                AO32x1_ASAP7_75t_R       9.9 um from its 1 loads' centre
+   _054621__eco11927                                AO32x1_ASAP7_75t_R       4.6 um from its 1 loads' centre
+   _054629__eco11930                                AO32x1_ASAP7_75t_R       2.5 um from its 2 loads' centre
+   _054675__eco11928                                AO32x1_ASAP7_75t_R       2.1 um from its 1 loads' centre
+   _054692__eco11925                                AO32x1_ASAP7_75t_R       1.4 um from its 1 loads' centre
+   _059127__eco11932                                AND5x1_ASAP7_75t_R       3.5 um from its 1 loads' centre
+   _073205__eco11923                                AND4x1_ASAP7_75t_L       3.0 um from its 6 loads' centre
+   _074309__eco11922                                AO32x1_ASAP7_75t_R       10.8 um from its 1 loads' centre
+   _080118__eco11920                                AO32x1_ASAP7_75t_R       3.0 um from its 1 loads' centre
+   _080185__eco11917                                AO32x1_ASAP7_75t_R       1.2 um from its 1 loads' centre
+   eco11910                                         TIEHIx1_ASAP7_75t_L      0.3 um from its 1 loads' centre
+   eco11911                                         TIEHIx1_ASAP7_75t_L      0.4 um from its 1 loads' centre
+   eco11912                                         INVx1_ASAP7_75t_R        2.0 um from its 2 loads' centre
+   eco11913                                         INVx1_ASAP7_75t_R        4.9 um from its 2 loads' centre
+   eco11915                                         INVx1_ASAP7_75t_R        0.6 um from its 2 loads' centre
+   eco11916                                         INVx1_ASAP7_75t_R        0.5 um from its 4 loads' centre
+   eco11918                                         INVx1_ASAP7_75t_R        0.4 um from its 2 loads' centre
+   eco11919                                         INVx1_ASAP7_75t_R        0.4 um from its 2 loads' centre
+   eco11921                                         INVx1_ASAP7_75t_R        2.1 um from its 3 loads' centre
+   eco11924                                         INVx1_ASAP7_75t_R        0.5 um from its 2 loads' centre
+   eco11926                                         INVx1_ASAP7_75t_R        1.0 um from its 1 loads' centre
+   eco11936                                         NOR3x1_ASAP7_75t_L       3.0 um from its 1 loads' centre
+   eco11937                                         AND4x1_ASAP7_75t_R       1.7 um from its 1 loads' centre
+   eco11938                                         AND3x1_ASAP7_75t_R       7.7 um from its 1 loads' centre
+   eco11939                                         INVx1_ASAP7_75t_R        0.8 um from its 1 loads' centre
+   eco11940                                         AND4x1_ASAP7_75t_R       2.4 um from its 8 loads' centre
+   eco11941                                         AND4x1_ASAP7_75t_R       7.0 um from its 1 loads' centre
+   eco11942                                         NOR3x1_ASAP7_75t_L       12.6 um from its 1 loads' centre
+   eco11943                                         AND4x1_ASAP7_75t_R       5.6 um from its 1 loads' centre
+   eco11944                                         OR4x1_ASAP7_75t_R        27.2 um from its 1 loads' centre
+   eco11945                                         NOR2x1_ASAP7_75t_R       2.1 um from its 3 loads' centre
+   eco11946                                         AND3x1_ASAP7_75t_R       5.0 um from its 1 loads' centre
+   eco11947                                         OR2x2_ASAP7_75t_R        9.5 um from its 1 loads' centre
+   eco11948                                         NOR2x1_ASAP7_75t_R       1.4 um from its 4 loads' centre
+   eco11949                                         AND3x1_ASAP7_75t_R       5.5 um from its 1 loads' centre
+   eco11950                                         INVx1_ASAP7_75t_R        5.8 um from its 1 loads' centre
+   eco11951                                         AND2x2_ASAP7_75t_R       21.8 um from its 1 loads' centre
+   eco11952                                         AND3x1_ASAP7_75t_R       6.8 um from its 1 loads' centre
+   eco11953                                         OR2x2_ASAP7_75t_R        17.8 um from its 1 loads' centre
+   eco11954                                         AND3x1_ASAP7_75t_R       5.6 um from its 1 loads' centre
+   eco11955                                         INVx1_ASAP7_75t_R        5.6 um from its 1 loads' centre
+   eco11956                                         AND2x2_ASAP7_75t_R       21.5 um from its 1 loads' centre
+   eco11957                                         AND3x1_ASAP7_75t_R       2.8 um from its 1 loads' centre
+   eco11958                                         INVx1_ASAP7_75t_R        3.2 um from its 1 loads' centre
+   eco11959                                         AND2x2_ASAP7_75t_R       12.9 um from its 1 loads' centre
+   eco11960                                         AND3x1_ASAP7_75t_R       4.2 um from its 1 loads' centre
+   eco11961                                         INVx1_ASAP7_75t_R        4.5 um from its 1 loads' centre
+   eco11962                                         AND2x2_ASAP7_75t_R       16.9 um from its 1 loads' centre
+   eco11963                                         AND3x1_ASAP7_75t_R       10.9 um from its 1 loads' centre
+   eco11964                                         OR2x2_ASAP7_75t_R        31.6 um from its 1 loads' centre
+   removed _059552_ (AND4x1_ASAP7_75t_R)
+   removed _072905_ (AND5x1_ASAP7_75t_R)
 
 Runs
 ----
