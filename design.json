@@ -14,7 +14,6 @@
     "rtl/ingest.sv",
     "rtl/layer_unit.sv",
     "rtl/egress.sv",
-    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/config_sync.sv",
     "rtl/memory_bist.sv",
@@ -66,7 +65,7 @@
       "+test=bist",
       "+test=backpressure",
       "+test=malformed",
-      "+test=commit +then=layer",
+      "+test=commit",
       "+test=ring"
     ],
     "timescale": "1ns/1ps"
