@@ -13,10 +13,12 @@ EQUIV_DIR := build/equiv
 EARLY_DIR := build/signoff/retimer.early
 BENCH_DIR := build/signoff/retimer.bench
 
-RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the design's sources: the tree's, or an ECO's patched copy
+DESIGN ?= design.json
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml design.json
+SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml $(DESIGN)
 SETTINGS ?= flow/settings.tcl
 FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SETTINGS)
 
@@ -28,10 +30,8 @@ BENCH_JOBS ?= 12
 PIN_ORDER ?= flow/pins.txt
 PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
-# the release layout: the functional ECO on the release 1.1 layout (build/eco), or a layout of its own
-# (LAYOUT_DIR=build/pnr after make eco)
-ECO_DIR := build/eco
-LAYOUT_DIR ?= $(ECO_DIR)
+# the layout that a target works on: release 1.1's by default, or an ECO's folder
+LAYOUT_DIR ?= $(PNR_DIR)
 layout_env = BUILD_DIR=$(1) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
 LAYOUT_ENV = $(call layout_env,$(LAYOUT_DIR))
@@ -261,8 +261,15 @@ x-sites: $(RTL)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
 
+# each ECO's patched sources, their design description and bench on the ECO's own configuration
+.PHONY: eco-bench
+
+eco-bench: $(addprefix eco-source-,$(ECO_RELEASES))
+	@$(foreach release,$(ECO_RELEASES),$(SIGNOFF) run signoff/$(TOP)-$(release).toml -j $(BENCH_JOBS) \
+		--out build/signoff/$(TOP)-$(release).bench --only design,bench || exit 1;)
+
 # continuous integration, stopping at the first failure
-CI_STEPS := bench x-sites synth floorplan pdn place early equiv check-floorplan
+CI_STEPS := bench eco-bench x-sites synth floorplan pdn place early equiv check-floorplan
 
 ci:
 	@passed=0; \
@@ -277,7 +284,8 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(ECO_DIR) $(START_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha $(BENCH_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(addprefix build/eco-,$(ECO_RELEASES)) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha \
+		$(BENCH_DIR)
 
 FORCE:
 
@@ -366,35 +374,55 @@ $(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/e
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha
 	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 || { tail -n 40 $(PNR_DIR)/6_eco.log; exit 1; }
 
-# release 1.1 layout, the start of the functional ECO
-# It is built from its own commit with the thread count of its release, and must come out as the layout that was
-# signed off (route-16), whose DEF's hash flow/start_layout.sha256 holds.
-START_COMMIT := 34ea0bd14103b7322ee791bd09751e96dcc8e8bc
-START_THREADS := 8
-START_DIR := build/start
-START_LAYOUT := $(START_DIR)/src/build/pnr
-START_FILES := $(addprefix $(START_LAYOUT)/,final.def final.v scan_chains.txt bumps.txt pin_order.txt 2_pdn.def \
-	3_place.def)
+# release 1.1 layout
+# Release 1.1 is the frozen design and the start of every ECO. Its final DEF must come out as the one that was
+# signed off (route-16), whose hash flow/start_layout.sha256 holds.
+.PHONY: layout
 
-.PHONY: start patch
+layout: $(PNR_DIR)/final.odb
+	cd $(PNR_DIR) && sha256sum --check --strict $(abspath flow/start_layout.sha256)
 
-start: $(START_LAYOUT)/final.odb
+# ECOs
+# Each later release is an ECO on the layout of the release before it. Its RTL and testbench changes are
+# patches in eco/RELEASE, applied after those of the releases before it to a copy of the tree's sources under
+# build/eco-RELEASE/src. The copy's synthesis is the ECO's target, and its layout is built in build/eco-RELEASE.
+ECO_RELEASES := 1.2 1.3
+ECO_PATCHES_1.2 := $(sort $(wildcard eco/1.2/*.patch))
+ECO_PATCHES_1.3 := $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3/*.patch))
+ECO_START_1.2 := $(PNR_DIR)
+ECO_START_1.3 := build/eco-1.2
+# 1.2 is a functional patch with spare cells added, 1.3 a change of metal alone
+ECO_KIND_1.2 := patch
+ECO_KIND_1.3 := metal
+TREE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
+eco_vars = ECO_DIR=build/eco-$(1) ECO_KIND=$(ECO_KIND_$(1)) START_LAYOUT=$(ECO_START_$(1)) \
+	SYNTH_DIR=build/eco-$(1)/synth DESIGN=build/eco-$(1)/src/design.json LAYOUT_DIR=build/eco-$(1)
+ECO_SOURCE_RUN = $(PYTHON) flow/eco_source.py --out build/eco-$(1)/src --patch $(ECO_PATCHES_$(1))
 
-$(START_DIR)/commit.sha: flow/start_layout.sha256 FORCE
-	$(call stamp,$(START_COMMIT) $(START_THREADS))
+.PHONY: $(addprefix eco-,$(ECO_RELEASES)) $(addprefix eco-source-,$(ECO_RELEASES))
 
-$(START_LAYOUT)/final.odb: $(START_DIR)/commit.sha
-	rm -rf $(START_DIR)/src
-	mkdir -p $(START_DIR)/src
-	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(START_DIR)/src finish THREADS=$(START_THREADS) > $(START_DIR)/build.log 2>&1 \
-		|| { tail -n 40 $(START_DIR)/build.log; exit 1; }
-	cd $(START_LAYOUT) && sha256sum --check --strict $(abspath flow/start_layout.sha256)
+define eco_release
+build/eco-$(1)/src.sha: $(ECO_PATCHES_$(1)) $(TREE_SOURCES) flow/eco_source.py FORCE
+	$$(call stamp,$$(call ECO_SOURCE_RUN,$(1)))
 
-$(START_FILES): $(START_LAYOUT)/final.odb
-	@test -s $@ || { echo "$@ was not written by the start's build"; exit 1; }
+build/eco-$(1)/src/design.json: build/eco-$(1)/src.sha
+	$$(call ECO_SOURCE_RUN,$(1)) > build/eco-$(1)/src.log 2>&1 || { cat build/eco-$(1)/src.log; exit 1; }
 
-# the functional ECO
+eco-source-$(1): build/eco-$(1)/src/design.json
+
+# the ECO's layout and what the sign-off reads of it; a release whose layout was signed off must come out as
+# that layout, whose hash flow/layout_RELEASE.sha256 holds
+eco-$(1): build/eco-$(1)/src/design.json $(if $(filter $(PNR_DIR),$(ECO_START_$(1))),layout,eco-$(patsubst build/eco-%,%,$(ECO_START_$(1))))
+	$$(MAKE) --no-print-directory synth $$(call eco_vars,$(1))
+	$$(MAKE) --no-print-directory finish $$(call eco_vars,$(1))
+	$$(if $$(wildcard flow/layout_$(1).sha256),cd build/eco-$(1) && sha256sum --check --strict $$(abspath flow/layout_$(1).sha256))
+endef
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+
+# the stages below are defined in the calls that eco-RELEASE makes, which name the ECO's folders
+ifneq ($(ECO_DIR),)
+ifeq ($(ECO_KIND),patch)
+# functional patch
 # The new synthesis, with the start's scan registers and chains and each new register stitched in, is the target
 # that the router patches the start layout towards. The revision's tie cells are cut out of the target, so that
 # the patch keeps them, and are put back by the stage.
@@ -402,8 +430,6 @@ ECO_KEPT_CELLS := u_ring.revision_bit*
 ECO_TARGET_RUN = $(PYTHON) flow/eco_target.py $(SYNTH_DIR)/$(TOP).v --layout $(START_LAYOUT)/final.v \
 	--chains $(START_LAYOUT)/scan_chains.txt --cut '$(ECO_KEPT_CELLS)' --cuts-out $(ECO_DIR)/cuts.txt \
 	--out $(ECO_DIR)/target.v --chains-out $(ECO_DIR)/scan_chains.txt
-
-patch: $(ECO_DIR)/6_eco.odb
 
 $(ECO_DIR)/target.sha: $(SYNTH_DIR)/$(TOP).v $(START_LAYOUT)/final.v $(START_LAYOUT)/scan_chains.txt flow/eco_target.py FORCE
 	$(call stamp,$(ECO_TARGET_RUN))
@@ -420,21 +446,34 @@ $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.sha
 	cp $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/pin_order.txt $(ECO_DIR)/
 	$(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_patch.tcl > $(ECO_DIR)/6_eco.log 2>&1 \
 		|| { tail -n 40 $(ECO_DIR)/6_eco.log; exit 1; }
+else
+# change of metal alone
+# Spare cells of the start take the new logic, and only the nets whose pins change are routed again. The
+# synthesis of the copy is not read by the stage, and the sign-off proves the layout equal to it.
+$(ECO_DIR)/6_eco.sha: $(START_LAYOUT)/final.odb $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/scan_chains.txt $(CONSTRAINTS) \
+		$(FLOW_SETUP) flow/eco_metal.tcl flow/extract.tcl $(BACK_END) FORCE
+	$(call stamp,$(call layout_env,$(ECO_DIR)) $(PNR))
 
-# a revision change as a metal change on the final layout: the named bits of REVISION take the other tie cell
-# of their pair, and the comparison with the final layout lists the layers that the change needs
-REVISION_DIR := build/revision
-REVISION_BITS ?= 0
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.sha
+	cp $(START_LAYOUT)/final.odb $(ECO_DIR)/0_start.odb
+	cp $(START_LAYOUT)/final.def $(ECO_DIR)/0_start.def
+	cp $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/pin_order.txt $(START_LAYOUT)/scan_chains.txt $(ECO_DIR)/
+	OPENROAD=$(OPENROAD) $(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_metal.tcl > $(ECO_DIR)/6_eco.log 2>&1 \
+		|| { tail -n 40 $(ECO_DIR)/6_eco.log; exit 1; }
+endif
+endif
 
-.PHONY: revision-change
+# a change of metal alone against its start: every cell, fill cell and supply wire the same, and the layers on
+# which the changed nets' wiring differs
+METAL_CHANGE_START ?= build/eco-1.2
+METAL_CHANGE_LAYOUT ?= build/eco-1.3
 
-revision-change: $(LAYOUT_DIR)/final.odb
-	@mkdir -p $(REVISION_DIR)
-	BUILD_DIR=$(REVISION_DIR) LAYOUT_DIR=$(LAYOUT_DIR) REVISION_BITS="$(REVISION_BITS)" THREADS=$(THREADS) \
-		PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) $(PNR) flow/revision_change.tcl \
-		> $(REVISION_DIR)/change.log 2>&1 || { tail -n 40 $(REVISION_DIR)/change.log; exit 1; }
-	$(PYTHON) checks/metal_change.py $(LAYOUT_DIR)/final.def $(REVISION_DIR)/final.def \
-		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(REVISION_DIR)/comparison.txt
+.PHONY: metal-change
+
+metal-change:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) checks/metal_change.py $(METAL_CHANGE_START)/final.def $(METAL_CHANGE_LAYOUT)/final.def \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/metal_change.txt
 
 # picture of the final layout
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png \
@@ -489,29 +528,48 @@ $(LAYOUT_DIR)/placement.png.sha: $(LAYOUT_DIR)/final.def flow/placement.py FORCE
 $(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/placement.png.sha
 	$(PLACEMENT_PICTURE_RUN) > $(LAYOUT_DIR)/placement.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/placement.log; exit 1; }
 
-# sign-off of the final layout, then the project's own checks on it; every step runs and the target fails
-# if any of them failed
-SIGNOFF_DIR := build/signoff/$(TOP)
-SIGNOFF_JOBS ?= 4
+# sign-off of every release, then the project's own checks on each layout; every step runs and the target fails
+# if any of them failed. The releases' sign-off runs go side by side, each with SIGNOFF_JOBS threads.
+SIGNOFF_NAMES := $(TOP) $(addprefix $(TOP)-,$(ECO_RELEASES))
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir check-views \
-	clock-gating spare-reach
+	clock-gating
+ECO_CHECKS := spare-reach
+# checks of a release made by metal alone
+METAL_CHECKS := metal-change
 
-.PHONY: signoff
+release_of = $(patsubst $(TOP)-%,%,$(1))
+release_layout = $(if $(filter $(TOP),$(1)),$(PNR_DIR),build/eco-$(call release_of,$(1)))
+release_vars = $(if $(filter $(TOP),$(1)),,$(call eco_vars,$(call release_of,$(1))))
+release_checks = $(FINAL_CHECKS) $(if $(filter $(TOP),$(1)),,$(ECO_CHECKS)) \
+	$(if $(filter metal,$(ECO_KIND_$(call release_of,$(1)))),$(METAL_CHECKS))
+check_vars = $(call release_vars,$(1)) LAYOUT_DIR=$(call release_layout,$(1)) CHECK_DIR=build/checks/$(1) \
+	CHECK_NETLIST=$(call release_layout,$(1))/final.v CHECK_DEF=$(call release_layout,$(1))/final.def \
+	CHECK_CHAINS=$(call release_layout,$(1))/scan_chains.txt BUMPS=$(call release_layout,$(1))/bumps.txt \
+	IR_DIR=build/signoff/$(1)/ir FLOORPLAN_DIR=$(PNR_DIR)
+
+.PHONY: layouts signoff release
+
+# every release's layout with its GDS and timing views
+layouts: layout $(addprefix eco-,$(ECO_RELEASES))
+	@$(foreach name,$(SIGNOFF_NAMES),$(MAKE) --no-print-directory gds views $(call release_vars,$(name)) \
+		LAYOUT_DIR=$(call release_layout,$(name)) || exit 1;)
+
+signoff: layouts
+	@mkdir -p build/signoff; \
+	failed=0; \
+	pids=""; \
+	$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF) run signoff/$(name).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(name) \
+		$(SIGNOFF_ARGS) > build/signoff/$(name).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach name,$(SIGNOFF_NAMES),echo "signoff: $(name)"; tail -n 3 build/signoff/$(name).log;) \
+	$(foreach name,$(SIGNOFF_NAMES),$(foreach check,$(call release_checks,$(name)),\
+		$(MAKE) --no-print-directory $(check) $(call check_vars,$(name)) \
+			|| { failed=1; echo "signoff: $(name) $(check) failed"; };)) \
+	exit $$failed
 
 # the release: the sign-off at its release bars, where nothing may be open, and the project's own checks
-.PHONY: release
-
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(RELEASE_ARGS)"
-
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/$(TOP)_ss.lib $(LAYOUT_DIR)/$(TOP)_ff.lib
-	@failed=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed=1; \
-	for check in $(FINAL_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(LAYOUT_DIR)/final.def \
-			CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt IR_DIR=$(SIGNOFF_DIR)/ir BUMPS=$(LAYOUT_DIR)/bumps.txt \
-			FLOORPLAN_DIR=$(START_LAYOUT) \
-			|| { failed=1; echo "signoff: $$check failed"; }; \
-	done; \
-	exit $$failed
