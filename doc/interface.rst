@@ -340,10 +340,12 @@ The result of the surviving candidate holds ``v0``, the displacement ``px = (v0x
 (v0y * phase) >>> 6`` with the 6-bit phase as an unsigned number, the lowest of the three confidences,
 ``min(255, cost >> 4)``, ``k`` and ``A``'s occlusion flags. The block is foreground when its chain is valid,
 ``cost >> 4`` is at most ``COST_LIMIT``, the lowest confidence is at least ``CONF_LIMIT``, and none of the
-six occlusion flags of ``A``, ``B`` and ``C`` is set. With ``ignore_past_flags`` set, the flags of the past
-field's record ``C`` no longer veto foreground, and only the four flags of ``A`` and ``B`` count. Near the
-next field the past field's flags say least about the interpolated instant. The result's fields, its
-occlusion flags included, are the same under both settings.
+six occlusion flags of ``A``, ``B`` and ``C`` is set. With ``ignore_past_flags`` set (release 1.2) in a frame
+whose ``PHASE`` is 32 or more (bit 5 set, release 1.3), the flags of the past field's record ``C`` no longer
+veto foreground, and only the four flags of ``A`` and ``B`` count. In frames with ``PHASE`` below 32 they veto
+as before, whatever the bit. The interpolated instant then lies nearer the next field, where the past field's
+flags say least about it. A block takes the bit and the phase of one committed set, the set that its row was
+started with. The result's fields, its occlusion flags included, are the same under every setting.
 
 Stored data are addressed by field, band slot and stored column. Slot is ``row mod 8`` with rows counted from
 the frame's row 0. Bank is bit 2 of the column, word address is ``{slot, column[7:3]}`` and the record in the
@@ -436,7 +438,7 @@ addresses read as zero.
      - ``LAYER_CONTROL``
      - read, write
      - 0
-     - bit 0 ``ignore_past_flags``, bits 7:1 read as zero
+     - bit 0 ``ignore_past_flags`` (release 1.2), bits 7:1 read as zero
    * - 0x10
      - ``STATUS``
      - read
@@ -461,8 +463,8 @@ addresses read as zero.
    * - 0x14
      - ``REVISION``
      - read
-     - 0x12
-     - revision of the block, 0x12 for release 1.2
+     - 0x13
+     - revision of the block (release 1.2), 0x13 for release 1.3
 
 Registers 0x02 to 0x09 are shadows. Writing ``commit`` copies them into the committed set and sends that set
 to the core. The core adopts it at the next start of frame, so the frame in progress keeps its set and a
@@ -470,7 +472,7 @@ multi-byte value never arrives torn. A commit written while the previous set is 
 out when the core has acknowledged that set. A commit of a set with ``W + 2M > 256`` or ``H = 0`` is refused:
 nothing is sent and ``BIST_FAIL_HIGH`` bit 7 is set until the next accepted commit.
 
-``REVISION`` reads 0x12 in release 1.2, and ``ID`` stays 0x5A. Each bit of ``REVISION`` is taken from one of a
+``REVISION`` reads 0x13 in release 1.3 (0x12 in release 1.2), and ``ID`` stays 0x5A. Each bit of ``REVISION`` is taken from one of a
 pair of tie cells, one high and one low, placed side by side, so that a later revision can be set by a change
 of metal and vias alone.
 
@@ -493,6 +495,11 @@ asserted. After it, the ring node sends the committed set again, whatever the le
 The ring reset alone sets the ring registers to their reset values and ``ring_out_valid`` low. The core keeps
 its register set and goes on with the frame in progress, ignoring the ring while it is in reset. Status is
 sent again after the ring reset.
+
+A core reset that follows a ring reset, with no commit between, leaves the core with the ring's committed set,
+which the ring reset has set to the reset values of registers 0x02 to 0x09 (``ignore_past_flags`` 0). The set
+that the core held before is lost. The first frame after the core reset runs with the reset values, and a new
+commit takes effect at the start of frame that follows it.
 
 Both resets are synchronized by two flip-flops. A domain's ready and valid outputs are low from the second
 rising edge of its clock after the reset port falls, and its logic is reset from the third. Transfers taken

@@ -163,7 +163,9 @@ synchronizer. The frame's register set travels as one vector ``config`` of 47 bi
 Every unit that holds the set carries all 47 bits: the ring node's shadow registers and committed set, the core
 copy in ``config_sync``, and the ingest's offered set, frame set and two queued sets. The lanes read the
 geometry and the phase from ``row_config``, and the layer unit takes ``cost_limit``, ``conf_limit`` and
-``ignore_past_flags`` into its row registers when it accepts a finished row.
+``ignore_past_flags`` into its row registers when it accepts a finished row. Since release 1.3 the ingest
+queues a finished row with bit 46 as ``ignore_past_flags`` and phase bit 5 of the frame set, so that the layer
+unit's bit already holds the phase condition of the row's own set.
 
 Lane request, one per lane, from the lane's request register. ``tag`` names the lane's slot and is returned
 with the record.
@@ -628,3 +630,35 @@ is 192 writes against the roughly 2,700 cycles of a row, about 1% of the banks' 
 IR split. Static drop is proportional to current, so the 3% at 1.25 times the workload's power is 2.4% at the
 workload's own power, which is the sign-off limit. The block is one level, so nothing of the 3% is given to
 another level.
+
+RTL freeze and releases
+-----------------------
+
+RTL freeze stands at commit 59dc277, after the register clock gating and its review. Release 1.1 changed only
+the flow. ``rtl/``, the testbench in ``tb/`` and ``design.json`` hold release 1.1, and ``make`` builds its
+layout from them. Later releases are ECOs on that layout. Each keeps its RTL and testbench changes as patches in
+``eco/<release>/``, which ``make`` applies in order to a copy under ``build/eco-<release>/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - RTL
+     - Change
+     - Layout
+   * - 1.1
+     - ``rtl/``
+     - none after freeze
+     - full flow
+   * - 1.2
+     - ``rtl/`` with ``eco/1.2``
+     - ``LAYER_CONTROL`` with ``ignore_past_flags`` in the register set, and ``REVISION`` from tie cell pairs
+     - functional ECO on the release 1.1 layout, with spare cells added
+   * - 1.3
+     - ``rtl/`` with ``eco/1.2`` and ``eco/1.3``
+     - ``ignore_past_flags`` acts only in frames with phase bit 5 set, ``REVISION`` 0x13
+     - metal-only ECO on the release 1.2 layout, with a spare gate
+
+Release 1.2 lets the past field's occlusion flags be left out of the foreground rule, since they say least
+about an instant near the next field. That reason holds only where the instant does lie nearer the next field,
+so release 1.3 keeps the flags in the rule for frames whose phase is below 32.
