@@ -473,7 +473,8 @@ METAL_CHANGE_LAYOUT ?= build/eco-1.3
 metal-change:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) checks/metal_change.py $(METAL_CHANGE_START)/final.def $(METAL_CHANGE_LAYOUT)/final.def \
-		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef | tee $(CHECK_DIR)/metal_change.txt
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(CHECK_DIR)/metal_change.txt 2>&1; \
+		status=$$?; cat $(CHECK_DIR)/metal_change.txt; exit $$status
 
 # picture of the final layout
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/final.def IMAGE=$(LAYOUT_DIR)/final.png \

@@ -105,20 +105,25 @@ def main():
         fail(f"{len(differ)} cells differ in master or place, such as {' '.join(differ[:5])}")
     if old_special != new_special:
         fail("the supply wiring differs")
-    if set(old_nets) != set(new_nets):
-        fail(f"nets differ: {' '.join(sorted(set(old_nets) ^ set(new_nets))[:5])}")
-
+    # nets may come and go between the same cells
     layers = set()
     changed = 0
-    for name in sorted(old_nets):
-        if old_nets[name] == new_nets[name]:
+    for name in sorted(set(old_nets) | set(new_nets)):
+        if old_nets.get(name) == new_nets.get(name):
             continue
         changed += 1
-        old_shapes = shapes(old_nets[name], vias)
-        new_shapes = shapes(new_nets[name], vias)
+        old_shapes = shapes(old_nets.get(name, ""), vias)
+        new_shapes = shapes(new_nets.get(name, ""), vias)
         differ = sorted({layer for layer, _ in old_shapes ^ new_shapes})
-        pins = old_nets[name].split("+")[0] != new_nets[name].split("+")[0]
-        print(f"net {name}: {'pins and ' if pins else ''}wiring differ on {' '.join(differ) or 'no layer'}")
+        if name not in old_nets:
+            kind = "new net, wiring"
+        elif name not in new_nets:
+            kind = "net taken out, wiring"
+        elif old_nets[name].split("+")[0] != new_nets[name].split("+")[0]:
+            kind = "pins and wiring differ"
+        else:
+            kind = "wiring differs"
+        print(f"net {name}: {kind} on {' '.join(differ) or 'no layer'}")
         layers.update(differ)
     if not changed:
         fail("no net differs")

@@ -5,7 +5,9 @@ The plan's review worked concrete cases through it before design work and found 
 of the plan added D1 to D5. The register clock gating, a later change of the clock structure, had the same
 kind of review of the change before it landed, which found G1 to G4. The functional change of release 1.2
 (``LAYER_CONTROL``, the foreground rule and ``REVISION``) changed four checks of the testbench, F1 to F4, each
-because the change alters what the check expected. Each row gives the failing case against the plan as first
+because the change alters what the check expected. Release 1.3 (the phase condition of the rule and ``REVISION``
+0x13) changed three more, F5 to F7, and a reading of the reset rules found that the Interface document did not
+say what the core's set is after a ring reset and then a core reset (E1). Each row gives the failing case against the plan as first
 written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
 names are the testbench's runs (``+test=NAME``) unless marked otherwise.
 
@@ -184,3 +186,29 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        addresses, the random reads of the ``ring`` run included, expected the old map.
      - The model holds ``LAYER_CONTROL`` (bit 0 kept on writes) and answers 0x12 at 0x14.
      - ``ring``, ``commit``
+   * - F5
+     - medium
+     - The reference model left the past field's flags out of the veto whenever the frame's set had
+       ``ignore_past_flags``, which release 1.3 allows only in frames with ``PHASE`` of 32 or more.
+     - The model takes the phase condition of the frame's own set.
+     - ``commit`` with its layer part, every run through the model
+   * - F6
+     - low
+     - The register map after reset expected ``REVISION`` at 0x12, and the write that must leave it unchanged
+       wrote a value other than its own.
+     - The map expects 0x13, and a write of 0x12 joins the writes that must change nothing.
+     - ``commit``, ``ring``
+   * - F7
+     - low
+     - The layer run counts the blocks whose foreground the past field's flags decide, to show that its frames
+       can tell a wrong veto from a right one. Below phase 32 that count is now zero.
+     - The count is taken with phase bit 5 set. For the frames at 32 or more, all that release 1.2 used, it is
+       unchanged.
+     - ``commit`` with its layer part
+   * - E1
+     - medium
+     - A ring reset followed by a core reset, with no commit between, left the core's set unstated. The core
+       requests the set again and the ring node sends its committed set, which the ring reset has set to the
+       reset values, so the set that the core held before is lost.
+     - The Interface document, section Resets, states it. The RTL already did so.
+     - ``ring_reset`` with its follow-on ``reset_sequence``

@@ -11,12 +11,19 @@ the revision's metal change and the figures of each run.
 Start
 -----
 
-The start is the release 1.1 layout built from its own commit: ``make start`` unpacks 34ea0bd into
-``build/start/src`` with ``git archive``, runs its own ``make finish`` there with eight threads, as in its
-release, and checks the hash of the DEF against ``flow/start_layout.sha256``, the hash of ``route-16``. A
+The start is the release 1.1 layout. At release 1.2 (commit 35e5ffe) ``make start`` unpacked 34ea0bd into
+``build/start/src`` with ``git archive``, ran its own ``make finish`` there with eight threads, as in its
+release, and checked the hash of the DEF against ``flow/start_layout.sha256``, the hash of ``route-16``. A
 committed database would have put some 40 MB of binary into the repository for a layout that its commit
-already rebuilds exactly: ``signoff-10`` rebuilt ``route-16`` byte for byte in a fresh clone. The rebuild takes
+already rebuilds exactly: ``signoff-10`` rebuilt ``route-16`` byte for byte in a fresh clone. The rebuild took
 12 minutes on eight threads, and it matched the hash on its first run here (run ``start-1``).
+
+Since release 1.3 the tree holds release 1.1's sources again and ``make layout`` builds ``route-16`` in
+``build/pnr`` with the same hash check (9 minutes on eight threads, run ``start-2``). The release 1.2 RTL and
+bench changes are the patches of ``eco/1.2``, which ``make eco-1.2`` applies to a copy in
+``build/eco-1.2/src`` before synthesis. The copy's synthesis, the target and the final DEF came out byte for
+byte as those of ``eco-4`` (run ``eco-5``, checked against ``flow/layout_1.2.sha256``). Paths of this record that
+name ``build/eco`` and ``build/synth`` are now under ``build/eco-1.2``.
 
 Patch
 -----
