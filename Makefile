@@ -8,6 +8,9 @@ TOP := retimer
 CONFIG := signoff/retimer.toml
 
 SYNTH_DIR := build/synth
+# the release 1.1 layout always takes the tree's own synthesis, also in the calls that an ECO makes with its
+# copy's synthesis as SYNTH_DIR
+BASE_SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 EQUIV_DIR := build/equiv
 EARLY_DIR := build/signoff/retimer.early
@@ -28,7 +31,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS ?= 12
 
 PIN_ORDER ?= flow/pins.txt
-PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
+PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(BASE_SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
 # the layout that a target works on: release 1.1's by default, or an ECO's folder
 LAYOUT_DIR ?= $(PNR_DIR)
@@ -64,7 +67,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 # layout
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl \
+$(PNR_DIR)/1_floorplan.sha: $(BASE_SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_insert.tcl \
 		$(PIN_ORDER) FORCE
 	$(call stamp,$(PNR_ENV) $(PNR))
 
@@ -566,9 +569,19 @@ signoff: layouts
 		$(SIGNOFF_ARGS) > build/signoff/$(name).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	$(foreach name,$(SIGNOFF_NAMES),echo "signoff: $(name)"; tail -n 3 build/signoff/$(name).log;) \
-	$(foreach name,$(SIGNOFF_NAMES),$(foreach check,$(call release_checks,$(name)),\
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+# the project's own checks on each layout, after its sign-off run
+OWN_CHECK_NAMES ?= $(SIGNOFF_NAMES)
+
+.PHONY: own-checks
+
+own-checks:
+	@failed=0; \
+	$(foreach name,$(OWN_CHECK_NAMES),$(foreach check,$(call release_checks,$(name)),\
 		$(MAKE) --no-print-directory $(check) $(call check_vars,$(name)) \
-			|| { failed=1; echo "signoff: $(name) $(check) failed"; };)) \
+			|| { failed=1; echo "own checks: $(name) $(check) failed"; };)) \
 	exit $$failed
 
 # the release: the sign-off at its release bars, where nothing may be open, and the project's own checks

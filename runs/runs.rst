@@ -352,6 +352,42 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 0
      - 
+   * - ``start-2``
+     - 1f3012c (release 1.1 built in the tree, ``make layout``)
+     - GDS; final DEF equal to ``route-16``'s by hash
+     - as ``route-16``
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``eco-5``
+     - 1f3012c (``make eco-1.2`` on ``start-2`` from the patched copy)
+     - GDS; final DEF equal to ``eco-4``'s by hash
+     - +35.9 (bist +35.9)
+     - 0
+     - +28.2 (FF +10.2)
+     - 
+     - 0
+     - 
+   * - ``metal-1``
+     - 870b3f9 (metal-only stage on ``eco-4``, scratch folder)
+     - routed change of 6 nets
+     - +35.9 (bist +35.9)
+     - 0
+     - +28.2 (FF +10.2)
+     - 
+     - 0
+     - 
+   * - ``eco13-1``
+     - 766405f (``make eco-1.3`` on ``eco-5``, release 1.3)
+     - GDS; sign-off ``signoff-13``
+     - +35.9 (bist +35.9)
+     - 0
+     - +28.2 (FF +10.2)
+     - 
+     - 0
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. From ``eco-4`` on the finishing stage takes the
@@ -362,7 +398,7 @@ Records: ``placement.rst`` (``place-1`` and ``place-2``), ``routing.rst`` (``pla
 ``route-4``), ``signoff.rst`` (``signoff-1`` to ``signoff-10``, ``release-1`` to ``release-3``), ``pin_order.rst`` (``place-4``
 and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``closure.rst`` (``route-5a`` to
 ``route-15``), ``recovery.rst`` (``xA`` to ``zC``, ``route-16``), ``eco.rst`` (``start-1``, ``eco-0`` to
-``eco-4``), ``hold_difference.rst`` (``hold-1`` to ``hold-9``), ``lane_areas.rst`` (``lanes-none`` to
+``eco-4``, ``start-2``, ``eco-5``), ``eco_metal.rst`` (``metal-1``, ``eco13-1``), ``hold_difference.rst`` (``hold-1`` to ``hold-9``), ``lane_areas.rst`` (``lanes-none`` to
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.

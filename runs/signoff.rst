@@ -732,3 +732,83 @@ The checks as the sign-off command printed them (its notes left out)::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS retimer: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+
+signoff-13
+----------
+
+The first sign-off of the three configurations, release 1.1 (``signoff/retimer.toml``), release 1.2
+(``signoff/retimer-1.2.toml``) and release 1.3 (``signoff/retimer-1.3.toml``), in the working checkout at
+commit f544e2d, with ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4``: the three runs side by side, 94
+minutes, with the DRC runs of seeds 2 and 3 of release 1.3 beside them. The layouts were ``start-2`` (``route-16``
+by hash), ``eco-5`` (``eco-4`` by hash) and ``eco13-1``. Verdicts::
+
+   SIGNOFF PASS retimer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS retimer-1.2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN retimer-1.3 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open goals of release 1.3 are the two ``tool:`` rows of ``signoff/pending``::
+
+   cells_added fail 1 (at most 0)
+   cells_removed fail 1 (at most 0)
+   cells_resized pass 0 (at most 0)
+   cells_moved pass 0 (at most 0)
+
+``frozen`` itself passed with ``base_layers``, pins, pin order, outline and the layers M8, V8 and M9 unchanged.
+Its netlist writes revision bit 0's high tie cell, open in release 1.2, with a connection and its low tie cell
+with an empty pin list, and counts the first as added and the second as removed. The same count explains the
+difference of release 1.2 (683 added against the stage's 691): the eight revision tie cells with an open
+output are left out of it. ``make metal-change`` (every cell, place, fill cell and supply wire of release 1.2
+unchanged, 6 nets rewired on M1 to M6) and the stage's own count stand in.
+
+The record was written for each configuration (20 figures each in ``runs/signoff.csv``). Release 1.1's figures
+equal those of ``signoff-9`` (setup SS +41.96 ps, hold FF +10.13 ps, 58.12 mW), and release 1.2's those of
+``signoff-11``. Release 1.3's equal release 1.2's but for the synthesis of its copy (51,441 cells against
+51,623) and the wire, 645,066 um against 645,010.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - setup at SS (ps)
+     - +41.96
+     - +41.84
+     - +41.84
+   * - hold at FF (ps)
+     - +10.13
+     - +10.11
+     - +10.11
+   * - power (mW)
+     - 58.12
+     - 58.12
+     - 58.12
+   * - cells after synthesis
+     - 51,943
+     - 51,623
+     - 51,441
+   * - cell area (um^2)
+     - 9,121.7
+     - 9,209.3
+     - 9,209.3
+   * - wire (mm)
+     - 644.1
+     - 645.0
+     - 645.1
+   * - ``rtl`` points on random cycles
+     - 96 of 37,464
+     - 99 of 37,488
+     - 97 of 37,488
+
+The project's own checks failed at first. After the release 1.1 checks passed, the checks of release 1.2 were
+made with the ECO's variables, in which the release 1.1 placement stages took the ECO's synthesis as their
+netlist. ``check-floorplan`` of release 1.2, whose input is the release 1.1 placement, placed the 1.2 netlist
+again in ``build/pnr``, the next checks' rebuild of the ECO target failed on its scan chains (12,089 registers
+against 12,081), and ``check-slvt``, ``check-scan``, ``check-bist``, ``clock-gating`` and ``spare-reach`` of
+release 1.2 failed. Release 1.3's floorplan check placed the 1.3 netlist there again. The sign-off runs had
+ended before, so their verdicts stand. The fix keeps the release 1.1 stages on the tree's own synthesis
+(``BASE_SYNTH_DIR``) in every call. ``make layout`` then placed the tree's netlist again in 31 seconds, the clock
+tree stage's stamp did not change (the placement equal to ``route-16``'s) and the final DEF matched its hash.
+``make own-checks`` for releases 1.2 and 1.3 (run ``own-checks-1``, 4 minutes, nothing rebuilt) passed every
+check, ``metal-change`` of release 1.3 included.
