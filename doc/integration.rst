@@ -7,65 +7,89 @@ estimator feeds the west edge, and the register ring, the clock, the resets and 
 south edge. The block has no level below it. Its function, ports and registers are given in the Interface
 document, and its structure, clocks and floorplan in the Specification.
 
-Every figure below comes from run ``signoff-11``, the full sign-off of the release 1.2 layout ``eco-4`` at
-commit c34a422, or from the files of that layout, unless its table names another run. Where a figure is the same
-as in release 1.1, it was read again from ``signoff-11`` or ``eco-4`` and found equal. The figures of release
-1.1 (``signoff-9``, layout ``route-16``) are in that release's commit, 34ea0bd, and those of release 1.0
-(``signoff-7``, layout ``route-15``) in 2ba316b. The design rules and budgets (periods, port budgets, lattice,
-layers), the outline and the pin order are inputs rather than run figures, and stay as they are when the layout
-is redone.
+Every figure below comes from run ``signoff-13``, the full sign-off of the release 1.3 layout ``eco13-1`` with
+the configuration ``signoff/retimer-1.3.toml`` at commit f544e2d, from run ``own-checks-1`` of the project's
+own checks (views check, bump currents, IR maps, scan chains, BIST, clock gating, spare reach and metal change)
+at commit bba8317, or from the files of that layout, unless its table names another run. Where a figure is said
+to be unchanged from release 1.2, it was read from these runs and found equal to the figure of ``signoff-11`` or
+``eco-4``. The figures of release 1.2 (``signoff-11``, layout ``eco-4``) are in that release's commit, 35e5ffe,
+those of release 1.1 (``signoff-9``, layout ``route-16``) in 34ea0bd, and those of release 1.0 (``signoff-7``,
+layout ``route-15``) in 2ba316b. The design rules and budgets (periods, port budgets, lattice, layers), the
+outline and the pin order are inputs rather than run figures, and stay as they are when the layout is redone.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is the release 1.1 layout with a functional patch, as the run record Functional ECO (release 1.2)
-describes. Run ``route-16``, the signed-off layout of release 1.1, is the start. The ECO stage patches it
-towards the synthesis of the new RTL and gives the layout of run ``eco-4``, which run ``signoff-11`` signs off.
-The patch adds two registers of the ring, the tie cells of the revision and 612 spare cells. It keeps the
-outline, the pins, the cells of the clock tree and every other placed cell of ``route-16``, and removes two gates
-whose logic the new gates take over. For the chip the release changes the following.
+Release 1.3 is the release 1.2 layout with a change of metal alone, as the run record Metal-only ECO (release
+1.3) describes. The start is ``eco-4``, the signed-off layout of release 1.2, which ``make eco-1.2`` rebuilds
+byte for byte. The metal-only stage connects a spare gate to the new logic and moves one bit of the revision to
+its other tie cell, which gives the layout of run ``eco13-1``. No cell is added, removed, resized or moved, the
+fill stays, and 6 nets are routed again. Run ``signoff-13`` checks the layout but leaves it open (see Open
+items).
+
+Release 1.2 was the release 1.1 layout ``route-16`` with a functional patch, as the run record Functional ECO
+(release 1.2) describes. It added two registers of the ring, the tie cells of the revision and 612 spare cells,
+kept the outline, the pins, the cells of the clock tree and every other placed cell of ``route-16``, and
+removed two gates whose logic the new gates took over. For the chip, release 1.3 changes the following.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
 
    * - Item
-     - Release 1.1 (``route-16``)
      - Release 1.2 (``eco-4``)
-   * - ring registers
-     - 0x09 and 0x14 unused, read as zero
-     - ``LAYER_CONTROL`` at 0x09 and ``REVISION`` at 0x14 (see Registers)
+     - Release 1.3 (``eco13-1``)
+   * - foreground rule
+     - with ``ignore_past_flags`` (release 1.2) at 1, the past field's occlusion flags never veto foreground
+     - with the bit at 1 they leave the veto only in frames whose ``PHASE`` is 32 or more (release 1.3), and
+       below 32 they veto whatever the bit (see Registers)
+   * - ``REVISION`` (release 1.2)
+     - 0x12
+     - 0x13, with bit 0 moved to its high tie cell (see Revision by metal)
+   * - spare cells
+     - 612, all free
+     - 612, of them 611 free and ``spare_39_5`` in use (see Spare cells)
+   * - wiring
+     - the wiring of ``eco-4``
+     - 6 nets routed again on M1 to M6 and V1 to V5. M7, M8, M9 and the supply wiring are unchanged.
    * - standard cells in ``final.v``
-     - 59,424
-     - 60,113, of them 612 spare cells (see Spare cells) and 16 tie cells of the revision (see Revision by
-       metal)
+     - 60,113, of them 612 spare cells and 16 tie cells of the revision
+     - unchanged, no cell added, removed, resized or moved, and the fill unchanged
    * - flip-flops in the scan chains
-     - 12,081
-     - 12,089 (see Test)
+     - 12,089
+     - unchanged (see Test)
    * - ports, pins, pin order, outline, bumps and abstract obstructions on M1 to M9
      - 242 signal pins, die 273.024 x 181.980 um, 16 bumps
      - unchanged
    * - clock tree paths in the timing views
-     - late path of ``clk`` 303.2 ps at SS
-     - 298.8 ps, and every path 0.8 to 4.4 ps shorter (see Clocks)
+     - late path of ``clk`` 298.8 ps at SS
+     - unchanged (see Clocks)
    * - power at the workload, IR drop, mean clock arrival of ``clk``
      - 58.1 mW, 1.36% on VSS, 264.8 ps at SS
      - unchanged
+   * - sign-off
+     - ``SIGNOFF PASS`` in ``signoff-11``
+     - ``SIGNOFF OPEN`` in ``signoff-13``, with two goals open on the count of added and removed cells (see Open
+       items)
 
 Hand-off views
 --------------
 
-``make gds views`` builds the layout from the checkout and writes the views into ``build/eco/``. It first
-rebuilds the release 1.1 layout ``route-16`` from its own commit (``make start``), and the ECO stage then
-patches that layout. The finishing stage writes the DEF, netlist, abstract, constraints and parasitics of the
-patched layout, the ``gds`` target merges the cells' layouts into the DEF, and the ``views`` target writes one
-timing view for each corner, each in a session with only that corner loaded. The pin order and the bump list
-are those that the floorplan and power grid stages of ``route-16`` wrote, and the ECO stage copies them
-unchanged. ``make check-views`` then holds the abstract, the timing views and the pin order to the netlist and
-the constraints (see Views check).
+``make layouts`` builds the layouts of the three releases from the checkout, each with its GDS and timing views.
+``make layout`` builds the release 1.1 layout in ``build/pnr`` and checks it against the hash of ``route-16``.
+``make eco-1.2`` patches that layout into release 1.2 in ``build/eco-1.2`` and checks it against the hash of
+``eco-4``. ``make eco-1.3`` synthesizes the sources of release 1.3, to which the sign-off holds the layout, runs
+the metal-only stage (``flow/eco_metal.tcl``) on the release 1.2 layout in ``build/eco-1.3`` and checks the result
+against the hash of ``eco13-1`` in ``flow/layout_1.3.sha256``. The finishing stage writes the DEF, netlist,
+abstract, constraints and parasitics of each layout, the ``gds`` target merges the cells' layouts into the DEF, and
+the ``views`` target writes one timing view for each corner, each in a session with only that corner loaded. The
+hand-off views of release 1.3 are in ``build/eco-1.3/``. The pin order and the bump list are those that the
+floorplan and power grid stages of ``route-16`` wrote, and each ECO stage copies them unchanged from its start.
+``make check-views VIEWS_DIR=build/eco-1.3`` then holds the abstract, the timing views and the pin order to the
+netlist and the constraints (see Views check).
 
-The views below are those of the final layout: the ECO, finishing and views stages of ``eco-4`` at commit
-c34a422.
+The views below are those of the final layout, written by the metal-only, finishing and views stages of
+``eco13-1``.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +118,12 @@ c34a422.
        in the group that has an ``sdf_cond``.
    * - ``final.v``
      - flat netlist of 60,113 standard cells (12,089 flip-flops, 200 clock gates, 47,212 other cells and 612
-       spare cells) and the ten macros, ports as in the Interface document
+       spare cells, one of them in use) and the ten macros, ports as in the Interface document
      - taps, fill and decap cells, and the supply nets
    * - ``final_ss.spef``, ``final_ff.spef``
      - parasitics of every signal net of the final layout, from the open extractor with the platform's via
-       resistances. But for its date line, ``final_ss.spef`` equals the extraction of ``signoff-11``.
+       resistances. In release 1.2, but for its date line, ``final_ss.spef`` of ``eco-4`` equalled the
+       extraction of ``signoff-11``. The files of ``eco13-1`` were not compared with that of ``signoff-13``.
      - corner-specific extraction: the kit has one set of rules, so the two files are the same but for their
        date line
    * - ``final.sdc``, ``final_shift.sdc``, ``final_bist.sdc``
@@ -122,12 +147,13 @@ The outline is a 3:2 rectangle less its north-east quarter. The notch belongs to
 picture interpolator there, and so do the lattice points of bumps over it. The block keeps out of the notch
 entirely: it has no rows, cells, straps, pins or wires there, and the notch carries a placement blockage and a
 routing obstruction on every layer. The outline is an input of the flow (the die and notch figures of the flow
-settings), so it stays the same when the layout is redone. The ECO of release 1.2 keeps it, and the sign-off's
-``frozen`` check found the outline, the pins and the pin order of ``eco-4`` equal to those of ``route-16``.
+settings), so it stays the same when the layout is redone. Both ECOs keep it. The sign-off's ``frozen`` check
+found the outline, the pins and the pin order of ``eco-4`` equal to those of ``route-16`` in ``signoff-11``, and
+those of ``eco13-1`` equal to those of ``eco-4`` in ``signoff-13``.
 Inside the L the block keeps its cells 0.216 um from the west and east die edges and 0.27 um from the south and
 north die edges, and its M8 and M9 straps clear of the notch and die edges.
 
-.. list-table:: Outline of ``eco-4`` (the floorplan of ``route-15`` and ``route-16``, unchanged)
+.. list-table:: Outline of ``eco13-1`` (the floorplan of ``route-15``, ``route-16`` and ``eco-4``, unchanged)
    :header-rows: 1
 
    * - Figure
@@ -153,7 +179,7 @@ describes a block that is not a rectangle. The kit's technology LEF has its ``OV
 A reader without that layer drops the outline with a warning and keeps every other obstruction, because the
 outline is written last. The chip's technology LEF should define it.
 
-.. list-table:: Abstract of ``eco-4`` against the router's abstract
+.. list-table:: Abstract of ``eco-4`` (release 1.2) against the router's abstract
    :header-rows: 1
 
    * - Layer
@@ -180,14 +206,16 @@ outline is written last. The chip's technology LEF should define it.
 
 In the two abstracts of ``eco-4`` the pins, 266 shapes of 244 pins, are equal, and they equal the pins of the
 hand-off abstract of ``route-16`` shape for shape. The size, the obstructions on M1 to M9 and the outline on
-``OVERLAP`` are also those of ``route-16``, rectangle for rectangle. Only the implant shapes differ, because
-the patch and the spare cells add cells. No obstruction of the hand-off abstract overlaps the notch, and on each
-of M1 to M9 the part of the L that it leaves open equals the pins with their clearance, clipped to the L. These
-figures come from the rectangles of the LEF files. The abstracts of ``views-1`` (the finishing and views stages
-of commit ad3a7bd on the layout of ``route-4``), which the same script wrote, were also read with the kit's
-technology LEF, its ``OVERLAP`` layer enabled, into an empty OpenROAD database, with the same result, and
-KLayout found no shape in the notch apart from the outline box that it draws from the size. The abstracts of
-``route-15``, ``route-16`` and ``eco-4`` were not read into either.
+``OVERLAP`` are also those of ``route-16``, rectangle for rectangle. Only the implant shapes differ, because the
+patch and the spare cells add cells. No obstruction of the hand-off abstract overlaps the notch, and on each of M1
+to M9 the part of the L that it leaves open equals the pins with their clearance, clipped to the L. These figures
+come from the rectangles of the LEF files of ``eco-4``. The abstract of ``eco13-1`` was not counted rectangle by
+rectangle. The views check of ``own-checks-1`` read from it the size, the 242 signal pins, VDD and VSS with 8 ports
+each and obstructions on the same layers as from the abstract of ``eco-4``. The abstracts of ``views-1`` (the
+finishing and views stages of commit ad3a7bd on the layout of ``route-4``), which the same script wrote, were also
+read with the kit's technology LEF, its ``OVERLAP`` layer enabled, into an empty OpenROAD database, with the same
+result, and KLayout found no shape in the notch apart from the outline box that it draws from the size. The
+abstracts of ``route-15``, ``route-16``, ``eco-4`` and ``eco13-1`` were not read into either.
 
 Every signal pin stands where the pin order file (``flow/pins.txt``) puts it. The file is an input of the
 flow, so the pins stay in place when the layout is redone. It lists five groups, each with its edge, layer,
@@ -196,7 +224,9 @@ follow. A start is measured along the edge from its south or west end: the west 
 the die's south-west corner, the notch's west edge from the notch's corner at y = 90.990 um. The floorplan stage
 places the pins as listed and writes ``pin_order.txt`` with every pin's edge, layer and centre, and the
 floorplan check holds the placed pins to it. In ``eco-4``, ``pin_order.txt`` is that of ``route-16``, byte for
-byte, and holds the 242 pins of the file, each at its listed place.
+byte, and holds the 242 pins of the file, each at its listed place. The metal-only stage copies it unchanged
+into ``eco13-1``, and the views check found the 242 pins of the abstract of ``eco13-1`` at the places that it
+gives.
 
 Signal pins are 0.5 um long. The output pins face the interpolator across the notch's west edge, beside the
 trajectory buffer, and the input pins face the motion estimator on the west edge, beside the ingest.
@@ -258,14 +288,14 @@ under the pad as a supply pin. The supply is 0.7 V (0.63 V at SS).
 
 The currents below are the static currents that leave each pad in the sign-off's IR analysis at the workload's
 power. ``make bump-currents`` (``checks/bump_currents.py``) reads the branch currents of the analysis from the
-sign-off folder, assigns each feed point of ``signoff/power_sources.toml`` to the bump whose strap under the pad
-holds it, and adds the currents of the grid branches that leave the fed nodes. The bumps are numbered as in
-the power grid stage's bump list. It fails on a line that it
-cannot read, on a feed point of no bump and on a rail whose bumps do not carry the analysis' power over its
-supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale with
-power, so 1.25 times the workload draws 1.25 times each.
+sign-off folder (``BUMP_SIGNOFF``, ``build/signoff/retimer-1.3`` for release 1.3), assigns each feed point of
+``signoff/power_sources.toml`` to the bump whose strap under the pad holds it, and adds the currents of the grid
+branches that leave the fed nodes. The bumps are numbered as in the power grid stage's bump list. It fails on a
+line that it cannot read, on a feed point of no bump and on a rail whose bumps do not carry the analysis' power
+over its supply to within 1%, and it fails on the inputs in ``tests/cases/bump_currents_bad``. The currents scale
+with power, so 1.25 times the workload draws 1.25 times each.
 
-.. list-table:: Bumps and their currents at the workload's power, ``signoff-11`` (``make bump-currents``)
+.. list-table:: Bumps and their currents at the workload's power, ``signoff-13`` (``make bump-currents``)
    :header-rows: 1
 
    * - Bump
@@ -365,8 +395,8 @@ power, so 1.25 times the workload draws 1.25 times each.
      - 83.03
 
 The bumps carry 83.03 mA on VDD and 83.03 mA on VSS, against 58.1 mW over 0.7 V (83.00 mA) in the analysis'
-own report, which gives the power to three digits. Bumps 1 and 12 carry 0.01 mA more than in ``signoff-9``, and
-the other bumps and both totals are equal.
+own report, which gives the power to three digits. Every bump and both totals are unchanged from release 1.2
+(``signoff-11``).
 
 The lattice points (175, 125), (175, 175), (225, 125) and (225, 175) lie over the notch and are the chip's.
 
@@ -376,7 +406,7 @@ is 3% per rail at that point, taken of the slow corner's 0.63 V (18.9 mV), which
 The drops of the levels add, so the package, the bumps and whatever the chip puts between them and the block's
 pads must stay within what the block leaves of the limit, per rail, at 1.25 times the block's workload power.
 
-.. list-table:: Static IR drop, ``signoff-11`` (equal to ``signoff-9``)
+.. list-table:: Static IR drop, ``signoff-13`` (unchanged from release 1.2)
    :header-rows: 1
 
    * - Rail
@@ -393,16 +423,17 @@ pads must stay within what the block leaves of the limit, per rail, at 1.25 time
      - 6.97 mV (1.11% of 0.63 V)
 
 The worst drop on VSS lies in the east part of the L just below the notch, at (164.7, 86.1) um. The worst on
-VDD lies at field bank 3's macro, at (150.8, 42.2) um. Both places are those of release 1.1.
+VDD lies at field bank 3's macro, at (150.8, 42.2) um. Both places are those of releases 1.1 and 1.2.
 
 The block draws 58.1 mW at the workload (4,000 blocks of the testbench's workload run, activity counted over
 its steady 35.5 us) at the typical corner. Of this the macros take 39.8 mW, the combinational cells 7.5, the
 sequential cells 6.9 and the clock tree 3.9, and 1.4 mW of the total is leakage. Glitch power is left out.
-At the precision given here, each of these figures equals that of release 1.1, and the total is 58.12 mW in
-both sign-offs. The 612 spare cells draw about 0.08 uW, all of it leakage. The macros' figures are estimates,
-each the specification's power of the macro plus what its Liberty gives, mostly clock energy.
+At the precision given here, each of these figures is unchanged from release 1.2, and the total is 58.12 mW in
+both ``signoff-11`` and ``signoff-13``. The 612 spare cells drew about 0.08 uW in ``signoff-11`` (release 1.2),
+all of it leakage. The macros' figures are estimates, each the specification's power of the macro plus what its
+Liberty gives, mostly clock energy.
 
-.. list-table:: Macro power, ``signoff-11`` (equal to ``signoff-9``)
+.. list-table:: Macro power, ``signoff-11`` (release 1.2, equal to ``signoff-9``)
    :header-rows: 1
 
    * - Macro
@@ -420,6 +451,9 @@ each the specification's power of the macro plus what its Liberty gives, mostly 
      - 2.0 mW
      - 0.44 mW
      - 9.74 mW
+
+The split by macro was not read again for release 1.3. The macros' total in ``signoff-13``, 39.77 mW, is
+unchanged from release 1.2.
 
 Clocks
 ------
@@ -451,19 +485,19 @@ Register groups that load under one enable are clocked through their own clock g
 and so is each macro, as the Specification gives under Clocks, resets and modes. Every gate is open while its
 domain's reset is asserted and takes ``scan_en`` as its test enable.
 
-.. list-table:: Clock gating in ``final.v`` of ``eco-4``, counted by ``make clock-gating``
+.. list-table:: Clock gating in ``final.v`` of ``eco13-1``, counted by ``make clock-gating``
    :header-rows: 1
 
    * - Figure
      - Value
    * - clock gates
-     - 200 (190 on register groups, 10 on the macro clocks), as in release 1.1
+     - 200 (190 on register groups, 10 on the macro clocks), as in releases 1.1 and 1.2
    * - flip-flops behind a gate
      - 10,382 of 12,089 (85.9%). The eight registers of release 1.2 all stand behind the gates of their
        neighbours.
    * - flip-flops on the free clock
      - 1,707 (state machines, valid bits, counters, synchronizers and registers that load in every cycle), as
-       in release 1.1
+       in releases 1.1 and 1.2
    * - spare flip-flops
      - 102, with the clock pin tied low (see Spare cells). ``make clock-gating`` counts them as flip-flops of
        the top level on no gate, so its total reads 10,382 of 12,191 (85.2%).
@@ -480,14 +514,15 @@ The gating matters to the chip in three ways:
   reset is asserted (see Resets).
 
 The gates add levels to the clock tree, so its paths are longer than in the ungated layout of ``route-4``: the
-late path of ``clk`` in ``retimer_ss`` below is 298.8 ps, against 232.6 ps in those of ``views-1`` (303.2 ps in
-release 1.1, and 341.1 ps in release 1.0, whose tree was built with the lane boxes in place).
+late path of ``clk`` in ``retimer_ss`` below is 298.8 ps, as in release 1.2, against 232.6 ps in those of
+``views-1`` (303.2 ps in release 1.1, and 341.1 ps in release 1.0, whose tree was built with the lane boxes in
+place).
 
 The timing views model the clock tree from the clock port to the registers as an early and a late clock tree
 path, each a table against the transition at the port. Their setup, hold and output arcs count from the clock
 port, so a chip timed with the views needs no reference register for the ports.
 
-.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``eco-4``
+.. list-table:: Clock tree in the timing views, rising edge at 0 ps input transition, views of ``eco13-1``
    :header-rows: 1
 
    * - View
@@ -521,19 +556,23 @@ port, so a chip timed with the views needs no reference register for the ports.
      - 9.9 ps
      - 490.5 ps
 
-The paths are 0.8 to 4.4 ps shorter than in the views of ``route-16``. The patch moves and resizes no cell of
-the tree, and the sign-off's mean clock arrival of ``clk`` is that of release 1.1 (below). The views of release
-1.2 are written from the open extractor's parasitics, which give the wires less capacitance than the router's
-extractor, from which the views of release 1.1 were written (see the run record Hold difference at FF (release
-1.1)). The minimum period of ``ring_clk`` grew by 22.7 ps at SS and 11.2 ps at FF, and stays far below its
-10 ns period.
+The early and late paths are those that the views check of ``own-checks-1`` read from the views of
+``eco13-1``, and each is unchanged from release 1.2. The skews and the minimum periods are those of the views of
+``eco-4`` (release 1.2), and were not read again from the views of ``eco13-1``.
+
+The paths are 0.8 to 4.4 ps shorter than in the views of ``route-16``. Neither ECO moves or resizes a cell of
+the tree, and the sign-off's mean clock arrival of ``clk`` is that of release 1.1 (below). From release 1.2 on
+the views are written from the open extractor's parasitics, which give the wires less capacitance than the
+router's extractor, from which the views of release 1.1 were written (see the run record Hold difference at FF
+(release 1.1)). The minimum period of ``ring_clk`` grew in release 1.2 by 22.7 ps at SS and 11.2 ps at FF, and
+stays far below its 10 ns period.
 
 The port budgets (see Ports) count from the mean clock arrival at the block's registers rather than from the
 clock port. In ``final.sdc`` each budget names as its reference the clock pin of a register that arrives at that
 mean. Sign-off holds every port register within 5% of the period or 30 ps, whichever is more, of the mean. Its
 figures include the driving cell that the constraints put on the clock port.
 
-.. list-table:: Mean clock arrival at the registers, ``signoff-11``
+.. list-table:: Mean clock arrival at the registers, ``signoff-13``
    :header-rows: 1
 
    * - Clock
@@ -549,8 +588,9 @@ figures include the driving cell that the constraints put on the clock port.
      - 120.0 ps
      - 7.8 ps, against 500 ps
 
-The figures of ``clk`` equal those of ``signoff-9``. Those of ``ring_clk``, whose domain has two more registers,
-are 0.1 ps later than in ``signoff-9`` (191.5 ps, 119.9 ps and 7.7 ps).
+Every figure is unchanged from release 1.2 (``signoff-11``). Those of ``clk`` equal those of release 1.1
+(``signoff-9``). Those of ``ring_clk``, whose domain gained two registers in release 1.2, are 0.1 ps later than
+in ``signoff-9`` (191.5 ps, 119.9 ps and 7.7 ps).
 
 Ports
 -----
@@ -634,7 +674,8 @@ The chip must follow this sequence:
    released in either order. The testbench holds both for 60 ns and releases the ring reset first.
 4. Configure the block over the ring before the first frame: write the registers 0x02 to 0x09, then
    ``commit`` (bit 0 of ``CONTROL``), and wait until ``STATUS`` bit 1 (set in transit) reads 0. The core
-   adopts the set at the next start of frame. ``LAYER_CONTROL`` (0x09) may be left at its reset value of 0.
+   adopts the set at the next start of frame. ``LAYER_CONTROL`` (0x09, release 1.2) may be left at its reset
+   value of 0.
 5. After a core reset alone, the estimator drops the frame in progress and starts the next one with
    ``in_tuser[2]``. Beats without a start of frame are taken and dropped, and set ``bad_beat``.
 6. Reset the ring of every node together, or send no packet through the block while its ring reset is
@@ -643,8 +684,9 @@ The chip must follow this sequence:
 Registers
 ---------
 
-The register ring and its registers are given in the Interface document under Register ring. Release 1.2 adds
-two registers to it.
+The register ring and its registers are given in the Interface document under Register ring, and the
+foreground rule under Function. Release 1.2 added two registers to the ring. Release 1.3 narrows the effect of
+the one and changes the value of the other.
 
 .. list-table::
    :header-rows: 1
@@ -659,27 +701,31 @@ two registers to it.
      - ``LAYER_CONTROL``
      - read, write
      - 0
-     - bit 0 ``ignore_past_flags``. When it is set, the occlusion flags of the past field no longer veto
-       foreground. It is a shadow register like 0x02 to 0x08, so it takes effect with a ``commit`` at the next
-       start of frame.
+     - bit 0 ``ignore_past_flags`` (release 1.2). When it is set, the occlusion flags of the past field no
+       longer veto foreground in frames whose ``PHASE`` is 32 or more (release 1.3). In frames with a lower
+       phase they veto whatever the bit. It is a shadow register like 0x02 to 0x08, so it takes effect with a
+       ``commit`` at the next start of frame, together with the ``PHASE`` of the same set.
    * - 0x14
      - ``REVISION``
      - read
-     - 0x12
-     - revision of the block, 0x12 for release 1.2, set by tie cells (see Revision by metal)
+     - 0x13
+     - revision of the block (release 1.2), 0x13 for release 1.3 and 0x12 for release 1.2, set by tie cells
+       (see Revision by metal)
 
-With ``LAYER_CONTROL`` at 0 the block labels foreground as release 1.1 does. A block of release 1.1 reads 0x00
-at both addresses, as at every unused address, and ignores writes to them, so software can tell the releases
-apart by ``REVISION``. ``ID`` stays 0x5A, and the ports, the ring's packets and the BIST are those of release
-1.1.
+With ``LAYER_CONTROL`` at 0 the block labels foreground as release 1.1 does, and so do blocks of releases 1.2 and
+1.3. With it at 1, releases 1.2 and 1.3 differ only in frames whose ``PHASE`` is below 32. A block of release 1.1
+reads 0x00 at both addresses, as at every unused address, and ignores writes to them, so software can tell the
+releases apart by ``REVISION``. ``ID`` stays 0x5A, and the ports, the ring's packets and the BIST are those of
+release 1.1.
 
 Revision by metal
 -----------------
 
-Each bit of ``REVISION`` is taken from one of a pair of tie cells, a ``TIEHIx1`` and a ``TIELOx1`` placed side by
-side, 0.16 to 0.42 um apart, next to the bit's load. The cell in use drives the register read, and the other
-stands beside it with its output open. In release 1.2 bits 1 and 4 take the high cell and the other six bits the
-low cell, which gives 0x12.
+Each bit of ``REVISION`` (release 1.2) is taken from one of a pair of tie cells, a ``TIEHIx1`` and a
+``TIELOx1`` placed side by side, 0.16 to 0.42 um apart, next to the bit's load. The cell in use drives the
+register read, and the other stands beside it with its output open. In release 1.3 bits 0, 1 and 4 take the
+high cell and the other five bits the low cell, which gives 0x13. In release 1.2 bits 1 and 4 took the high
+cell, which gave 0x12.
 
 .. list-table::
    :header-rows: 1
@@ -693,22 +739,36 @@ low cell, which gives 0x12.
    * - net of bit k
      - ``u_ring.revision_bit[k].u_tie.value``
 
-A later revision moves the net of a bit from one cell of its pair to the other. ``make revision-change`` makes
-this change for the bits in ``REVISION_BITS`` (bit 0 unless given) on the final layout, routes the net again and
-compares the result with the final DEF. For bit 0 (0x12 to 0x13) on ``eco-4`` every cell, place, fill cell and
-supply wire stayed the same, and one net changed (``build/revision/comparison.txt``)::
+A later revision moves the net of a bit from one cell of its pair to the other. The metal-only stage
+(``flow/eco_metal.tcl``) makes this change along with the rest of a change of metal alone. In release 1.3 it
+moves bit 0 to ``u_ring.revision_bit[0].u_tie.u_high`` and leaves ``u_ring.revision_bit[0].u_tie.u_low`` open.
 
+``make metal-change`` (``checks/metal_change.py``) compares a metal-only layout with its start, by default
+``build/eco-1.3`` with ``build/eco-1.2``. It fails when a cell, its master or its place, or the supply wiring
+differs, and when no net differs, and it fails on the moved cell in ``tests/cases/metal_change_moved``. Every
+net whose wiring differs is listed with the layers on which it differs. For ``eco13-1`` against ``eco-4``, in
+``own-checks-1``, every cell, place, fill cell and supply wire stayed the same, and six nets changed::
+
+   net _001597_: pins and wiring differ on M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   net eco_ignore_past_flags_late: new net, wiring on M1 M2 M3 M4 V1 V2 V3
+   net eco_net10936: pins and wiring differ on M1 M2 M3 M4 M5 V1 V2 V3 V4
+   net eco_net10964: pins and wiring differ on M1 M2 M3 M4 V1 V2 V3
+   net spare_39_low: pins and wiring differ on M1 M2 M3 M4 V1 V2 V3
    net u_ring.revision_bit\[0\].u_tie.value: pins and wiring differ on M1 M2 V1
-   metal change: 161853 cells and the supply wiring unchanged; 1 nets rewired on M1 M2 V1
+   metal change: 161853 cells and the supply wiring unchanged; 6 nets rewired on M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
 
-The via from M2 down to the tie pin moves 0.16 um west, from the low cell's pin to the high cell's, and the M2
+The revision bit's net differs on M1, M2 and V1 alone. Its via from M2 down to the tie pin moves from the low
+cell's pin to the high cell's, 0.16 um west in the trial of this change on ``eco-4`` in release 1.2, and the M2
 stub gets shorter. A change of revision thus needs V1 and M2, with the via's landing on M1, and no base layer.
+The other five are the ``QN`` nets of the two registers that feed the spare gate, the output of the inverter
+that the queued sets' loads leave, the gate's new output net and the tie net of its group (see Spare cells). M7,
+M8, M9 and the supply wiring are unchanged.
 
 Spare cells
 -----------
 
-The layout holds 612 spare cells for later changes of metal alone, 1.0% of its placed cells. They stand in 51
-groups of 12 on a grid of 9 by 7 points over the core, 30.3 um apart in x and 25.9 um in y. The points in the
+The layout holds 612 spare cells (release 1.2) for changes of metal alone, 1.0% of its placed cells. They stand in
+51 groups of 12 on a grid of 9 by 7 points over the core, 30.3 um apart in x and 25.9 um in y. The points in the
 notch are left out, and the others stand 3 um clear of the macros. A spare is named ``spare_<group>_<index>``
 (index 0 to 10), and the tie cell of its group ``spare_<group>_tie``. All are RVT cells.
 
@@ -718,35 +778,49 @@ notch are left out, and the others stand 3 um clear of the macros. A spare is na
    * - Cell
      - In a group
      - In all
+     - Free in release 1.3
    * - ``INVx1_ASAP7_75t_R``
      - 2
+     - 102
      - 102
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
      - 102
+     - 102
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 102
+     - 101
    * - ``OAI22x1_ASAP7_75t_R``
      - 1
+     - 51
      - 51
    * - ``BUFx4_ASAP7_75t_R``
      - 2
      - 102
+     - 102
    * - ``SDFHx1_ASAP7_75t_R``
      - 2
+     - 102
      - 102
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
      - 51
+     - 51
 
-The group's ``TIELOx1`` holds every input of the group low, the flip-flops' clock, data, scan enable and scan
-input included, and every output is open. The spares are under ``dont_touch``. They stand in no scan chain and
-have no clock, so they are outside the clock tree, and the timing views do not see them. They are in
-``final.v`` and ``final.def``. The scan check lets registers named ``spare_*`` stand outside the chains only
-when they are tied in this way.
+The group's ``TIELOx1`` holds every input of a free spare low, the flip-flops' clock, data, scan enable and
+scan input included, and every output of a free spare is open. The spares are under ``dont_touch``. They stand in
+no scan chain and have no clock, so they are outside the clock tree, and the timing views do not see the free
+ones. All spares are in ``final.v`` and ``final.def``. The scan check lets registers named ``spare_*`` stand
+outside the chains only when they are tied in this way.
 
-.. list-table:: Largest distance from a site of the core rows to the nearest spare, ``eco-4``
+Release 1.3 uses one spare, so 611 of the 612 remain free. ``spare_39_5`` (``NOR2x1_ASAP7_75t_R``), 7.6 um from
+the centre of its three loads, takes the ``QN`` outputs of the frame set's bit 46 (``ignore_past_flags``) and
+bit 29 (bit 5 of ``PHASE``) registers, which gives the AND of the two bits, and drives the queued sets' loads of
+``ignore_past_flags``. Its inputs leave the tie net of group 39, and it is timed as any other gate. No spare
+flip-flop or buffer is used, so the scan chains are those of release 1.2.
+
+.. list-table:: Largest distance from a site of the core rows to the nearest spare, ``eco13-1``
    (``make spare-reach``)
    :header-rows: 1
 
@@ -771,7 +845,8 @@ when they are tied in this way.
 
 Distances run from the centre of a site to the centre of a cell, over all 1,672,788 sites of the core rows. The
 largest lie at x = 177 um, east of the bank tier, where the macros leave no room for a group. The check fails
-above 40 um.
+above 40 um. It counts every spare cell, used or not, so ``spare_39_5`` still counts, and every figure is
+unchanged from release 1.2.
 
 Test
 ----
@@ -786,7 +861,7 @@ since each flip-flop passes its complement. ``scan_en`` opens every clock gate, 
 shift alike (see Clocks). With ``test_mode`` high the reset ports act directly and the tester drives them on
 the chains' clocks.
 
-.. list-table:: Scan chains of the netlist of ``eco-4`` (``scan_chains.txt``)
+.. list-table:: Scan chains of the netlist of ``eco13-1`` (``scan_chains.txt``), unchanged from release 1.2
    :header-rows: 1
 
    * - Chain
@@ -826,9 +901,10 @@ its own clock gate. Chain 3 takes ``u_sync.config_next[46]``. Chain 4 takes five
 ``u_layer.ignore_past_flags``. Chain 7 takes ``u_ring.ignore_past_flags`` and ``u_ring.committed_config[46]``.
 Chains 3 and 4 now have an even length, so their outputs are no longer inverted, where in release 1.1 both
 were. Chains 0, 1, 2, 5 and 6 keep their lengths. The chains hold 12,089 registers, against 12,081 in release
-1.1.
+1.1. Release 1.3 adds no register and uses no spare flip-flop, and the metal-only stage copies the chains of
+``eco-4`` unchanged.
 
-The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``signoff-11`` with no
+The scan shift check shifted 256 random bits through every chain of ``final.v`` in ``own-checks-1`` with no
 mismatch.
 
 The BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on every word of all ten
@@ -847,7 +923,7 @@ around the BIST select. It is run over the ring as follows:
 After the test the band is empty and the ingest waits for a start of frame. The BIST check ran the test on
 ``final.v`` through the ring with these results:
 
-.. list-table:: BIST on the netlist of ``eco-4`` in ``signoff-11``, equal to release 1.1
+.. list-table:: BIST on the netlist of ``eco13-1`` in ``own-checks-1``, unchanged from release 1.2
    :header-rows: 1
 
    * - Macros
@@ -871,10 +947,12 @@ Views check
 -----------
 
 ``make check-views`` reads ``final.v``, ``final.lef``, ``retimer_ss.lib``, ``retimer_ff.lib`` and ``final.sdc``
-from ``build/eco`` (``VIEWS_DIR``) and the pin order beside them (``VIEWS_PIN_ORDER``). It fails on any mismatch
-and on any input that it cannot read, and it fails on the small faulty block in ``tests/cases/views_mismatch``.
+from the folder that ``VIEWS_DIR`` names (``build/eco-1.3`` for release 1.3, ``build/pnr`` unless given) and the
+pin order beside them (``VIEWS_PIN_ORDER``). It fails on any mismatch and on any input that it cannot read, and
+it fails on the small faulty block in ``tests/cases/views_mismatch``.
 
-.. list-table:: Views check on the views of ``eco-4`` in ``signoff-11``, commit c34a422, equal to release 1.1
+.. list-table:: Views check on the views of ``eco13-1`` in ``own-checks-1``, commit bba8317, unchanged from
+   release 1.2
    :header-rows: 1
    :widths: 32 34 34
 
@@ -897,28 +975,40 @@ and on any input that it cannot read, and it fails on the small faulty block in 
      - both clocks are clock pins, and in both views every constrained port has its arcs from its clock's port:
        153 setup, 151 hold (the resets have no hold check), 85 clock to output
 
-The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It
-reads the ``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``eco-4`` it passes
-as well. With ``final_shift.sdc`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in both
-views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
+The check compares no timing values, GDS, DEF or SPEF, and does not judge the abstract's obstructions. It reads the
+``func`` constraints unless ``--sdc`` names others. With ``final_bist.sdc`` of ``eco-4`` (release 1.2) it passes as
+well. With ``final_shift.sdc`` of ``eco-4`` it reports the hold arcs of ``rst_n`` and ``ring_rst_n`` as missing in
+both views, because the ``shift`` mode times the resets for hold and the views model the ``func`` mode, where they
 have none.
 
 Open items
 ----------
 
-``signoff-11`` signs release 1.2 off: ``SIGNOFF PASS``, 29 checks passed and none failed, and the project's own
-checks all passed. The 29 are the 28 of release 1.1 and ``frozen``, which held the pins, the pin order, the
-outline and the placement of ``eco-4`` to those of ``route-16`` and found no change in them but the two gates
-that the patch removes, which the configuration excepts. No pin is over a transition or capacitance limit in
-any mode or corner, and no sign-off item stands in ``signoff/pending`` (its two rows are the project's own
-recovery targets of release 1.1, power and the register clock spread at FF, which are not sign-off limits). The
-fresh clone of ``signoff-12`` rebuilt ``eco-4`` byte for byte and the release run ``release-4`` (``make
-release``, where nothing may be open) gave ``SIGNOFF PASS`` with 30 checks passed, the 29 and ``record``, with no
-figure differing from the record of ``signoff-11``; their bump currents, IR drops and views check were not read
-again for this document. Release 1.1 was
-signed off by ``signoff-9``, the fresh clone of ``signoff-10`` and the release run ``release-3``, and release
-1.0 by ``signoff-7`` and its release runs ``release-1`` and ``release-2``. What stays open:
+``signoff-13`` does not sign release 1.3 off. It ends in ``SIGNOFF OPEN`` with 28 checks passed, none failed
+and one, ``goals``, open. The 28 are the checks that passed for release 1.2 but ``goals``. Its goals
+``cells_added`` and ``cells_removed`` read 1 each, where at most 0 is allowed, and stand as ``tool:`` rows in
+``signoff/pending``. The sign-off's ``frozen`` check counts a cell only where the netlist that it writes gives
+the cell a connected pin. The high tie cell of revision bit 0 (``u_ring.revision_bit[0].u_tie.u_high``), open in
+release 1.2, drives the bit in release 1.3 and so counts as added. Its low cell, which drove the bit and is now
+open, counts as removed. The same check's ``base_layers`` item finds the same cells in the same places. ``make
+metal-change`` (see Revision by metal) and the metal-only stage's own count, 0 cells added and 0 removed, stand
+in for the two goals. Apart from them, ``frozen`` held the base layers, the pins, the pin order, the outline and
+the layers M8, V8 and M9 of ``eco13-1`` to those of ``eco-4`` and found no change, the goals on resized and
+moved cells read 0, and the project's own checks of ``own-checks-1`` all passed. No pin is over a transition or
+capacitance limit in any mode or corner. The other two rows of ``signoff/pending`` are the project's own
+recovery targets of release 1.1, power and the register clock spread at FF, which are not sign-off limits. The
+spread reads 33.2 ps (157.4 to 190.6 ps) in the finishing stage's clock report of ``eco13-1``.
+``make release``, where nothing may be open, cannot pass on release 1.3 while the two ``tool:`` rows stand.
 
+Release 1.2 was signed off by ``signoff-11`` (``SIGNOFF PASS``, 29 checks passed), whose ``frozen`` check held the
+pins, the pin order, the outline and the placement of ``eco-4`` to those of ``route-16`` and found no change in
+them but the two gates that the patch removes, which the configuration excepts. The fresh clone of ``signoff-12``
+rebuilt ``eco-4`` byte for byte, and the release run ``release-4`` gave ``SIGNOFF PASS`` with 30 checks passed, the
+29 and ``record``, with no figure differing from the record of ``signoff-11``. Release 1.1 was signed off by
+``signoff-9``, the fresh clone of ``signoff-10`` and the release run ``release-3``, and release 1.0 by
+``signoff-7`` and its release runs ``release-1`` and ``release-2``. What stays open:
+
+- The goals ``cells_added`` and ``cells_removed`` of release 1.3 stand open, as given above.
 - The SRAM macros have a typical-only Liberty, no layout and the specification's power estimates. The timing
   views' arcs through them, the power and the IR drop are estimates, and GDS and LVS hold the macros as black
   boxes.
@@ -930,12 +1020,13 @@ signed off by ``signoff-9``, the fresh clone of ``signoff-10`` and the release r
   parasitics.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and the equivalence
   checks compare the netlist with ``scan_en`` and ``test_mode`` at 0 only.
-- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-11`` with no
-  violation in the judged rules, and 160,958 markers in the rules that stock blocks break too were not judged
-  (160,632 in ``signoff-9``). Over nine runs with different seeds, 284 of the 532 windows of ``eco-4`` were
-  judged without a violation, as the run record DRC windows counts, and the other 248 (126 of them wholly in
-  the notch) were not. The kit has no antenna rules.
-- A change of revision was made and compared for bit 0 alone, and no change that uses a spare cell has been
-  made on the layout.
+- DRC is judged on a sample of windows. The deck ran on 107 of the die's 532 windows in ``signoff-13`` with no
+  violation in the judged rules, and 160,959 markers in the rules that stock blocks break too were not judged
+  (160,958 in ``signoff-11``, 160,632 in ``signoff-9``). Over nine runs with different seeds, 284 of the 532
+  windows of ``eco-4`` (release 1.2) were judged without a violation, as the run record DRC windows counts, and
+  the other 248 (126 of them wholly in the notch) were not. For ``eco13-1`` this document has only the 107
+  windows of ``signoff-13``. The kit has no antenna rules.
+- A change of revision has been made for bit 0 alone, and of the spare cells only one ``NOR2x1`` has been
+  used. No spare flip-flop, buffer, inverter, ``NAND2x1`` or ``OAI22x1`` has yet been connected in a layout.
 - One set of extraction rules serves both corners.
 - The IR drop is static with ideal supplies at the pads. Dynamic drop and electromigration are not judged.
