@@ -13,6 +13,31 @@ SYNTH_DIR := build/synth
 BASE_SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 EQUIV_DIR := build/equiv
+
+# ECO releases on the release 1.1 layout, each on the layout of the release before it
+ECO_RELEASES := 1.2 1.3
+ECO_PATCHES_1.2 := $(sort $(wildcard eco/1.2/*.patch))
+ECO_PATCHES_1.3 := $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3/*.patch))
+ECO_START_1.2 := $(PNR_DIR)
+ECO_START_1.3 := build/eco-1.2
+# 1.2 is a functional patch with spare cells added, 1.3 a change of metal alone
+ECO_KIND_1.2 := patch
+ECO_KIND_1.3 := metal
+
+# A target given RELEASE=1.2 or 1.3 works on that ECO's copy, synthesis and layout, as make eco-RELEASE builds
+# them, so that its stages' stamps stay the same.
+RELEASE ?=
+ifneq ($(RELEASE),)
+ifeq ($(filter $(RELEASE),$(ECO_RELEASES)),)
+$(error RELEASE is one of $(ECO_RELEASES))
+endif
+ECO_DIR := build/eco-$(RELEASE)
+ECO_KIND := $(ECO_KIND_$(RELEASE))
+START_LAYOUT := $(ECO_START_$(RELEASE))
+SYNTH_DIR := build/eco-$(RELEASE)/synth
+DESIGN := build/eco-$(RELEASE)/src/design.json
+LAYOUT_DIR := build/eco-$(RELEASE)
+endif
 EARLY_DIR := build/signoff/retimer.early
 BENCH_DIR := build/signoff/retimer.bench
 
@@ -389,14 +414,6 @@ layout: $(PNR_DIR)/final.odb
 # Each later release is an ECO on the layout of the release before it. Its RTL and testbench changes are
 # patches in eco/RELEASE, applied after those of the releases before it to a copy of the tree's sources under
 # build/eco-RELEASE/src. The copy's synthesis is the ECO's target, and its layout is built in build/eco-RELEASE.
-ECO_RELEASES := 1.2 1.3
-ECO_PATCHES_1.2 := $(sort $(wildcard eco/1.2/*.patch))
-ECO_PATCHES_1.3 := $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3/*.patch))
-ECO_START_1.2 := $(PNR_DIR)
-ECO_START_1.3 := build/eco-1.2
-# 1.2 is a functional patch with spare cells added, 1.3 a change of metal alone
-ECO_KIND_1.2 := patch
-ECO_KIND_1.3 := metal
 TREE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
 eco_vars = ECO_DIR=build/eco-$(1) ECO_KIND=$(ECO_KIND_$(1)) START_LAYOUT=$(ECO_START_$(1)) \
 	SYNTH_DIR=build/eco-$(1)/synth DESIGN=build/eco-$(1)/src/design.json LAYOUT_DIR=build/eco-$(1)
