@@ -1,6 +1,36 @@
 DRC windows
 ===========
 
+Release 1.3 (layout ``eco13-1``)
+--------------------------------
+
+On the release 1.3 layout (``eco13-1``, the metal-only ECO on ``eco-4``, commit 766405f) every run found no
+violation in the windows it judged. The default seed is that of ``signoff-13`` in the working checkout; seeds 2 to
+8 ran as ``signoff run signoff/retimer-1.3.toml --only drc --seed N -j J --out build/signoff/drc13_seedN``
+(``J`` of 2 or 3), two at a time beside the sign-offs (42 to 67 minutes each). ``make drc-windows LAYOUT_DIR=
+build/eco-1.3`` over the eight runs:
+
+.. code-block:: text
+
+   retimer-1.3: drc pass, 107 windows, 107 new, 107 of 532 so far
+   drc13_seed2: drc pass, 106 windows, 61 new, 168 of 532 so far, 1 layouts not placed and not counted
+   drc13_seed3: drc pass, 107 windows, 37 new, 205 of 532 so far
+   drc13_seed4: drc pass, 107 windows, 16 new, 221 of 532 so far
+   drc13_seed5: drc pass, 107 windows, 20 new, 241 of 532 so far
+   drc13_seed6: drc pass, 104 windows, 11 new, 252 of 532 so far, 3 layouts not placed and not counted
+   drc13_seed7: drc pass, 106 windows, 12 new, 264 of 532 so far, 1 layouts not placed and not counted
+   drc13_seed8: drc pass, 107 windows, 11 new, 275 of 532 so far
+   windows judged: 275 of 532 (51.7%)
+
+275 of the 532 windows are judged, more than the 267 that the release asks for.
+
+A seed draws the same windows on this layout as on ``eco-4``, so the counts repeat those of release 1.2 seed for
+seed. The six nets that the change routed again lie near the layer unit and the ring node, and whether their
+windows are among the judged ones was not counted. Markers in the rules that the sign-off does not judge, by run:
+160,959 (default seed), 169,489, 160,591, 164,380, 156,282, 160,430, 157,301 and 162,677 (seeds 2 to
+8); they are not looked at here.
+
+
 Release 1.2 (layout ``eco-4``)
 ------------------------------
 

@@ -812,3 +812,39 @@ ended before, so their verdicts stand. The fix keeps the release 1.1 stages on t
 tree stage's stamp did not change (the placement equal to ``route-16``'s) and the final DEF matched its hash.
 ``make own-checks`` for releases 1.2 and 1.3 (run ``own-checks-1``, 4 minutes, nothing rebuilt) passed every
 check, ``metal-change`` of release 1.3 included.
+
+release-5
+---------
+
+``make release`` (the sign-off at its release bars, where nothing may be open, and the project's own checks) in a
+fresh clone at ``/work/fresh13``, with an empty ``build/`` and an empty HOME. The clone was made at f544e2d and
+``make layouts`` built the three layouts there in 16 minutes: the final DEFs of release 1.1, 1.2 and 1.3 matched
+``route-16``, ``eco-4`` and ``eco13-1`` byte for byte (``flow/start_layout.sha256``, ``flow/layout_1.2.sha256``,
+and the hash that ec5f4bb then committed as ``flow/layout_1.3.sha256``). The clone was then moved forward to
+ec5f4bb, which adds the record of ``signoff-13``, the fix of the own checks' variables and that hash and changes no
+stage's input, and ``make release SIGNOFF_JOBS=5`` ran there (65 minutes, the DRC runs of seeds 6 and 7 beside
+it). It serves as the fresh clone's sign-off and as the release run.
+
+Releases 1.1 and 1.2 passed at the release bars, with the record unchanged::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS retimer-1.2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run of release 1.3 was killed by the kernel's out-of-memory killer 171 seconds in, after ``design``, with no
+verdict (``Out of memory: Killed process 32200 (python3) ... anon-rss:6781956kB``). The three sign-off runs, two
+DRC runs and an early sign-off of the working checkout (``make early``, started beside them) had filled the 47 GB.
+Its own ``check-ir`` then failed for want of the IR run, and every other own check of the three releases
+passed, ``spare-reach`` and ``metal-change`` included. Release 1.3's sign-off was then run alone in the clone,
+``signoff run signoff/retimer-1.3.toml -j 10 --release`` and ``make own-checks OWN_CHECK_NAMES=retimer-1.3``
+(run ``release-5b``)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL retimer-1.3 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+It took 35 minutes. At the release bars an open row is a failure, so the two ``tool:`` rows of the goals
+(``cells_added`` and ``cells_removed``, 1 each) fail it, and nothing else failed. The own checks of release 1.3
+passed in 3 minutes, ``check-ir``, ``spare-reach`` and ``metal-change`` included. The record of every
+configuration was unchanged (22 of 22 items each), and so release 1.3 cannot pass ``make release`` while the
+sign-off counts its tie cells so.
