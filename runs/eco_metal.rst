@@ -69,3 +69,7 @@ does not count (an M2 end-of-line keep-out) is the one that the release 1.2 layo
 
 The new net's paths (frame set bits 46 and 29 to the queued sets) are far from critical, and no hold fix was
 needed, so no spare buffer is used.
+
+Before the full sign-off, run ``so13-1`` (``signoff run signoff/retimer-1.3.toml --only
+lock,frozen,equiv,rtl,structure,goals``) passed lock, structure, equiv, frozen and rtl, and found the goals
+``cells_added`` and ``cells_removed`` at 1 each, the count that ``signoff/pending`` explains.
