@@ -14,6 +14,7 @@
     "rtl/ingest.sv",
     "rtl/layer_unit.sv",
     "rtl/egress.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/config_sync.sv",
     "rtl/memory_bist.sv",
@@ -52,12 +53,15 @@
       "tb/retimer_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "RETIMER_REVISION=8'h20"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=reset_sequence",
       "+test=short_reset",
       "+test=config_change",
       "+test=vertical",
@@ -65,7 +69,7 @@
       "+test=bist",
       "+test=backpressure",
       "+test=malformed",
-      "+test=commit",
+      "+test=commit +then=layer",
       "+test=ring"
     ],
     "timescale": "1ns/1ps"

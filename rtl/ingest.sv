@@ -416,6 +416,15 @@ module ingest
   assign queue_push = row_finished;
   assign queue_pop = queue_valid[0] && row_ready_ready;
 
+  // The past field's flags leave the veto only in frames whose instant lies nearer the next field, so the
+  // queue carries ignore_past_flags already combined with phase bit 5 of the same set.
+  logic [CONFIG_BITS-1:0] finished_config;
+
+  always_comb begin
+    finished_config = frame_config;
+    finished_config[CFG_IGNORE_PAST_FLAGS] = frame_config[CFG_IGNORE_PAST_FLAGS] && frame_config[CFG_PHASE + 5];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
@@ -556,18 +565,18 @@ module ingest
       end else begin
         queue_pair[0] <= flight_pair;
         queue_first[0] <= flight_first;
-        queue_config[0] <= frame_config;
+        queue_config[0] <= finished_config;
       end
     end else if (queue_push && !queue_valid[0]) begin
       queue_pair[0] <= flight_pair;
       queue_first[0] <= flight_first;
-      queue_config[0] <= frame_config;
+      queue_config[0] <= finished_config;
     end
 
     if (queue_push && (queue_pop ? queue_valid[1] : queue_valid[0])) begin
       queue_pair[1] <= flight_pair;
       queue_first[1] <= flight_first;
-      queue_config[1] <= frame_config;
+      queue_config[1] <= finished_config;
     end
   end
 

@@ -30,6 +30,7 @@ module layer_unit
   localparam int SURVIVOR_CONF = 40;
   localparam int SURVIVOR_COST = 64;
   localparam int SURVIVOR_FLAGS = 76;
+  localparam int SURVIVOR_PAST_FLAGS = 80;
   localparam int SURVIVOR_BITS = 82;
 
   // row being read
@@ -38,6 +39,7 @@ module layer_unit
   logic [7:0] width_m1;
   logic [7:0] cost_limit;
   logic [7:0] conf_limit;
+  logic       ignore_past_flags;
   logic [7:0] column;
 
   // read, return and capture stages
@@ -110,12 +112,14 @@ module layer_unit
       width_m1 <= 8'd0;
       cost_limit <= 8'd0;
       conf_limit <= 8'd0;
+      ignore_past_flags <= 1'b0;
       buffer_read_pair <= 1'b0;
     end else if (row_ready_valid && row_ready_ready) begin
       row_first <= row_ready_first;
       width_m1 <= row_ready_config[CFG_WIDTH_M1 +: 8];
       cost_limit <= row_ready_config[CFG_COST_LIMIT +: 8];
       conf_limit <= row_ready_config[CFG_CONF_LIMIT +: 8];
+      ignore_past_flags <= row_ready_config[CFG_IGNORE_PAST_FLAGS];
       buffer_read_pair <= row_ready_pair;
     end
   end
@@ -185,10 +189,12 @@ module layer_unit
 
   assign cost = capture_data[SURVIVOR_COST +: 12];
   assign conf = capture_data[SURVIVOR_CONF +: 8];
+  // the past field's flags may be left out of the veto
   assign foreground = capture_data[SURVIVOR_CHAIN_VALID]
                       && cost[11:4] <= cost_limit
                       && conf >= conf_limit
-                      && capture_data[SURVIVOR_FLAGS +: 6] == 6'd0;
+                      && capture_data[SURVIVOR_FLAGS +: 4] == 4'd0
+                      && (ignore_past_flags || capture_data[SURVIVOR_PAST_FLAGS +: 2] == 2'd0);
 
   always_comb begin
     result = capture_data[63:0];

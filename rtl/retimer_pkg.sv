@@ -1,7 +1,7 @@
 package retimer_pkg;
 
   // register set
-  localparam int CONFIG_BITS = 46;
+  localparam int CONFIG_BITS = 47;
   localparam int CFG_WIDTH_M1 = 0;
   localparam int CFG_MARGIN = 8;
   localparam int CFG_LEFT_EDGE = 12;
@@ -10,6 +10,7 @@ package retimer_pkg;
   localparam int CFG_PHASE = 24;
   localparam int CFG_COST_LIMIT = 30;
   localparam int CFG_CONF_LIMIT = 38;
+  localparam int CFG_IGNORE_PAST_FLAGS = 46;
 
   // vector record
   localparam int REC_VX = 0;

@@ -9,6 +9,7 @@ package retimer_model_pkg;
     int phase;
     int cost_limit;
     int conf_limit;
+    bit ignore_past_flags;
   } frame_set_t;
 
   // candidate offsets and penalties
@@ -211,6 +212,7 @@ package retimer_model_pkg;
         int py;
         int conf;
         int scaled_cost;
+        int vetoes;
         bit foreground;
 
         px = (best_vx * set.phase) >>> 6;
@@ -223,8 +225,10 @@ package retimer_model_pkg;
         scaled_cost = best_cost >> 4;
         if (scaled_cost > 255)
           scaled_cost = 255;
-        foreground = scaled_cost <= set.cost_limit && conf >= set.conf_limit
-                  && occlusion_count(best_a) + occlusion_count(best_b) + occlusion_count(best_c) == 0;
+        vetoes = occlusion_count(best_a) + occlusion_count(best_b);
+        if (!(set.ignore_past_flags && set.phase >= 32))
+          vetoes += occlusion_count(best_c);
+        foreground = scaled_cost <= set.cost_limit && conf >= set.conf_limit && vetoes == 0;
 
         result[10:0] = best_vx[10:0];
         result[19:11] = best_vy[8:0];

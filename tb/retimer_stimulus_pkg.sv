@@ -148,6 +148,22 @@ package retimer_stimulus_pkg;
       return frame;
     endfunction
 
+    // occlusion flags in one field alone
+    static function frame_data make_flagged_fields(frame_set_t set, int field, int valid_percent, int flag_percent);
+      frame_data frame;
+
+      frame = make_fields(set, STYLE_MIXED, valid_percent, 0);
+      for (int row = 0; row < set.height; row++)
+        for (int column = 0; column < frame.stored; column++) begin
+          bit [31:0] record;
+          record = frame.get(field, row, column);
+          record[29] = chance(flag_percent);
+          record[30] = chance(flag_percent);
+          frame.put(field, row, column, record);
+        end
+      return frame;
+    endfunction
+
     static function beat_t stray_beat(int frame, bit start, int field);
       beat_t beat;
       for (int k = 0; k < 4; k++)

@@ -47,10 +47,15 @@ module retimer_tb;
   localparam bit [7:0] REG_PHASE = 8'h06;
   localparam bit [7:0] REG_COST_LIMIT = 8'h07;
   localparam bit [7:0] REG_CONF_LIMIT = 8'h08;
+  localparam bit [7:0] REG_LAYER_CONTROL = 8'h09;
   localparam bit [7:0] REG_STATUS = 8'h10;
   localparam bit [7:0] REG_BIST_FAIL_LOW = 8'h11;
   localparam bit [7:0] REG_BIST_FAIL_HIGH = 8'h12;
   localparam bit [7:0] REG_LANES = 8'h13;
+  localparam bit [7:0] REG_REVISION = 8'h14;
+  // the release's revision code, from the bench defines of the design description; the bench does not build
+  // without it
+  localparam bit [7:0] REVISION = `RETIMER_REVISION;
 
   // status bits
   localparam int STATUS_CORE_RESET = 0;
@@ -131,6 +136,7 @@ module retimer_tb;
 
   // run options
   string test_name = "workload";
+  string then_name = "";
   int seed = 1;
   int lanes = 4;
   real watchdog_us = 1000.0;
@@ -159,6 +165,10 @@ module retimer_tb;
   int next_frame_id = 1;
   int last_frame = 0;
   longint beats_taken = 0;
+
+  // records of a frame under the set that the core held before a ring and a core reset
+  frame_data former[int];
+  bit former_reported = 0;
 
   // input stall watch
   beat_t offered_beat;
@@ -197,6 +207,7 @@ module retimer_tb;
   int results_occluded = 0;
   int results_saturated = 0;
   int candidate_count[16];
+  int decided_blocks = 0;
 
   // ring side
   longint ring_cycle = 0;
@@ -217,6 +228,7 @@ module retimer_tb;
 
   // ring register model
   bit [7:0] shadow[2:8];
+  bit [7:0] layer_control;
   bit commit_refused = 0;
   int bist_requests = 0;
 
@@ -266,6 +278,7 @@ module retimer_tb;
     shadow[6] = 8'h20;
     shadow[7] = 8'h20;
     shadow[8] = 8'h40;
+    layer_control = 8'h00;
     commit_refused = 0;
   endfunction
 
@@ -274,7 +287,9 @@ module retimer_tb;
       REG_ID: return 8'h5a;
       REG_WIDTH, REG_MARGIN, REG_HEIGHT_LOW, REG_HEIGHT_HIGH, REG_PHASE, REG_COST_LIMIT, REG_CONF_LIMIT:
         return shadow[address];
+      REG_LAYER_CONTROL: return layer_control;
       REG_BIST_FAIL_HIGH: return {commit_refused, 7'd0};
+      REG_REVISION: return REVISION;
       default: return 8'h00;
     endcase
   endfunction
@@ -290,6 +305,7 @@ module retimer_tb;
       REG_HEIGHT_LOW: shadow[address] = data;
       REG_HEIGHT_HIGH: shadow[address] = data & 8'h03;
       REG_PHASE: shadow[address] = data & 8'h3f;
+      REG_LAYER_CONTROL: layer_control = data & 8'h01;
       REG_CONTROL: begin
         if (data[0]) begin
           width = int'(shadow[2]) + 1;
@@ -328,6 +344,12 @@ module retimer_tb;
     item = expected.pop_front();
     if (stale_results > 0)
       stale_results--;
+    if (former.exists(item.frame) && !former_reported && out_tdata !== item.data
+        && out_tdata === retimer_model::block_result(former[item.frame], item.row, item.column)) begin
+      former_reported = 1;
+      fail($sformatf("frame %0d row %0d column %0d: got %h (%s), the result of the set held before both resets",
+                     item.frame, item.row, item.column, out_tdata, describe(out_tdata)));
+    end
     if (out_tdata !== item.data || out_tlast !== item.last || out_tuser !== item.first)
       fail($sformatf("frame %0d row %0d column %0d: got %h last %b first %b (%s), expected %h last %b first %b (%s)",
                      item.frame, item.row, item.column, out_tdata, out_tlast, out_tuser, describe(out_tdata),
@@ -761,6 +783,8 @@ module retimer_tb;
         registers[5] = 8'(request.set.cost_limit);
         registers[6] = 8'(request.set.conf_limit);
         registers[7] = 8'h01;
+        if (layer_control[0] != request.set.ignore_past_flags)
+          fail("bench: LAYER_CONTROL does not hold the set's ignore_past_flags");
         for (int i = 0; i < (request.operation == RING_CONFIGURE ? 8 : 7); i++)
           ring_transaction({2'd1, NODE}, i == 7 ? REG_CONTROL : 8'(REG_WIDTH + i), registers[i], value);
         if (request.operation == RING_CONFIGURE && commit_refused)
@@ -924,6 +948,7 @@ module retimer_tb;
     set.phase = phase;
     set.cost_limit = cost_limit;
     set.conf_limit = conf_limit;
+    set.ignore_past_flags = 0;
     return set;
   endfunction
 
@@ -953,12 +978,121 @@ module retimer_tb;
     return tx;
   endfunction
 
+  // blocks of rows first_row to last_row whose foreground the past field's flags decide
+  function automatic int decisive_blocks(frame_tx tx, int first_row, int last_row);
+    bit kept;
+    int kept_phase;
+    bit [63:0] vetoed;
+    bit [63:0] ignored;
+    int count;
+
+    // ignore_past_flags acts only from phase 32, so the count is taken with phase bit 5 set and holds for
+    // frames of any phase. Apart from that rule the phase moves no foreground decision.
+    kept = tx.data.set.ignore_past_flags;
+    kept_phase = tx.data.set.phase;
+    tx.data.set.phase = kept_phase | 32;
+    count = 0;
+    for (int row = first_row; row <= last_row; row++)
+      for (int column = 0; column < tx.data.set.width; column++) begin
+        tx.data.set.ignore_past_flags = 0;
+        vetoed = retimer_model::block_result(tx.data, row, column);
+        tx.data.set.ignore_past_flags = 1;
+        ignored = retimer_model::block_result(tx.data, row, column);
+        if (vetoed[60] != ignored[60])
+          count++;
+      end
+    tx.data.set.ignore_past_flags = kept;
+    tx.data.set.phase = kept_phase;
+    return count;
+  endfunction
+
+  // blocks whose chain is valid and within both limits, but not foreground
+  function automatic int vetoed_blocks(frame_tx tx);
+    bit [63:0] result;
+    int count;
+
+    count = 0;
+    for (int row = 0; row < tx.data.set.height; row++)
+      for (int column = 0; column < tx.data.set.width; column++) begin
+        result = retimer_model::block_result(tx.data, row, column);
+        if (result[61] && !result[60] && result[55:48] <= tx.data.set.cost_limit
+            && result[47:40] >= tx.data.set.conf_limit)
+          count++;
+      end
+    return count;
+  endfunction
+
+  // Occlusion flags in one field alone. A tenth of the blocks or more must have their foreground decided by
+  // those flags, or the frame could not tell a wrong veto from a right one.
+  function automatic frame_tx new_layer_frame(frame_set_t set, int field = 0);
+    frame_tx tx;
+    int count;
+
+    tx = new(next_frame_id, stimulus::make_flagged_fields(set, field, 95, 50));
+    next_frame_id++;
+    count = field == 0 ? decisive_blocks(tx, 0, set.height - 1) : vetoed_blocks(tx);
+    if (10 * count < set.width * set.height)
+      fail($sformatf("bench: frame %0d has only %0d blocks whose foreground the flags of field %0d decide", tx.id,
+                     count, field));
+    if (field == 0)
+      decided_blocks += count;
+    return tx;
+  endfunction
+
   function automatic void start_frame(frame_tx tx);
     frames[tx.id] = tx;
     delivered[tx.id] = 0;
     previous_frame[tx.id] = last_frame;
     last_frame = tx.id;
     tx.expect_results(expected);
+  endfunction
+
+  // results of rows first_row to last_row alone, for a frame that a core reset cuts
+  function automatic void expect_rows(frame_tx tx, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++)
+      for (int column = 0; column < tx.data.set.width; column++) begin
+        result_t item;
+        item.data = retimer_model::block_result(tx.data, row, column);
+        item.last = column == tx.data.set.width - 1;
+        item.first = row == 0 && column == 0;
+        item.frame = tx.id;
+        item.row = row;
+        item.column = column;
+        expected.push_back(item);
+      end
+  endfunction
+
+  // The first rows of a frame of set.height rows. Only these are made and sent. The model's window takes the
+  // full height, and output rows up to rows - 4 read no row beyond them.
+  function automatic frame_tx new_first_rows(frame_set_t set, int rows);
+    frame_set_t part;
+    frame_tx tx;
+
+    part = set;
+    part.height = rows;
+    tx = new(next_frame_id, stimulus::make_flagged_fields(part, 0, 95, 50));
+    next_frame_id++;
+    tx.data.set.height = set.height;
+    frames[tx.id] = tx;
+    delivered[tx.id] = 0;
+    previous_frame[tx.id] = last_frame;
+    last_frame = tx.id;
+    return tx;
+  endfunction
+
+  // the same records under another set of the same stored width
+  function automatic frame_data under_set(frame_data data, frame_set_t set, int rows);
+    frame_set_t part;
+    frame_data copy;
+
+    part = set;
+    part.height = rows;
+    copy = new(part);
+    copy.past = data.past;
+    copy.current = data.current;
+    copy.next = data.next;
+    copy.set = set;
+    return copy;
   endfunction
 
   function automatic void queue_beats(frame_tx tx, int first, int last);
@@ -1218,6 +1352,8 @@ module retimer_tb;
     expect_register(REG_CONF_LIMIT, 8'h40);
     expect_register(REG_BIST_FAIL_LOW, 8'h00);
     expect_register(REG_BIST_FAIL_HIGH, 8'h00);
+    expect_register(REG_LAYER_CONTROL, 8'h00);
+    expect_register(REG_REVISION, REVISION);
 
     // status is sent again, so the sticky flag shows once more
     expect_flags(8'h80);
@@ -1694,10 +1830,12 @@ module retimer_tb;
     expect_register(REG_CONF_LIMIT, 8'h40);
     expect_register(REG_BIST_FAIL_LOW, 8'h00);
     expect_register(REG_BIST_FAIL_HIGH, 8'h00);
+    expect_register(REG_LAYER_CONTROL, 8'h00);
+    expect_register(REG_REVISION, REVISION);
     ring_read(REG_LANES, lane_count);
     if (lane_count < 3 || lane_count > 5)
       fail($sformatf("LANES reads %0d, outside 3 to 5", lane_count));
-    unused = '{8'h09, 8'h0a, 8'h0f, 8'h14, 8'h1f, 8'h20, 8'h42, 8'h80, 8'hff};
+    unused = '{8'h0a, 8'h0b, 8'h0f, 8'h15, 8'h1f, 8'h20, 8'h42, 8'h80, 8'hff};
     foreach (unused[i])
       expect_register(unused[i], 8'h00);
 
@@ -1706,12 +1844,14 @@ module retimer_tb;
     ring_write(REG_STATUS, 8'hff);
     ring_write(REG_BIST_FAIL_LOW, 8'hff);
     ring_write(REG_BIST_FAIL_HIGH, 8'hff);
-    ring_write(8'h09, 8'h55);
+    ring_write(REG_REVISION, 8'hff);
+    ring_write(8'h15, 8'h55);
     ring_write(8'ha0, 8'h33);
     expect_register(REG_ID, 8'h5a);
     expect_register(REG_BIST_FAIL_LOW, 8'h00);
     expect_register(REG_BIST_FAIL_HIGH, 8'h00);
-    expect_register(8'h09, 8'h00);
+    expect_register(REG_REVISION, REVISION);
+    expect_register(8'h15, 8'h00);
     expect_register(8'ha0, 8'h00);
 
     set = make_set(16, 2, 1, 0, 6, 12, 30, 80);
@@ -1866,6 +2006,349 @@ module retimer_tb;
     wait_results();
   endtask
 
+  task automatic run_layer();
+    frame_set_t set;
+    frame_set_t ignoring;
+    frame_set_t wide;
+    frame_tx first;
+    frame_tx second;
+    frame_tx third;
+    frame_tx tx;
+    bit [7:0] response;
+    bit [7:0] values[$];
+
+    // revision, and the reserved bits of LAYER_CONTROL
+    expect_register(REG_ID, 8'h5a);
+    expect_register(REG_REVISION, REVISION);
+    values = '{8'hff, 8'hfe, 8'h81, 8'h00, 8'h01, 8'h7e};
+    foreach (values[i]) begin
+      ring_access(2'd1, NODE, REG_LAYER_CONTROL, values[i], response);
+      if (response !== {7'd0, values[i][0]})
+        fail($sformatf("write of %h to LAYER_CONTROL answered %h", values[i], response));
+      expect_register(REG_LAYER_CONTROL, {7'd0, values[i][0]});
+    end
+
+    // writes to REVISION change no register
+    ring_write(REG_LAYER_CONTROL, 8'h01);
+    values = '{8'h00, 8'hff, 8'h5c, 8'h13};
+    values.push_back(8'h12);
+    foreach (values[i]) begin
+      ring_access(2'd1, NODE, REG_REVISION, values[i], response);
+      if (response !== REVISION)
+        fail($sformatf("write of %h to REVISION answered %h", values[i], response));
+    end
+    for (int address = 0; address <= 8'h17; address++)
+      if (address != REG_STATUS && address != REG_LANES)
+        expect_register(8'(address), register_value(8'(address)));
+
+    set = make_set(20, 2, 0, 0, 8, 37, 20, 60);
+    ignoring = set;
+    ignoring.ignore_past_flags = 1;
+    ready_percent = 90;
+    input_gap_percent = 5;
+    ring_write(REG_LAYER_CONTROL, 8'h00);
+    configure(set);
+
+    // a commit in the middle of a frame takes effect at the next start of frame
+    first = new_layer_frame(set);
+    start_frame(first);
+    queue_beats(first, 0, first.row_start(3));
+    wait_input_idle();
+    ring_write(REG_LAYER_CONTROL, 8'h01);
+    ring_write(REG_CONTROL, 8'h01);
+    wait_transit();
+    queue_beats(first, first.row_start(3), first.beats.size());
+    second = new_layer_frame(ignoring);
+    start_frame(second);
+    queue_beats(second, 0, second.row_start(4));
+
+    // the first frame's last rows wait at the output while the second frame starts with the new set
+    if (decisive_blocks(first, set.height - 2, set.height - 1) == 0)
+      fail("bench: the last rows of the first frame have no block that the past field's flags decide");
+    wait_delivered(first, (set.height - 2) * set.width + 3);
+    ready_stop = 1;
+    wait_cycles(2500);
+    if (!frame_start_cycle.exists(second.id))
+      fail("bench: the second frame did not start while the first frame's last rows waited");
+    ready_stop = 0;
+
+    // back to zero while the second frame is in progress
+    wait_input_idle();
+    ring_write(REG_LAYER_CONTROL, 8'h00);
+    ring_write(REG_CONTROL, 8'h01);
+    wait_transit();
+    queue_beats(second, second.row_start(4), second.beats.size());
+    third = new_layer_frame(set);
+    send_frame(third);
+
+    // a write without a commit changes only the shadow
+    wait_delivered(third, set.width);
+    ring_write(REG_LAYER_CONTROL, 8'h01);
+    expect_register(REG_LAYER_CONTROL, 8'h01);
+    tx = new_layer_frame(set);
+    send_frame(tx);
+    wait_results();
+
+    // a refused commit carries no part of the set
+    ring_write(REG_WIDTH, 8'd239);
+    ring_write(REG_MARGIN, 8'h09);
+    ring_write(REG_CONTROL, 8'h01);
+    expect_register(REG_BIST_FAIL_HIGH, 8'h80);
+    tx = new_layer_frame(set);
+    send_frame(tx);
+    wait_results();
+
+    // another geometry, committed between frames
+    wide = make_set(30, 3, 1, 0, 6, 50, 16, 80);
+    wide.ignore_past_flags = 1;
+    configure(wide);
+    expect_register(REG_BIST_FAIL_HIGH, 8'h00);
+    tx = new_layer_frame(wide);
+    send_frame(tx);
+
+    // the current and next fields' flags still veto foreground
+    tx = new_layer_frame(wide, 2);
+    send_frame(tx);
+    tx = new_layer_frame(wide, 1);
+    send_frame(tx);
+    tx = new_frame(wide, STYLE_MIXED, 95, 8);
+    send_frame(tx);
+    wait_results();
+
+    // a commit queued behind a set in transit, with the core clock held so that no acknowledgement comes
+    @(negedge clk);
+    clk_enable = 0;
+    ring_write(REG_LAYER_CONTROL, 8'h00);
+    ring_write(REG_CONTROL, 8'h01);
+    read_status(response);
+    if (!response[STATUS_TRANSIT])
+      fail($sformatf("status %h: no set in transit while the core clock is held", response));
+    ring_write(REG_LAYER_CONTROL, 8'h01);
+    ring_write(REG_CONTROL, 8'h01);
+    repeat (3)
+      @(posedge ring_clk);
+    clk_enable = 1;
+    wait_transit();
+    tx = new_layer_frame(wide);
+    send_frame(tx);
+    wait_results();
+
+    // after a core reset the ring node sends the committed set again, the bit included
+    core_reset(20);
+    wait_transit();
+    tx = new_layer_frame(wide);
+    send_frame(tx);
+    wait_results();
+
+    // a ring reset clears the shadow, and the core keeps its set
+    ring_reset_assert();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (4)
+      @(posedge ring_clk);
+    expect_register(REG_LAYER_CONTROL, 8'h00);
+    expect_register(REG_REVISION, REVISION);
+    tx = new_layer_frame(wide);
+    send_frame(tx);
+    wait_results();
+
+    configure(set);
+    tx = new_layer_frame(set);
+    send_frame(tx);
+    wait_results();
+    run_layer_phase();
+    $display("past field's flags decide foreground in %0d blocks", decided_blocks);
+  endtask
+
+  // PHASE and ignore_past_flags alone, committed
+  task automatic commit_layer(frame_set_t set);
+    ring_write(REG_PHASE, 8'(set.phase));
+    ring_write(REG_LAYER_CONTROL, {7'd0, set.ignore_past_flags});
+    ring_write(REG_CONTROL, 8'h01);
+    wait_transit();
+  endtask
+
+  task automatic run_layer_phase();
+    frame_set_t set;
+    frame_set_t next;
+    frame_tx current;
+    frame_tx following;
+    int phases[$];
+    bit flags[$];
+    int split;
+    int next_split;
+
+    set = make_set(20, 2, 0, 0, 8, 40, 20, 60);
+    set.ignore_past_flags = 1;
+    ready_percent = 90;
+    input_gap_percent = 5;
+    ring_write(REG_LAYER_CONTROL, 8'h01);
+    configure(set);
+
+    // Each commit changes PHASE bit 5, ignore_past_flags or both in the middle of a frame. With 3 rows in, no
+    // row of the frame has started yet, and with 6 in, rows 0 to 2 may have.
+    phases = '{24, 63, 32, 31, 32, 0, 33, 5, 31};
+    flags = '{1, 1, 0, 1, 1, 0, 1, 1, 0};
+    split = 3;
+    current = new_layer_frame(set);
+    start_frame(current);
+    queue_beats(current, 0, current.row_start(split));
+    wait_input_idle();
+    foreach (phases[i]) begin
+      next = set;
+      next.phase = phases[i];
+      next.ignore_past_flags = flags[i];
+      commit_layer(next);
+      queue_beats(current, current.row_start(split), current.beats.size());
+      next_split = i % 2 == 0 ? 6 : 3;
+      following = new_layer_frame(next);
+      start_frame(following);
+      queue_beats(following, 0, following.row_start(next_split));
+
+      // the last rows wait at the output while the next frame starts with the new set
+      if (decisive_blocks(current, set.height - 2, set.height - 1) == 0
+          || decisive_blocks(following, 0, 1) == 0)
+        fail($sformatf("bench: frames %0d and %0d have no block at their seam that the past field's flags decide",
+                       current.id, following.id));
+      wait_delivered(current, (set.height - 2) * set.width + 3);
+      ready_stop = 1;
+      wait_cycles(2500);
+      if (!frame_start_cycle.exists(following.id))
+        fail($sformatf("bench: frame %0d did not start while the last rows of frame %0d waited", following.id,
+                       current.id));
+      ready_stop = 0;
+      wait_input_idle();
+      current = following;
+      split = next_split;
+    end
+    queue_beats(current, current.row_start(split), current.beats.size());
+    wait_results();
+
+    // below phase 32 the bit leaves the current and next fields' flags as they were
+    next.phase = 17;
+    next.ignore_past_flags = 1;
+    commit_layer(next);
+    current = new_layer_frame(next, 1);
+    send_frame(current);
+    current = new_layer_frame(next, 2);
+    send_frame(current);
+    current = new_frame(next, STYLE_MIXED, 95, 8);
+    send_frame(current);
+    wait_results();
+  endtask
+
+  // A set committed and run, then a ring reset and a core reset with no commit between. The core then runs with
+  // the reset values, and a commit after them is taken at the start of frame that follows it.
+  task automatic ring_then_core_reset(frame_set_t held, frame_set_t later, int commits, int gap);
+    frame_set_t reset_values;
+    frame_set_t last;
+    frame_tx tx;
+    frame_tx cut;
+    bit [63:0] reset_result;
+    bit [63:0] held_result;
+    int count;
+
+    reset_values = make_set(240, 8, 0, 0, 540, 32, 32, 64);
+    ring_write(REG_LAYER_CONTROL, {7'd0, held.ignore_past_flags});
+    repeat (commits)
+      configure(held);
+    tx = new_layer_frame(held);
+    send_frame(tx);
+    wait_results();
+
+    // ring reset, then core reset, no commit between
+    ring_reset_assert();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (gap)
+      @(posedge ring_clk);
+    core_reset(20);
+    wait_transit();
+    expect_register(REG_LAYER_CONTROL, 8'h00);
+    expect_register(REG_PHASE, 8'h20);
+    expect_register(REG_WIDTH, 8'd239);
+
+    // The first frame after them has the reset height of 540 rows, more than a run has time for. It is sent
+    // up to row 9 and cut by a core reset, and rows 0 to 6, which need no later row, are checked.
+    cut = new_first_rows(reset_values, 10);
+    former[cut.id] = under_set(cut.data, held, 10);
+    count = 0;
+    for (int row = 0; row < 7; row++)
+      for (int column = 0; column < reset_values.width; column++) begin
+        reset_result = retimer_model::block_result(cut.data, row, column);
+        held_result = retimer_model::block_result(former[cut.id], row, column);
+        if (reset_result[60] != held_result[60])
+          count++;
+      end
+    $display("frame %0d: %0d blocks whose foreground tells the reset values from the set held before", cut.id,
+             count);
+    if (10 * count < 7 * reset_values.width)
+      fail($sformatf("bench: only %0d blocks of frame %0d tell the reset values from the set held before",
+                     count, cut.id));
+    expect_rows(cut, 0, 4);
+    queue_beats(cut, 0, cut.row_start(8));
+    wait_delivered(cut, 5 * reset_values.width);
+
+    // a commit in that frame leaves the rows that start after it with the reset values
+    ring_write(REG_LAYER_CONTROL, {7'd0, later.ignore_past_flags});
+    configure(later);
+    expect_rows(cut, 5, 6);
+    queue_beats(cut, cut.row_start(8), cut.beats.size());
+    wait_delivered(cut, 7 * reset_values.width);
+    wait_cycles(1000);
+
+    // a core reset cuts the frame, and the next frame runs with the committed set
+    aborted[cut.id] = 1;
+    core_reset(20);
+    wait_transit();
+    tx = new_layer_frame(later);
+    start_frame(tx);
+    queue_beats(tx, 0, tx.row_start(4));
+    wait_input_idle();
+
+    // a commit in the middle of a frame, taken at the next start of frame
+    last = later;
+    last.phase = later.phase ^ 32;
+    commit_layer(last);
+    queue_beats(tx, tx.row_start(4), tx.beats.size());
+    tx = new_layer_frame(last);
+    send_frame(tx);
+    wait_results();
+  endtask
+
+  task automatic run_reset_sequence();
+    frame_set_t held;
+    frame_set_t later;
+
+    ready_percent = 90;
+    input_gap_percent = 5;
+
+    // a ring reset first, so that each sequence knows the commits since the last one
+    ring_reset_assert();
+    repeat (4)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (4)
+      @(posedge ring_clk);
+
+    // The held sets share the reset geometry but no other value, and are 11 rows high, so that a core that kept
+    // one would give the checked rows, with other contents.
+    held = make_set(240, 8, 0, 0, 11, 48, 40, 50);
+    held.ignore_past_flags = 1;
+    later = make_set(24, 3, 1, 0, 8, 36, 24, 60);
+    later.ignore_past_flags = 1;
+    ring_then_core_reset(held, later, 1, 6);
+
+    // four commits since the last ring reset, and the core reset right after the ring's
+    held = make_set(240, 8, 0, 0, 11, 63, 28, 90);
+    held.ignore_past_flags = 1;
+    later = make_set(20, 2, 0, 1, 7, 8, 30, 70);
+    later.ignore_past_flags = 1;
+    ring_then_core_reset(held, later, 2, 1);
+  endtask
+
   task automatic final_checks();
     bit [7:0] status;
     wait_results();
@@ -1890,6 +2373,7 @@ module retimer_tb;
     foreach (candidate_count[i])
       candidate_count[i] = 0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1926,8 +2410,15 @@ module retimer_tb;
       "malformed": run_malformed();
       "commit": run_commit();
       "ring": run_ring();
+      "layer": run_layer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (then_name == "layer")
+      run_layer();
+    else if (then_name == "reset_sequence")
+      run_reset_sequence();
+    else if (then_name != "")
+      fail($sformatf("unknown test %s", then_name));
     final_checks();
     finish_run();
   end
