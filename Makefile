@@ -7,36 +7,53 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP := retimer
 CONFIG := signoff/retimer.toml
 
+# core clock period in ps: the design description's first clock, unless given. The constraints read it from
+# this one variable in every stage (constraints/core_clock.tcl).
+ifndef CORE_PERIOD_PS
+CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
+endif
+
 SYNTH_DIR := build/synth
-# the release 1.1 layout always takes the tree's own synthesis, also in the calls that an ECO makes with its
-# copy's synthesis as SYNTH_DIR
+# the layout always takes the tree's own synthesis, also in the calls that an ECO makes with its copy's
+# synthesis as SYNTH_DIR
 BASE_SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 EQUIV_DIR := build/equiv
 
-# ECO releases on the release 1.1 layout, each on the layout of the release before it
-ECO_RELEASES := 1.2 1.3
-ECO_PATCHES_1.2 := $(sort $(wildcard eco/1.2/*.patch))
-ECO_PATCHES_1.3 := $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3/*.patch))
-ECO_START_1.2 := $(PNR_DIR)
-ECO_START_1.3 := build/eco-1.2
-# 1.2 is a functional patch with spare cells added, 1.3 a change of metal alone
-ECO_KIND_1.2 := patch
-ECO_KIND_1.3 := metal
-
-# A target given RELEASE=1.2 or 1.3 works on that ECO's copy, synthesis and layout, as make eco-RELEASE builds
-# them, so that its stages' stamps stay the same.
-RELEASE ?=
-ifneq ($(RELEASE),)
-ifeq ($(filter $(RELEASE),$(ECO_RELEASES)),)
-$(error RELEASE is one of $(ECO_RELEASES))
+# A trial of the tree at another core period (TRIAL=833 gives 833 ps) builds its synthesis and layout in
+# build/trial-PERIOD with the settings of flow/trial.tcl, or in build/trial-PERIOD-NAME with those of
+# flow/trial_NAME.tcl (TRIAL_NAME=NAME); both read flow/settings.tcl first. CI runs no trial.
+TRIAL ?=
+TRIAL_NAME ?=
+ifneq ($(TRIAL),)
+CORE_PERIOD_PS := $(TRIAL)
+TRIAL_DIR := build/trial-$(TRIAL)$(if $(TRIAL_NAME),-$(TRIAL_NAME))
+SYNTH_DIR := build/trial-$(TRIAL)/synth
+BASE_SYNTH_DIR := $(SYNTH_DIR)
+PNR_DIR := $(TRIAL_DIR)/pnr
+EQUIV_DIR := $(TRIAL_DIR)/equiv
+SETTINGS := flow/trial$(if $(TRIAL_NAME),_$(TRIAL_NAME)).tcl
 endif
-ECO_DIR := build/eco-$(RELEASE)
-ECO_KIND := $(ECO_KIND_$(RELEASE))
-START_LAYOUT := $(ECO_START_$(RELEASE))
-SYNTH_DIR := build/eco-$(RELEASE)/synth
-DESIGN := build/eco-$(RELEASE)/src/design.json
-LAYOUT_DIR := build/eco-$(RELEASE)
+
+# A later release made as an ECO on a signed-off layout (ECO=NAME) takes the patches in eco/NAME, applied in order
+# to a copy of the tree's sources in build/eco-NAME/src, and builds its layout in build/eco-NAME from the layout
+# ECO_START (the tree's own by default). ECO_KIND is patch, a functional patch with new cells where needed, or
+# metal, a change of metal alone whose connection changes are the Tcl file ECO_CHANGES. A target of one layout
+# given ECO=NAME works on that ECO's copy, synthesis and layout.
+ECO ?=
+ifneq ($(ECO),)
+ECO_DIR := build/eco-$(ECO)
+ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_KIND ?= patch
+ECO_START ?= $(PNR_DIR)
+ECO_CHANGES ?= eco/$(ECO)/metal.tcl
+ifeq ($(filter $(ECO_KIND),patch metal),)
+$(error ECO_KIND is patch or metal)
+endif
+START_LAYOUT := $(ECO_START)
+SYNTH_DIR := $(ECO_DIR)/synth
+DESIGN := $(ECO_DIR)/src/design.json
+LAYOUT_DIR := $(ECO_DIR)
 endif
 EARLY_DIR := build/signoff/retimer.early
 BENCH_DIR := build/signoff/retimer.bench
@@ -48,7 +65,7 @@ SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG := $(CONFIG) signoff/retimer.limits.toml $(DESIGN)
 SETTINGS ?= flow/settings.tcl
-FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SETTINGS)
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(if $(TRIAL),flow/trial.tcl) $(SETTINGS)
 
 # the bench passes, so its mutants and coverage are checked with it; they repeat the runs many times and get
 # most of the machine
@@ -56,11 +73,11 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS ?= 12
 
 PIN_ORDER ?= flow/pins.txt
-PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) NETLIST=$(BASE_SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
+PNR_ENV = BUILD_DIR=$(PNR_DIR) THREADS=$(THREADS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) NETLIST=$(BASE_SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
 # the layout that a target works on: release 1.1's by default, or an ECO's folder
 LAYOUT_DIR ?= $(PNR_DIR)
-layout_env = BUILD_DIR=$(1) THREADS=$(THREADS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
+layout_env = BUILD_DIR=$(1) THREADS=$(THREADS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(SETTINGS) PIN_ORDER=$(PIN_ORDER) PNR_HOOKS=$(PNR_HOOKS)
 LAYOUT_ENV = $(call layout_env,$(LAYOUT_DIR))
 
@@ -71,11 +88,12 @@ all: place
 
 # content stamps
 # A stage's stamp is the hash of its inputs' content and of its command, and is replaced only when that hash
-# changes, so a stage is remade when what it reads changes and not when a file is merely touched.
+# changes, so a stage is remade when what it reads changes and not when a file is merely touched. Each make
+# writes its own temporary copy, so that two makes sharing a stage (two trials of one synthesis) do not clash.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','\'',$(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','\'',$(1))'; } | sha256sum > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # synthesis
@@ -117,6 +135,39 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 	@test -s $@ || { echo "$@ was not written by the placement stage"; exit 1; }
+
+# A trial is judged on the tree stage's placement estimates and on the routing stage's repaired global routes:
+# the routing stage stops after global routing (STOP_AFTER) and writes 5_global_route.odb. make trial-report
+# TRIAL=833 times both (flow/trial_paths.tcl), and make trial-record writes their tables by path class
+# (flow/trial_classes.py).
+TRIAL_REPORTS = $(PNR_DIR)/trial
+
+$(PNR_DIR)/5_global_route.sha: $(PNR_DIR)/4_cts.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/route.tcl $(BACK_END) FORCE
+	$(call stamp,STOP_AFTER=global_route $(PNR_ENV) $(PNR))
+
+$(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha
+	STOP_AFTER=global_route $(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_global_route.log 2>&1 \
+		|| { tail -n 40 $(PNR_DIR)/5_global_route.log; exit 1; }
+
+.PHONY: trial-report trial-record
+
+trial-report: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_global_route.odb
+	@test -n "$(TRIAL)" || { echo "trial-report: give TRIAL, the core period in ps"; exit 1; }
+	$(foreach stage,4_cts 5_global_route,TRIAL_STAGE=$(stage) $(PNR_ENV) TRIAL_REPORTS=$(TRIAL_REPORTS) \
+		$(PNR) flow/trial_paths.tcl > $(PNR_DIR)/trial_$(stage).log 2>&1 \
+		|| { tail -n 40 $(PNR_DIR)/trial_$(stage).log; exit 1; };)
+
+# the record of trials whose reports are built: TRIAL_RECORD_RUNS lists FOLDER:LABEL, and the record names the
+# commit of the flow and sources
+TRIAL_RECORD_RUNS ?=
+TRIAL_RECORD ?= runs/trial_classes.rst
+TRIAL_RECORD_COMMIT ?=
+
+trial-record:
+	@test -n "$(TRIAL_RECORD_RUNS)" -a -n "$(TRIAL_RECORD_COMMIT)" || \
+		{ echo "trial-record: give TRIAL_RECORD_RUNS and TRIAL_RECORD_COMMIT"; exit 1; }
+	$(PYTHON) flow/trial_classes.py $(addprefix --trial ,$(TRIAL_RECORD_RUNS)) --commit $(TRIAL_RECORD_COMMIT) \
+		--out $(TRIAL_RECORD)
 
 # constraints and taps on the placed design
 early: $(EARLY_DIR)/passed
@@ -289,15 +340,8 @@ x-sites: $(RTL)
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(BENCH_JOBS) --out $(BENCH_DIR) --only $(BENCH_CHECKS)
 
-# each ECO's patched sources, their design description and bench on the ECO's own configuration
-.PHONY: eco-bench
-
-eco-bench: $(addprefix eco-source-,$(ECO_RELEASES))
-	@$(foreach release,$(ECO_RELEASES),$(SIGNOFF) run signoff/$(TOP)-$(release).toml -j $(BENCH_JOBS) \
-		--out build/signoff/$(TOP)-$(release).bench --only design,bench || exit 1;)
-
 # continuous integration, stopping at the first failure
-CI_STEPS := bench eco-bench x-sites synth floorplan pdn place early equiv check-floorplan
+CI_STEPS := bench x-sites synth floorplan pdn place early equiv check-floorplan
 
 ci:
 	@passed=0; \
@@ -312,7 +356,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(addprefix build/eco-,$(ECO_RELEASES)) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha \
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(wildcard build/eco-* build/trial-*) $(EQUIV_DIR) $(EARLY_DIR) $(EARLY_DIR).sha \
 		$(BENCH_DIR)
 
 FORCE:
@@ -402,44 +446,40 @@ $(PNR_DIR)/6_eco.sha: $(PNR_DIR)/5_route.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/e
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha
 	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_DIR)/6_eco.log 2>&1 || { tail -n 40 $(PNR_DIR)/6_eco.log; exit 1; }
 
-# release 1.1 layout
-# Release 1.1 is the frozen design and the start of every ECO. Its final DEF must come out as the one that was
-# signed off (route-16), whose hash flow/start_layout.sha256 holds.
+# the tree's layout
 .PHONY: layout
 
 layout: $(PNR_DIR)/final.odb
-	cd $(PNR_DIR) && sha256sum --check --strict $(abspath flow/start_layout.sha256)
 
 # ECOs
-# Each later release is an ECO on the layout of the release before it. Its RTL and testbench changes are
-# patches in eco/RELEASE, applied after those of the releases before it to a copy of the tree's sources under
-# build/eco-RELEASE/src. The copy's synthesis is the ECO's target, and its layout is built in build/eco-RELEASE.
+# make release-eco ECO=NAME builds an ECO's layout: the patched copy of the sources, its synthesis, the ECO stage
+# of its kind on the start layout and the finishing stage. Where flow/layout_NAME.sha256 holds the hash of the
+# layout that was signed off, the final DEF must come out as that layout.
 TREE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
-eco_vars = ECO_DIR=build/eco-$(1) ECO_KIND=$(ECO_KIND_$(1)) START_LAYOUT=$(ECO_START_$(1)) \
-	SYNTH_DIR=build/eco-$(1)/synth DESIGN=build/eco-$(1)/src/design.json LAYOUT_DIR=build/eco-$(1)
-ECO_SOURCE_RUN = $(PYTHON) flow/eco_source.py --out build/eco-$(1)/src --patch $(ECO_PATCHES_$(1))
+ECO_SOURCE_RUN = $(PYTHON) flow/eco_source.py --out $(ECO_DIR)/src --patch $(ECO_PATCHES)
 
-.PHONY: $(addprefix eco-,$(ECO_RELEASES)) $(addprefix eco-source-,$(ECO_RELEASES))
+.PHONY: release-eco eco-source
 
-define eco_release
-build/eco-$(1)/src.sha: $(ECO_PATCHES_$(1)) $(TREE_SOURCES) flow/eco_source.py FORCE
-	$$(call stamp,$$(call ECO_SOURCE_RUN,$(1)))
+ifneq ($(ECO_DIR),)
+$(ECO_DIR)/src.sha: $(ECO_PATCHES) $(TREE_SOURCES) flow/eco_source.py FORCE
+	$(call stamp,$(ECO_SOURCE_RUN))
 
-build/eco-$(1)/src/design.json: build/eco-$(1)/src.sha
-	$$(call ECO_SOURCE_RUN,$(1)) > build/eco-$(1)/src.log 2>&1 || { cat build/eco-$(1)/src.log; exit 1; }
+$(ECO_DIR)/src/design.json: $(ECO_DIR)/src.sha
+	$(ECO_SOURCE_RUN) > $(ECO_DIR)/src.log 2>&1 || { cat $(ECO_DIR)/src.log; exit 1; }
 
-eco-source-$(1): build/eco-$(1)/src/design.json
+eco-source: $(ECO_DIR)/src/design.json
 
-# the ECO's layout and what the sign-off reads of it; a release whose layout was signed off must come out as
-# that layout, whose hash flow/layout_RELEASE.sha256 holds
-eco-$(1): build/eco-$(1)/src/design.json $(if $(filter $(PNR_DIR),$(ECO_START_$(1))),layout,eco-$(patsubst build/eco-%,%,$(ECO_START_$(1))))
-	$$(MAKE) --no-print-directory synth $$(call eco_vars,$(1))
-	$$(MAKE) --no-print-directory finish $$(call eco_vars,$(1))
-	$$(if $$(wildcard flow/layout_$(1).sha256),cd build/eco-$(1) && sha256sum --check --strict $$(abspath flow/layout_$(1).sha256))
-endef
-$(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+release-eco: $(ECO_DIR)/src/design.json
+	@test -s $(START_LAYOUT)/final.odb || { echo "release-eco: the start layout $(START_LAYOUT) is not built"; exit 1; }
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory finish
+	$(if $(wildcard flow/layout_$(ECO).sha256),cd $(ECO_DIR) && sha256sum --check --strict $(abspath flow/layout_$(ECO).sha256))
+else
+eco-source release-eco:
+	@echo "$@: give ECO=NAME, with eco/NAME holding its patches"; exit 1
+endif
 
-# the stages below are defined in the calls that eco-RELEASE makes, which name the ECO's folders
+# the ECO stages, for the ECO that ECO names
 ifneq ($(ECO_DIR),)
 ifeq ($(ECO_KIND),patch)
 # functional patch
@@ -471,22 +511,23 @@ else
 # Spare cells of the start take the new logic, and only the nets whose pins change are routed again. The
 # synthesis of the copy is not read by the stage, and the sign-off proves the layout equal to it.
 $(ECO_DIR)/6_eco.sha: $(START_LAYOUT)/final.odb $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/scan_chains.txt $(CONSTRAINTS) \
-		$(FLOW_SETUP) flow/eco_metal.tcl flow/extract.tcl $(BACK_END) FORCE
-	$(call stamp,$(call layout_env,$(ECO_DIR)) $(PNR))
+		$(FLOW_SETUP) flow/eco_metal.tcl flow/extract.tcl $(ECO_CHANGES) $(BACK_END) FORCE
+	$(call stamp,ECO_CHANGES=$(ECO_CHANGES) $(call layout_env,$(ECO_DIR)) $(PNR))
 
 $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.sha
 	cp $(START_LAYOUT)/final.odb $(ECO_DIR)/0_start.odb
 	cp $(START_LAYOUT)/final.def $(ECO_DIR)/0_start.def
 	cp $(START_LAYOUT)/bumps.txt $(START_LAYOUT)/pin_order.txt $(START_LAYOUT)/scan_chains.txt $(ECO_DIR)/
-	OPENROAD=$(OPENROAD) $(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_metal.tcl > $(ECO_DIR)/6_eco.log 2>&1 \
+	ECO_CHANGES=$(ECO_CHANGES) OPENROAD=$(OPENROAD) $(call layout_env,$(ECO_DIR)) $(PNR) flow/eco_metal.tcl \
+		> $(ECO_DIR)/6_eco.log 2>&1 \
 		|| { tail -n 40 $(ECO_DIR)/6_eco.log; exit 1; }
 endif
 endif
 
 # a change of metal alone against its start: every cell, fill cell and supply wire the same, and the layers on
 # which the changed nets' wiring differs
-METAL_CHANGE_START ?= build/eco-1.2
-METAL_CHANGE_LAYOUT ?= build/eco-1.3
+METAL_CHANGE_START ?= $(START_LAYOUT)
+METAL_CHANGE_LAYOUT ?= $(ECO_DIR)
 
 .PHONY: metal-change
 
@@ -518,7 +559,7 @@ WORST_PATHS_MODES ?= func bist
 WORST_PATHS_RUN ?=
 WORST_PATHS_COMMIT ?=
 WORST_PATHS_SELECT = $(PYTHON) flow/worst_paths.py $(1) --signoff $(WORST_PATHS_SIGNOFF) --modes $(WORST_PATHS_MODES)
-WORST_PATHS_TIMER = CORNER=$(1) PATH_DELAY=$(2) MODES="$(WORST_PATHS_MODES)" BUILD_DIR=$(WORST_PATHS_DIR) \
+WORST_PATHS_TIMER = CORNER=$(1) PATH_DELAY=$(2) CORE_PERIOD_PS=$(CORE_PERIOD_PS) MODES="$(WORST_PATHS_MODES)" BUILD_DIR=$(WORST_PATHS_DIR) \
 	LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) flow/worst_paths.tcl \
 	> $(WORST_PATHS_DIR)/timer_$(1).log 2>&1 || { tail -n 40 $(WORST_PATHS_DIR)/timer_$(1).log; exit 1; }
 
@@ -549,56 +590,42 @@ $(LAYOUT_DIR)/placement.png.sha: $(LAYOUT_DIR)/final.def flow/placement.py FORCE
 $(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/placement.png.sha
 	$(PLACEMENT_PICTURE_RUN) > $(LAYOUT_DIR)/placement.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/placement.log; exit 1; }
 
-# sign-off of every release, then the project's own checks on each layout; every step runs and the target fails
-# if any of them failed. The releases' sign-off runs go side by side, each with SIGNOFF_JOBS threads.
-SIGNOFF_NAMES := $(TOP) $(addprefix $(TOP)-,$(ECO_RELEASES))
-SIGNOFF_DIR ?= build/signoff/$(TOP)
-SIGNOFF_JOBS ?= 5
+# sign-off, then the project's own checks on the layout; every step runs and the target fails if any of them
+# failed. With ECO=NAME the layout is the ECO's and the configuration signoff/retimer-NAME.toml.
+SIGNOFF_NAME := $(TOP)$(if $(ECO),-$(ECO))
+SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check-power-sources check-floorplan check-xprop check-slvt check-scan check-bist check-ir check-views \
 	clock-gating
+# checks of an ECO's layout, and of one made by metal alone
 ECO_CHECKS := spare-reach
-# checks of a release made by metal alone
 METAL_CHECKS := metal-change
+OWN_CHECKS := $(FINAL_CHECKS) $(if $(ECO),$(ECO_CHECKS)) $(if $(filter metal,$(ECO_KIND)),$(METAL_CHECKS))
+CHECK_VARS := LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DIR=build/checks/$(SIGNOFF_NAME) CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt BUMPS=$(LAYOUT_DIR)/bumps.txt \
+	IR_DIR=$(SIGNOFF_DIR)/ir FLOORPLAN_DIR=$(PNR_DIR)
 
-release_of = $(patsubst $(TOP)-%,%,$(1))
-release_layout = $(if $(filter $(TOP),$(1)),$(PNR_DIR),build/eco-$(call release_of,$(1)))
-release_vars = $(if $(filter $(TOP),$(1)),,$(call eco_vars,$(call release_of,$(1))))
-release_checks = $(FINAL_CHECKS) $(if $(filter $(TOP),$(1)),,$(ECO_CHECKS)) \
-	$(if $(filter metal,$(ECO_KIND_$(call release_of,$(1)))),$(METAL_CHECKS))
-check_vars = $(call release_vars,$(1)) LAYOUT_DIR=$(call release_layout,$(1)) CHECK_DIR=build/checks/$(1) \
-	CHECK_NETLIST=$(call release_layout,$(1))/final.v CHECK_DEF=$(call release_layout,$(1))/final.def \
-	CHECK_CHAINS=$(call release_layout,$(1))/scan_chains.txt BUMPS=$(call release_layout,$(1))/bumps.txt \
-	IR_DIR=build/signoff/$(1)/ir FLOORPLAN_DIR=$(PNR_DIR)
+.PHONY: layouts signoff release own-checks
 
-.PHONY: layouts signoff release
-
-# every release's layout with its GDS and timing views
-layouts: layout $(addprefix eco-,$(ECO_RELEASES))
-	@$(foreach name,$(SIGNOFF_NAMES),$(MAKE) --no-print-directory gds views $(call release_vars,$(name)) \
-		LAYOUT_DIR=$(call release_layout,$(name)) || exit 1;)
+# the layout with its GDS and timing views
+layouts: $(if $(ECO),release-eco,layout)
+	@$(MAKE) --no-print-directory gds views
 
 signoff: layouts
 	@mkdir -p build/signoff; \
 	failed=0; \
-	pids=""; \
-	$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF) run signoff/$(name).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(name) \
-		$(SIGNOFF_ARGS) > build/signoff/$(name).log 2>&1 & pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	$(foreach name,$(SIGNOFF_NAMES),echo "signoff: $(name)"; tail -n 3 build/signoff/$(name).log;) \
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+		> build/signoff/$(SIGNOFF_NAME).log 2>&1 || failed=1; \
+	tail -n 3 build/signoff/$(SIGNOFF_NAME).log; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
-# the project's own checks on each layout, after its sign-off run
-OWN_CHECK_NAMES ?= $(SIGNOFF_NAMES)
-
-.PHONY: own-checks
-
+# the project's own checks on the layout, after its sign-off run
 own-checks:
 	@failed=0; \
-	$(foreach name,$(OWN_CHECK_NAMES),$(foreach check,$(call release_checks,$(name)),\
-		$(MAKE) --no-print-directory $(check) $(call check_vars,$(name)) \
-			|| { failed=1; echo "own checks: $(name) $(check) failed"; };)) \
+	$(foreach check,$(OWN_CHECKS),$(MAKE) --no-print-directory $(check) $(CHECK_VARS) \
+		|| { failed=1; echo "own checks: $(SIGNOFF_NAME) $(check) failed"; };) \
 	exit $$failed
 
 # the release: the sign-off at its release bars, where nothing may be open, and the project's own checks

@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+source [file join [file dirname [info script]] core_clock.tcl]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -20,5 +21,5 @@ source [file join [file dirname [info script]] interface.tcl]
 # launch, and the path is bounded to one core period without a hold check, as it is asynchronous.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/timing.tcl
 
-# Release 1.3 is a change of metal alone on the release 1.2 layout. Spare cells take the new logic and the
-# revision takes its other tie cells. No cell is added, removed, moved or resized, fill stays, and only the nets
-# whose pins change are routed again.
+# A change of metal alone on a signed-off layout. The ECO's connection changes, a Tcl file named by ECO_CHANGES,
+# move pins onto spare cells, tie cells and existing nets with the procedures below. No cell is added, removed,
+# moved or resized, fill stays, and only the nets whose pins change are routed again.
+set eco_changes [env_or ECO_CHANGES ""]
+if {$eco_changes eq "" || ![file isfile $eco_changes]} {
+  fail "no connection changes: ECO_CHANGES names '$eco_changes'"
+}
 read_design 0_start
 
 set block [ord::get_db_block]
@@ -59,8 +63,32 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# the free spare cell of a master pattern nearest to a point (in database units), whose input A still takes its
+# group's tie net
+proc nearest_free_spare {pattern x y} {
+  set found ""
+  set best 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]]} continue
+    lassign [centre_of $inst] cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set found $inst
+    }
+  }
+  if {$found eq ""} {
+    fail "no free spare cell of $pattern"
+  }
+  return $found
+}
+
 # A connection changes only with the cell's dont_touch lifted for the edit.
+set ::eco_reconnected {}
 proc reconnect {iterm net} {
+  lappend ::eco_reconnected $iterm
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -83,92 +111,11 @@ foreach net [$block getNets] {
 }
 puts "eco: start with [dict size $start_cells] cells, fill included"
 
-# foreground rule
-# The queued sets carry ignore_past_flags and phase bit 5 of the frame set combined. The frame register's bit
-# keeps its own hold path, and every other load of the bit moves to a spare NOR2 of the two registers' QN
-# outputs, which gives their AND.
-set ignore_register [find_inst {u_ingest.frame_config\[46\]$_DFFE_PP_}]
-set phase_register [find_inst {u_ingest.frame_config\[29\]$_DFFE_PP_}]
-set ignore_inverted [net_of [pin_of $ignore_register QN]]
-set phase_inverted [net_of [pin_of $phase_register QN]]
-
-# the inverter that restores the bit, and the loads of its output that lead away from the frame register
-set ignore_net ""
-foreach iterm [$ignore_inverted getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-    if {$ignore_net ne ""} {
-      fail "bit 46 of the frame set has two inverters"
-    }
-    set ignore_net [net_of [output_of $inst]]
-  }
+# the ECO's connection changes
+source $eco_changes
+if {![llength $::eco_reconnected]} {
+  fail "the connection changes in $eco_changes changed no pin"
 }
-if {$ignore_net eq ""} {
-  fail "bit 46 of the frame set has no inverter"
-}
-set register_d [net_of [pin_of $ignore_register D]]
-set moved_loads {}
-foreach iterm [$ignore_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set load [$iterm getInst]
-  if {[net_of [output_of $load]] eq $register_d} continue
-  lappend moved_loads $iterm
-}
-if {[llength $moved_loads] == 0} {
-  fail "bit 46 of the frame set reaches no queued set"
-}
-
-# the nearest free spare NOR2 to the registers and the loads
-set points [list [centre_of $ignore_register] [centre_of $phase_register]]
-foreach iterm $moved_loads {
-  lappend points [centre_of [$iterm getInst]]
-}
-set sum_x 0.0
-set sum_y 0.0
-foreach point $points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set target_x [expr {$sum_x / [llength $points]}]
-set target_y [expr {$sum_y / [llength $points]}]
-set gate ""
-set best 1e18
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match NOR2* [[$inst getMaster] getName]]} continue
-  if {![string match spare_*_low [[net_of [pin_of $inst A]] getName]]} continue
-  lassign [centre_of $inst] x y
-  set distance [expr {hypot($x - $target_x, $y - $target_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set gate $inst
-  }
-}
-if {$gate eq ""} {
-  fail "no free spare NOR2"
-}
-
-set tie_nets [list [net_of [pin_of $gate A]] [net_of [pin_of $gate B]]]
-set late_net [odb::dbNet_create $block eco_ignore_past_flags_late]
-reconnect [pin_of $gate A] $ignore_inverted
-reconnect [pin_of $gate B] $phase_inverted
-reconnect [pin_of $gate Y] $late_net
-foreach iterm $moved_loads {
-  reconnect $iterm $late_net
-}
-puts [format "eco: %s (%s) drives %d loads of %s, %.1f um from their centre" [$gate getName] \
-  [[$gate getMaster] getName] [llength $moved_loads] [$ignore_net getName] [um $best]]
-
-# revision 0x13
-# Bit 0 takes the high tie cell of its pair.
-set high [find_inst {u_ring.revision_bit\[0\].u_tie.u_high}]
-set low [find_inst {u_ring.revision_bit\[0\].u_tie.u_low}]
-set revision_net [net_of [pin_of $low L]]
-if {[[pin_of $high H] getNet] ne "NULL"} {
-  fail "revision bit 0 already takes its high tie cell"
-}
-reconnect [pin_of $low L] NULL
-reconnect [pin_of $high H] $revision_net
-puts "eco: revision bit 0 from [$high getName], net [$revision_net getName]"
 
 # what changed
 set added {}
@@ -251,21 +198,11 @@ puts $report "nets_changed [llength $changed]"
 foreach net $changed {
   puts $report "net [$net getName] [llength [net_pins $net]] pins"
 }
-foreach iterm [concat [list [pin_of $gate Y]] $moved_loads] {
+foreach iterm [lsort -unique $::eco_reconnected] {
+  set net [$iterm getNet]
   lassign [centre_of [$iterm getInst]] x y
-  puts $report [format "pin %s/%s at %.2f %.2f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [um $x] [um $y]]
+  puts $report [format "pin %s/%s at %.2f %.2f um on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [um $x] [um $y] [expr {$net eq "NULL" ? "no net" : [$net getName]}]]
 }
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $moved_loads {
-  lassign [centre_of [$iterm getInst]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-lassign [centre_of $gate] x y
-set offset [expr {hypot($sum_x / [llength $moved_loads] - $x, $sum_y / [llength $moved_loads] - $y)}]
-puts $report [format "spare %s %s %.1f um from its %d loads' centre" [$gate getName] [[$gate getMaster] getName] \
-  [um $offset] [llength $moved_loads]]
 close $report
 puts "eco: [llength $changed] nets routed again"

@@ -255,6 +255,17 @@ set columns [expr {int(ceil(double([$core dx]) / $step_x))}]
 set rows [expr {int(ceil(double([$core dy]) / $step_y))}]
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
+# A start that already holds spare cells keeps them and gets no more.
+set start_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr start_spares
+  }
+}
+if {$start_spares} {
+  set rows 0
+  puts "eco: the start holds $start_spares spare cells and gets no more"
+}
 set tie_master [$db findMaster $spare_tie]
 set spare_count 0
 set group 0

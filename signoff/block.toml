@@ -9,9 +9,12 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # modes
+# The core period of func and bist comes from CORE_PERIOD_PS, in ps, as in the flow (constraints/core_clock.tcl):
+# the design description's first clock.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
 
 [[mode]]
 name = "shift"
@@ -20,6 +23,7 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
 
 # ports in scan shift, where the specification gives no budget
 [[timing.port]]
