@@ -217,6 +217,10 @@ foreach port $constant_ports {
 # timing repair at both corners and in every mode
 set setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_swap_share > 0} {
+  swap_to_slvt $slvt_swap_share $slvt_swap_bar
+  repair_timing -setup -setup_margin $setup_margin
+}
 # Hold repair may use the kit's delay cells, which the dont-use list bars elsewhere; after the tree they cut the
 # hold cells by about a quarter.
 if {$cts_hold_margin ne ""} {

@@ -604,7 +604,16 @@ foreach {label value} [list \
   puts "$label $value"
 }
 close $summary
-if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
+set utilisation_missed [expr {abs($utilisation - $target_utilisation) > $utilisation_tolerance}]
+if {$utilisation_missed && !$utilisation_miss_stops} {
+  # a trial goes on and its record lists the miss; the floorplan check of a layout still fails it
+  puts [format "MISS: utilisation %.4f (%.1f um2 over an L of %.1f um2) is outside %.3f to %.3f" $utilisation \
+    $placed_area $l_area [expr {$target_utilisation - $utilisation_tolerance}] \
+    [expr {$target_utilisation + $utilisation_tolerance}]]
+  set summary [open $report_dir/floorplan.txt a]
+  puts $summary "utilisation_missed 1"
+  close $summary
+} elseif {$utilisation_missed} {
   fail [format "utilisation %.4f (%.1f um2 over an L of %.1f um2) is outside %.3f to %.3f; the L that meets\
     the target is %.1f um2, so the outline in the settings must be derived again" $utilisation $placed_area $l_area \
     [expr {$target_utilisation - $utilisation_tolerance}] [expr {$target_utilisation + $utilisation_tolerance}] \

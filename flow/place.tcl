@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
 read_design 2_pdn
 
 set block [ord::get_db_block]
@@ -28,6 +29,10 @@ repair_design
 
 # setup repair with ideal clocks; the clock tree stage repairs again on the real tree
 repair_timing -setup
+if {$slvt_swap_share > 0} {
+  swap_to_slvt $slvt_swap_share $slvt_swap_bar
+  repair_timing -setup
+}
 global_connect
 
 # legal placement

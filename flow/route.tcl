@@ -41,6 +41,10 @@ foreach port $constant_trees {
 }
 
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_swap_share > 0} {
+  swap_to_slvt $slvt_swap_share $slvt_swap_bar
+  repair_timing -setup -setup_margin $setup_margin
+}
 # hold repair may use the kit's delay cells, as after the tree
 unset_dont_use [hold_delay_cells]
 if {$route_hold_margin ne ""} {

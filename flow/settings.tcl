@@ -9,6 +9,8 @@ set target_utilisation 0.53
 # The outline is rounded to two rows and two sites, which moves the L by up to 0.4%, so the start of placement is
 # held to half a point of the target.
 set utilisation_tolerance 0.005
+# a start outside the tolerance stops the floorplan stage (1); a trial of another period records it and goes on
+set utilisation_miss_stops 1
 
 # floorplan: bank tier form by die height
 set south_tier_height 171.0
@@ -97,6 +99,14 @@ set tree_skew_on_purpose ""
 # clock tree: evening out of the built tree ahead of timing repair, as a limit on skew in ps (0: none); it
 # widened the spread (trials xB and zC)
 set tree_balance_skew 0
+
+# threshold voltage swap for speed
+# Cells whose output has less setup slack than the bar (ps) take SLVT in the placement, tree and routing stages
+# (after each setup repair, the routing stage's on global routes), while
+# SLVT cells stay within the share of the instances (0: no swap). Synthesis already mixes the threshold voltages,
+# so the layout leaves it off; a trial turns it on.
+set slvt_swap_share 0
+set slvt_swap_bar 20
 
 # routing
 set signal_layers M2-M7

@@ -374,3 +374,62 @@ proc swap_threshold_voltage {setup_margin hold_margin} {
     [worst_of_corner ss max] [worst_of_corner ff min]]
   report_power_leakage after
 }
+
+# Threshold voltage swap for speed: logic cells and flip-flops in RVT or LVT whose output has less setup slack
+# than the bar take the SLVT cell of the same name, least slack first, while SLVT cells stay within the share of
+# the instances that the cap gives. Slack is taken again after each round, since a swap speeds its neighbours'
+# paths too. Clock tree cells, clock gates, dont-touch cells, tie cells and the kit's delay cells stay.
+proc swap_to_slvt {share bar {rounds 4}} {
+  set block [ord::get_db_block]
+  report_power_leakage "before the SLVT swap"
+  set total [llength [$block getInsts]]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set slvt 0
+    set candidates {}
+    foreach inst [get_cells *] {
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} continue
+      if {$vt eq "SL"} {
+        incr slvt
+        continue
+      }
+      if {[regexp {^(FILLER|DECAP|TAPCELL|TIE|HB|ICG)} $base]} continue
+      set name [get_full_name $inst]
+      if {[string match clkbuf_* $name] || [string match macro_clock_buffer_* $name]
+          || [get_property $inst is_clock_gate]} continue
+      set odb_inst [$block findInst $name]
+      if {$odb_inst ne "NULL" && [$odb_inst isDoNotTouch]} continue
+      set target [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$target eq ""} continue
+      set worst 1e9
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+      if {$worst >= $bar} continue
+      lappend candidates [list $worst $name ${base}_ASAP7_75t_SL]
+    }
+    set room [expr {int(floor($share * $total)) - $slvt}]
+    set candidates [lsort -real -increasing -index 0 $candidates]
+    puts [format "slvt swap round %d: %d of %d instances in SLVT, room for %d; %d cells under %.1f ps" $round $slvt \
+      $total $room [llength $candidates] $bar]
+    if {$room <= 0 || ![llength $candidates]} break
+    foreach entry [lrange $candidates 0 [expr {$room - 1}]] {
+      lassign $entry - name target
+      replace_cell [get_cells $name] $target
+      incr swapped
+    }
+  }
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "slvt swap: %d cells swapped; SLVT %d of %d instances (%.2f%%)" $swapped $slvt $total \
+    [expr {100.0 * $slvt / $total}]]
+  report_power_leakage "after the SLVT swap"
+}
