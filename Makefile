@@ -137,25 +137,25 @@ $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 	@test -s $@ || { echo "$@ was not written by the placement stage"; exit 1; }
 
 # A trial is judged on the tree stage's placement estimates and on the routing stage's repaired global routes:
-# the routing stage stops after global routing (STOP_AFTER) and writes 5_global_route.odb. make trial-report
-# TRIAL=833 times both (flow/trial_paths.tcl), and make trial-record writes their tables by path class
-# (flow/trial_classes.py).
+# the routing stage stops after global routing (STOP_AFTER), writes 5_global_route.odb and its reports on those
+# routes (flow/trial_reports.tcl). make trial-report TRIAL=833 adds those of the tree stage
+# (flow/trial_paths.tcl), and make trial-record writes their tables by path class (flow/trial_classes.py).
 TRIAL_REPORTS = $(PNR_DIR)/trial
 
-$(PNR_DIR)/5_global_route.sha: $(PNR_DIR)/4_cts.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/route.tcl $(BACK_END) FORCE
-	$(call stamp,STOP_AFTER=global_route $(PNR_ENV) $(PNR))
+$(PNR_DIR)/5_global_route.sha: $(PNR_DIR)/4_cts.odb $(CONSTRAINTS) $(FLOW_SETUP) flow/route.tcl flow/trial_reports.tcl \
+		$(BACK_END) FORCE
+	$(call stamp,STOP_AFTER=global_route TRIAL_REPORTS=$(TRIAL_REPORTS) $(PNR_ENV) $(PNR))
 
 $(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.sha
-	STOP_AFTER=global_route $(PNR_ENV) $(PNR) flow/route.tcl > $(PNR_DIR)/5_global_route.log 2>&1 \
-		|| { tail -n 40 $(PNR_DIR)/5_global_route.log; exit 1; }
+	STOP_AFTER=global_route TRIAL_REPORTS=$(TRIAL_REPORTS) $(PNR_ENV) $(PNR) flow/route.tcl \
+		> $(PNR_DIR)/5_global_route.log 2>&1 || { tail -n 40 $(PNR_DIR)/5_global_route.log; exit 1; }
 
 .PHONY: trial-report trial-record
 
-trial-report: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_global_route.odb
+trial-report: $(PNR_DIR)/5_global_route.odb
 	@test -n "$(TRIAL)" || { echo "trial-report: give TRIAL, the core period in ps"; exit 1; }
-	$(foreach stage,4_cts 5_global_route,TRIAL_STAGE=$(stage) $(PNR_ENV) TRIAL_REPORTS=$(TRIAL_REPORTS) \
-		$(PNR) flow/trial_paths.tcl > $(PNR_DIR)/trial_$(stage).log 2>&1 \
-		|| { tail -n 40 $(PNR_DIR)/trial_$(stage).log; exit 1; };)
+	$(PNR_ENV) TRIAL_REPORTS=$(TRIAL_REPORTS) $(PNR) flow/trial_paths.tcl > $(PNR_DIR)/trial_4_cts.log 2>&1 \
+		|| { tail -n 40 $(PNR_DIR)/trial_4_cts.log; exit 1; }
 
 # the record of trials whose reports are built: TRIAL_RECORD_RUNS lists FOLDER:LABEL, and the record names the
 # commit of the flow and sources

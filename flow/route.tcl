@@ -78,6 +78,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 if {[env_or STOP_AFTER ""] eq "global_route"} {
   write_db $build_dir/5_global_route.odb
   puts "route: stopped after global routing (STOP_AFTER)"
+  # a trial's reports on these repaired global routes
+  if {[env_or TRIAL_REPORTS ""] ne ""} {
+    source $flow_dir/trial_reports.tcl
+    set setup_bar [env_or TRIAL_SETUP_BAR 20]
+    set trial_dir $::env(TRIAL_REPORTS)/global_route
+    file delete -force $trial_dir
+    file mkdir $trial_dir
+    trial_reports $trial_dir
+    trial_hold_cells $trial_dir
+    puts "trial reports in $trial_dir"
+  }
   exit
 }
 

@@ -218,6 +218,55 @@ def port_table(cells):
                                                            sorted(ports.items())])
 
 
+def setup_time(block):
+    for item in block["items"]:
+        if item["kind"] == "event" and item["text"] == "library setup time":
+            return -item["numbers"][0]
+    return None
+
+
+def uncertainty(block):
+    for item in block["items"]:
+        if item["kind"] == "event" and item["text"] == "clock uncertainty":
+            return -item["numbers"][0]
+    return None
+
+
+# The data budget of an end: the period less the setup uncertainty, the end's own setup time and the margin,
+# with the start and end clock arrivals equal.
+def budget_paragraph(ends, period, bar):
+    kinds = {"SRAM pins": [], "flip-flops": []}
+    margins = set()
+    for block in ends.values():
+        setup = setup_time(block)
+        if setup is None:
+            continue
+        margins.add(uncertainty(block))
+        name = instance_of(block["end_pin"])
+        if MACRO.search(name):
+            kinds["SRAM pins"].append(setup)
+        elif not CLOCK_GATE_CELL.match(end_cell(block)):
+            kinds["flip-flops"].append(setup)
+    if not margins:
+        return []
+    if len(margins) != 1 or None in margins:
+        raise Failure(f"clock uncertainty of the setup ends is {sorted(margins, key=str)}, not one value")
+    held = margins.pop()
+    parts = []
+    for kind, values in kinds.items():
+        if not values:
+            continue
+        values.sort()
+        median = values[len(values) // 2]
+        parts.append(f"{kind}: setup {values[0]:.1f} to {values[-1]:.1f} ps (median {median:.1f}), so a budget of "
+                     f"{period - held - median - bar:.0f} ps of data from the start's clock pin")
+    if not parts:
+        return []
+    return paragraph(f"Budgets from the ends above: period {period:.0f} ps less {held:.0f} ps of uncertainty, the "
+                     f"end's setup time in the sign-off's libraries and the +{bar:.0f} ps margin, with equal clock "
+                     f"arrivals at start and end. " + "; ".join(parts) + ".")
+
+
 def stage_section(folder, stage, bar):
     facts = read_summary(folder / "summary.txt")
     out = []
@@ -236,6 +285,7 @@ def stage_section(folder, stage, bar):
         f"{facts['leakage_uw']['SL']:.1f}). Hold at FF before repair: "
         + ", ".join(f"``{scene.split('_')[0]}`` {facts['worst_hold'][scene]:+.1f} ps" for scene in HOLD_SCENES)
         + ".")
+    out += budget_paragraph(ends, facts["period"], bar)
     header = ["Class (start to end)", f"Ends under +{bar:.0f} ps", "Ends under 0 ps", "Worst slack (ps)",
               "Worst path (register groups)", "Logic cells", "Inverters", "Buffers", "Data delay (ps)",
               "Wire share"]
