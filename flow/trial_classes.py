@@ -18,9 +18,9 @@ STAGES = {
 }
 MACRO = re.compile(r"\.u_sram\.u_macro$")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
-# cycle 3 of a lookup: a bank's read registers through the six-bank choice to a lane's two return ports, and the
-# accept back to the bank
-CYCLE3_START = re.compile(r"^bank\[\d\]\.u_bank\.output_")
+# cycle 3 of a lookup: a bank's read registers and the return choice's state through the six-bank choice to a
+# lane's two return ports, and the accept back to the bank
+CYCLE3_START = re.compile(r"^(bank\[\d\]\.u_bank\.output_|u_crossbar\.)")
 CYCLE3_END = re.compile(r"^(lane\[\d\]\.u_lane\.return_|bank\[\d\]\.u_bank\.output_|u_crossbar\.)")
 
 
@@ -294,12 +294,14 @@ def stage_section(folder, stage, bar):
     else:
         out += paragraph(f"No endpoint is under +{bar:.0f} ps.")
     if cycle3:
-        out += paragraph("Cycle 3 of the lookup, the banks' read registers to the lanes' return ports, the "
-                         "crossbar and the banks' own read registers (these ends are also in the rows above):")
+        out += paragraph("Cycle 3 of the lookup, from the banks' read registers and the return choice's state to "
+                         "the lanes' return ports, the return choice and the banks' own read registers (these ends "
+                         "are also in the rows above):")
         out += table(header, [row("cycle 3", cycle3)])
     else:
-        out += paragraph(f"Cycle 3 of the lookup, the banks' read registers to the lanes' return ports, the "
-                         f"crossbar and the banks' own read registers, has no endpoint under +{bar:.0f} ps.")
+        out += paragraph(f"Cycle 3 of the lookup, from the banks' read registers and the return choice's state "
+                         f"to the lanes' return ports, the return choice and the banks' own read registers, has no "
+                         f"endpoint under +{bar:.0f} ps.")
     out += paragraph("Clock arrival (ps) at the lanes' request registers and the banks' macro clock pins, "
                      "and the largest difference between a request register and a bank:")
     out += table(["Corner", "Request registers", "Bank clock pins", "Spread"], spread_rows(facts))
@@ -366,7 +368,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trial", action="append", required=True, help="FOLDER:LABEL of a trial's reports")
     parser.add_argument("--bar", type=float, default=20.0, help="setup margin in ps")
-    parser.add_argument("--title", default="Trial at another core period, by path class")
+    parser.add_argument("--title", default="Trials at another core period, by path class")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
