@@ -388,6 +388,33 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 
      - 0
      - 
+   * - ``trial-833``
+     - 60e0788 (``make trial-report TRIAL=833``, the tree at 0.833 ns)
+     - global route, repaired (``STOP_AFTER``)
+     - -62.5
+     - -1,067
+     - FF -12.0
+     - 0 (into the reserve only)
+     - 
+     - 
+   * - ``trial-833-slvt``
+     - 60e0788 (``TRIAL_NAME=slvt``, swap to SLVT by slack)
+     - global route, repaired
+     - -67.8
+     - -433
+     - FF -12.0
+     - 0 (into the reserve only)
+     - 
+     - 
+   * - ``trial-943``
+     - 60e0788 (``make trial-report TRIAL=943``, the tree at 0.943 ns)
+     - global route, repaired
+     - -78.7
+     - -1,642
+     - FF -58.7
+     - 0 (into the reserve only)
+     - 
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. From ``eco-4`` on the finishing stage takes the
@@ -401,5 +428,6 @@ and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``c
 ``eco-4``, ``start-2``, ``eco-5``), ``eco_metal.rst`` (``metal-1``, ``eco13-1``), ``hold_difference.rst`` (``hold-1`` to ``hold-9``), ``lane_areas.rst`` (``lanes-none`` to
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
-``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``.
+``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst`` and ``trial_classes.rst``
+(``trial-833``, ``trial-833-slvt``, ``trial-943``; hold there is before any hold repair).
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.
