@@ -9,7 +9,9 @@ because the change alters what the check expected. Release 1.3 (the phase condit
 0x13) changed three more, F5 to F7, and a reading of the reset rules found that the Interface document did not
 say what the core's set is after a ring reset and then a core reset (E1). Each row gives the failing case against the plan as first
 written, the fix now in the Specification or the Interface document, and the test or run that covers it. Test
-names are the testbench's runs (``+test=NAME``) unless marked otherwise.
+names are the testbench's runs (``+test=NAME``) unless marked otherwise. The plan of release 2.0's speed grade
+was reviewed once before its work began; its findings, G1 to G5 in that review's numbering, stand as V1 to V5 in
+a table of their own at the end, apart from the clock gating's G1 to G4.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +214,61 @@ names are the testbench's runs (``+test=NAME``) unless marked otherwise.
        reset values, so the set that the core held before is lost.
      - The Interface document, section Resets, states it. The RTL already did so.
      - ``ring_reset`` with its follow-on ``reset_sequence``
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 runs the core clock at 1.2 GHz (0.833 ns) at SS with release 1.3's function and cycles: four cycles
+a lookup, at most 16 from issue to score, 36 a lane a block, four lanes. Its plan takes the speed from RTL
+changes by path class and from SLVT cells by slack, in the same layout and margins. The review of that plan
+found these rows; the trial at 0.833 ns (``runs/trial_833.rst``) is the first run that covers them, and the
+grade's own runs cover them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - The work list named only the four classes that were worst at 0.943 ns, and cycle 3 of the lookup (a
+       bank's read registers through the six-bank choice to a lane's two return ports, and the accept back to
+       the bank) had no row. The period falls by 110 ps, so every path under +130 ps at 0.943 ns misses the
+       margin, and cycle 3 cannot take a stage without breaking the bound of 16 cycles.
+     - The work list is every endpoint under +20 ps at 0.833 ns, by class (start unit to end unit, SRAM pins
+       apart), with a row of its own for cycle 3 whether it passes or not.
+     - the trial's tables (``runs/trial_classes.rst``), and the same tables after the RTL changes
+   * - V2
+     - medium
+     - The first budgets, 770 ps of data to a flip-flop and 730 ps to an SRAM pin, left 0 ps of margin, not
+       +20 ps. A far lane and its bank on different branches of the tree can differ by the 50 ps of spread
+       allowed at SS.
+     - Budgets of 750 ps and 710 ps, replaced by the sign-off's own SRAM setup and derates once measured; the
+       clock spread between the lanes' request registers and the banks' clock pins held to 20 ps, or the budget
+       of those paths 30 ps less.
+     - the trial's spread table and budgets (``runs/trial_833.rst``)
+   * - V3
+     - medium
+     - Nothing holds the grade's clock. The locked limits give 0.943 ns as the longest core period, so a grade
+       moved back to 0.86 ns would still pass them.
+     - The grade's own sign-off configuration holds goals: ``period_ns`` at most 0.833, setup at SS at least
+       +20 ps and hold at FF at least +10 ps.
+     - the grade's ``goals`` (its sign-off configuration, with the RTL changes)
+   * - V4
+     - medium
+     - The outline and its die area stay, and the floorplan check's bar of 53% at the start of placement
+       stays, so the cells that the grade adds must be paid for in synthesis.
+     - A miss is listed with its figure and the check is never loosened. The trial at 0.833 ns starts at
+       53.52% against the bar's 52.5% to 53.5%, and records that miss.
+     - the floorplan check in CI (``make check-floorplan``), the trial's floorplan record
+   * - V5
+     - medium
+     - The lock will hold a bench pending list of ``*``, which would let any bench row fail unseen.
+     - The project's own ``tb/pending`` names only rows that fail, each with its figure, never ``*``, and the
+       bench stays blocking in CI. No bench row fails today, so the project has no ``tb/pending``.
+     - CI's bench (``make bench``)
+

@@ -7,8 +7,13 @@ estimator feeds the west edge, and the register ring, the clock, the resets and 
 south edge. The block has no level below it. Its function, ports and registers are given in the Interface
 document, and its structure, clocks and floorplan in the Specification.
 
+The tree now holds the sources of release 2.0: release 1.3's function with ``REVISION`` at 0x20, for a faster
+speed grade whose RTL changes, layout and sign-off are still to come. Release 2.0 has no layout yet, so this
+document keeps release 1.3's figures until it has its own. Release 1.3 builds from commit c1104b4 (``make
+eco-1.3`` there, after ``make layout`` and ``make eco-1.2``).
+
 Every figure below comes from run ``signoff-13``, the full sign-off of the release 1.3 layout ``eco13-1`` with
-the configuration ``signoff/retimer-1.3.toml`` at commit f544e2d, from run ``own-checks-1`` of the project's
+the configuration ``signoff/retimer-1.3.toml`` of commit f544e2d, from run ``own-checks-1`` of the project's
 own checks (views check, bump currents, IR maps, scan chains, BIST, clock gating, spare reach and metal change)
 at commit bba8317, or from the files of that layout, unless its table names another run. Where a figure is said
 to be unchanged from release 1.2, it was read from these runs and found equal to the figure of ``signoff-11`` or
@@ -75,18 +80,18 @@ removed two gates whose logic the new gates took over. For the chip, release 1.3
 Hand-off views
 --------------
 
-``make layouts`` builds the layouts of the three releases from the checkout, each with its GDS and timing views.
+At commit c1104b4, ``make layouts`` builds the layouts of releases 1.1 to 1.3, each with its GDS and timing views.
 ``make layout`` builds the release 1.1 layout in ``build/pnr`` and checks it against the hash of ``route-16``.
 ``make eco-1.2`` patches that layout into release 1.2 in ``build/eco-1.2`` and checks it against the hash of
 ``eco-4``. ``make eco-1.3`` synthesizes the sources of release 1.3, to which the sign-off holds the layout, runs
-the metal-only stage (``flow/eco_metal.tcl``) on the release 1.2 layout in ``build/eco-1.3`` and checks the result
-against the hash of ``eco13-1`` in ``flow/layout_1.3.sha256``. The finishing stage writes the DEF, netlist,
-abstract, constraints and parasitics of each layout, the ``gds`` target merges the cells' layouts into the DEF, and
-the ``views`` target writes one timing view for each corner, each in a session with only that corner loaded. The
-hand-off views of release 1.3 are in ``build/eco-1.3/``. The pin order and the bump list are those that the
-floorplan and power grid stages of ``route-16`` wrote, and each ECO stage copies them unchanged from its start.
-``make check-views VIEWS_DIR=build/eco-1.3`` then holds the abstract, the timing views and the pin order to the
-netlist and the constraints (see Views check).
+the metal-only stage on the release 1.2 layout in ``build/eco-1.3`` and checks the result against the hash of
+``eco13-1``. The finishing stage writes the DEF, netlist, abstract, constraints and parasitics of each layout, the
+``gds`` target merges the cells' layouts into the DEF, and the ``views`` target writes one timing view for each
+corner, each in a session with only that corner loaded. The hand-off views of release 1.3 are in
+``build/eco-1.3/`` of that build. The pin order and the bump list are those that the floorplan and power grid
+stages of ``route-16`` wrote, and each ECO stage copies them unchanged from its start. ``make check-views
+VIEWS_DIR=build/eco-1.3`` then holds the abstract, the timing views and the pin order to the netlist and the
+constraints (see Views check).
 
 The views below are those of the final layout, written by the metal-only, finishing and views stages of
 ``eco13-1``.
@@ -288,7 +293,7 @@ under the pad as a supply pin. The supply is 0.7 V (0.63 V at SS).
 
 The currents below are the static currents that leave each pad in the sign-off's IR analysis at the workload's
 power. ``make bump-currents`` (``checks/bump_currents.py``) reads the branch currents of the analysis from the
-sign-off folder (``BUMP_SIGNOFF``, ``build/signoff/retimer-1.3`` for release 1.3), assigns each feed point of
+sign-off folder (``BUMP_SIGNOFF``, ``build/signoff/retimer-1.3`` for release 1.3 at commit c1104b4), assigns each feed point of
 ``signoff/power_sources.toml`` to the bump whose strap under the pad holds it, and adds the currents of the grid
 branches that leave the fed nodes. The bumps are numbered as in the power grid stage's bump list. It fails on a
 line that it cannot read, on a feed point of no bump and on a rail whose bumps do not carry the analysis' power
@@ -743,8 +748,8 @@ A later revision moves the net of a bit from one cell of its pair to the other. 
 (``flow/eco_metal.tcl``) makes this change along with the rest of a change of metal alone. In release 1.3 it
 moves bit 0 to ``u_ring.revision_bit[0].u_tie.u_high`` and leaves ``u_ring.revision_bit[0].u_tie.u_low`` open.
 
-``make metal-change`` (``checks/metal_change.py``) compares a metal-only layout with its start, by default
-``build/eco-1.3`` with ``build/eco-1.2``. It fails when a cell, its master or its place, or the supply wiring
+``make metal-change`` (``checks/metal_change.py``) compares a metal-only layout with its start (at commit c1104b4,
+``build/eco-1.3`` with ``build/eco-1.2``; on the tree, an ECO's folder with its start). It fails when a cell, its master or its place, or the supply wiring
 differs, and when no net differs, and it fails on the moved cell in ``tests/cases/metal_change_moved``. Every
 net whose wiring differs is listed with the layers on which it differs. For ``eco13-1`` against ``eco-4``, in
 ``own-checks-1``, every cell, place, fill cell and supply wire stayed the same, and six nets changed::
@@ -987,7 +992,7 @@ Open items
 ``signoff-13`` does not sign release 1.3 off. It ends in ``SIGNOFF OPEN`` with 28 checks passed, none failed
 and one, ``goals``, open. The 28 are the checks that passed for release 1.2 but ``goals``. Its goals
 ``cells_added`` and ``cells_removed`` read 1 each, where at most 0 is allowed, and stand as ``tool:`` rows in
-``signoff/pending``. The sign-off's ``frozen`` check counts a cell only where the netlist that it writes gives
+``signoff/pending`` of commit c1104b4 (they left the tree's list with the release's configuration). The sign-off's ``frozen`` check counts a cell only where the netlist that it writes gives
 the cell a connected pin. The high tie cell of revision bit 0 (``u_ring.revision_bit[0].u_tie.u_high``), open in
 release 1.2, drives the bit in release 1.3 and so counts as added. Its low cell, which drove the bit and is now
 open, counts as removed. The same check's ``base_layers`` item finds the same cells in the same places. ``make

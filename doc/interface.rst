@@ -463,8 +463,9 @@ addresses read as zero.
    * - 0x14
      - ``REVISION``
      - read
-     - 0x13
-     - revision of the block (release 1.2), 0x13 for release 1.3
+     - 0x20
+     - revision of the block (release 1.2): 0x12 in release 1.2, 0x13 in release 1.3, 0x20 in the sources of
+       release 2.0
 
 Registers 0x02 to 0x09 are shadows. Writing ``commit`` copies them into the committed set and sends that set
 to the core. The core adopts it at the next start of frame, so the frame in progress keeps its set and a
@@ -472,7 +473,8 @@ multi-byte value never arrives torn. A commit written while the previous set is 
 out when the core has acknowledged that set. A commit of a set with ``W + 2M > 256`` or ``H = 0`` is refused:
 nothing is sent and ``BIST_FAIL_HIGH`` bit 7 is set until the next accepted commit.
 
-``REVISION`` reads 0x13 in release 1.3 (0x12 in release 1.2), and ``ID`` stays 0x5A. Each bit of ``REVISION`` is taken from one of a
+``REVISION`` reads 0x20 in the sources of release 2.0, which keep release 1.3's function (0x13 in release 1.3,
+0x12 in release 1.2), and ``ID`` stays 0x5A. Each bit of ``REVISION`` is taken from one of a
 pair of tie cells, one high and one low, placed side by side, so that a later revision can be set by a change
 of metal and vias alone.
 

@@ -43,30 +43,54 @@ Summary
      - a metal-only ECO on ``eco-4``
      - ``signoff-13``
      - not yet signed off
+   * - 2.0
+     - the tree, between releases
+     - none yet
+     - release 1.3's function with ``REVISION`` 0x20, for a core clock of 0.833 ns
+     - none yet
+     - in preparation
 
 Building the releases
 ---------------------
 
-Release 1.0 builds from commit 2ba316b with ``make`` and gives the layout of run ``route-15`` byte for byte.
-Release 1.1 builds from commit 34ea0bd and gives ``route-16``. The fresh clone of ``signoff-10`` rebuilt it so,
-and ``make start`` of release 1.2 checked it by its hash.
+Each release builds from its own commit. The table gives the commit to check out and the make target to run;
+none of them needs the repository's history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - make target
+     - Gives
+   * - 1.0
+     - 2ba316b
+     - ``make signoff`` (``make release`` for the release bars)
+     - ``route-15`` byte for byte, and its sign-off
+   * - 1.1
+     - 34ea0bd
+     - ``make signoff``
+     - ``route-16`` byte for byte (``signoff-10``), and its sign-off
+   * - 1.2
+     - c1104b4
+     - ``make eco-1.2``, after ``make layout`` (``make signoff`` signs off all three)
+     - ``eco-4`` byte for byte, checked against ``flow/layout_1.2.sha256`` of that commit (``release-5``)
+   * - 1.3
+     - c1104b4
+     - ``make eco-1.3``, after ``make eco-1.2``
+     - ``eco13-1`` byte for byte, checked against ``flow/layout_1.3.sha256`` (``release-5``)
 
 Release 1.2 was first made at commit 35e5ffe. Its ``make`` built the release 1.1 layout from 34ea0bd and patched
-it, so it needed the repository's history. The commits after 35e5ffe, up to a91f83b, changed only the README and
-the wording of the ECO record (``runs/eco.rst``).
+it, so it needed the repository's history. From commit 1f3012c to c1104b4 the tree held release 1.1 in
+``rtl/``, ``tb/`` and ``design.json``, and each later release as a folder of patches under ``eco/``: ``make
+layout`` built the release 1.1 layout in ``build/pnr`` and checked its final DEF against the hash of ``route-16``,
+``make eco-1.2`` applied the patches of ``eco/1.2`` to a copy of the sources in ``build/eco-1.2/src``,
+synthesized it and ran the functional patch stage and the finishing stage, and ``make eco-1.3`` applied the
+patches of ``eco/1.2`` and ``eco/1.3`` and ran the metal-only stage on the release 1.2 layout. ``RELEASE=1.2``
+or ``RELEASE=1.3`` pointed a target of one layout at that ECO's copy.
 
-From commit 1f3012c the tree itself holds release 1.1 in ``rtl/``, ``tb/`` and ``design.json``, and each
-later release as a folder of patches under ``eco/``. ``make layout`` builds the release 1.1 layout in
-``build/pnr`` and checks its final DEF against ``flow/start_layout.sha256``, the hash of ``route-16``. ``make
-eco-1.2`` applies the patches of ``eco/1.2`` to a copy of the sources in ``build/eco-1.2/src``, synthesizes the
-copy and runs the functional patch stage and the finishing stage on the release 1.1 layout. It then checks the
-final DEF against ``flow/layout_1.2.sha256``, so it fails unless it gives ``eco-4`` byte for byte. ``make
-eco-1.3`` applies the patches of ``eco/1.2`` and ``eco/1.3`` in ``build/eco-1.3/src`` and runs the metal-only
-stage on the release 1.2 layout. No target needs the repository's history any more.
-
-The table gives the targets of the ECO form and what each writes. A target works on the release 1.1 layout in
-``build/pnr``, or with ``RELEASE=1.2`` or ``RELEASE=1.3`` on that ECO's copy, synthesis and layout (for example
-``make picture RELEASE=1.3``).
+After c1104b4 the tree holds one design, the sources of release 2.0: release 1.3's function with ``REVISION``
+at 0x20. ``eco/``, the configurations and layout hashes of releases 1.2 and 1.3 left it. The targets of the tree:
 
 .. list-table::
    :header-rows: 1
@@ -74,50 +98,61 @@ The table gives the targets of the ECO form and what each writes. A target works
    * - Target
      - Result
    * - ``make synth``
-     - ``build/synth/retimer.v``, or ``build/eco-RELEASE/synth/retimer.v`` for an ECO's copy
+     - ``build/synth/retimer.v``, or ``build/eco-NAME/synth/retimer.v`` for an ECO's copy
    * - ``make floorplan pdn place``
      - ``build/pnr/1_floorplan.odb``, ``2_pdn.odb``, ``3_place.odb`` and ``3_place.def``, the placement of the
        tree's design, which CI runs
-   * - ``make cts route eco``
-     - ``build/pnr/4_cts.odb``, ``5_route.odb`` and ``6_eco.odb``. At commit 35e5ffe this was a layout from
-       scratch, which ``make finish LAYOUT_DIR=build/pnr`` finished.
-   * - ``make layout``
-     - ``build/pnr/final.odb`` and the final files of release 1.1, checked against the hash of ``route-16``
-   * - ``make eco-1.2``, ``make eco-1.3``
-     - ``build/eco-1.2`` and ``build/eco-1.3`` with the final files of each release
-   * - ``make layouts``
-     - every layout with its GDS and timing views
-   * - ``make gds views picture``
-     - the hand-off views of the layout and its ``final.png``
-   * - ``make placement-picture``
-     - ``placement.png`` of the layout, drawn by ``flow/placement.py`` with the cells coloured by unit
-   * - ``make check-*``, ``make clock-gating``
-     - the project's own checks, written to ``build/checks``, and in ``make signoff`` to
-       ``build/checks/NAME`` for each configuration
-   * - ``make spare-reach``
-     - ``build/checks/spare_reach.txt``, the largest distance from a row site to a spare cell of each kind
-   * - ``make metal-change``
-     - ``build/checks/metal_change.txt``, the release 1.3 layout against the release 1.2 layout
+   * - ``make cts route eco``, ``make layout``
+     - ``build/pnr/4_cts.odb``, ``5_route.odb``, ``6_eco.odb`` and the final files of the tree's layout (no hash:
+       the tree has no signed-off layout yet)
+   * - ``make TRIAL=PERIOD ...``, ``make trial-report``, ``make trial-record``
+     - a trial of the tree at another core period in ``build/trial-PERIOD`` (``TRIAL_NAME=slvt`` for the swap to
+       SLVT by slack), its reports on the tree stage and the repaired global routes, and their record by path
+       class (``runs/trial_classes.rst``)
+   * - ``make release-eco ECO=NAME``
+     - a later release as an ECO on a signed-off layout: the patches of ``eco/NAME`` on a copy of the sources,
+       its synthesis and the ECO stage of ``ECO_KIND`` (``patch`` or ``metal``, whose connection changes are the
+       Tcl file ``ECO_CHANGES``) on ``ECO_START``, checked against ``flow/layout_NAME.sha256`` where it exists
+   * - ``make layouts``, ``make signoff``, ``make release``
+     - the layout with its GDS and timing views, its sign-off (``signoff/retimer.toml``, or
+       ``signoff/retimer-NAME.toml`` with ``ECO=NAME``) and the project's own checks
+   * - ``make gds views picture``, ``make placement-picture``
+     - the hand-off views of the layout, its ``final.png`` and ``placement.png``
+   * - ``make check-*``, ``make clock-gating``, ``make spare-reach``, ``make metal-change``
+     - the project's own checks, written to ``build/checks``
    * - ``make x-sites``
      - ``build/x_sites/x_sites.txt``, every place where the RTL can give x and the proof that none reaches a
        register, macro pin or output (``runs/equivalence_x.rst``)
-   * - ``make signoff``, ``make release``
-     - the sign-off of every release and the project's own checks on each layout
-   * - ``make power-sources``
-     - ``signoff/power_sources.toml`` from the power grid's bump list
-   * - ``make drc-windows``
-     - ``build/checks/drc_windows.txt``, the DRC windows judged by the sign-off's runs
-   * - ``make bump-currents``
-     - ``build/checks/bump_currents.rst``, the current of each bump in the sign-off's IR run, after ``make
-       signoff``
-   * - ``make worst-paths WORST_PATHS_RUN=... WORST_PATHS_COMMIT=...``
-     - ``runs/worst_paths.rst``, the worst setup and hold paths of the final layout by unit, depth and wire
-       share, after ``make signoff``
+   * - ``make power-sources``, ``make drc-windows``, ``make bump-currents``, ``make worst-paths``
+     - the feed points from the grid's bump list, the DRC windows judged, the bump currents and the worst paths,
+       after ``make signoff``
+
+Release 2.0 (in preparation)
+----------------------------
+
+Release 2.0 is a faster speed grade of the block: the core clock at 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C, hold
+at FF, with the same 28 ps and 8 ps of uncertainty. Its function and register map are release 1.3's and
+``REVISION`` reads 0x20. Ring and shift clocks, modes, port delays in ns, outline, pin edges, layers, bumps, the
+IR limit and the SLVT cap are unchanged, and so are the cycles: four a lookup, at most 16 from issue to score, 36
+a lane a block, four lanes.
+
+The tree holds its sources: the content that the patches of releases 1.2 and 1.3 gave, with ``REVISION`` at
+0x20, and a testbench that takes the expected revision from the bench defines of ``design.json``. The testbench
+differs from release 1.3's in that line alone. The RTL changes for speed, the layout and the sign-off are still to
+come; until then the tree's layout is built at 0.943 ns, which CI runs through placement. The core period is one
+flow variable, ``CORE_PERIOD_PS``.
+
+The trial of the unchanged RTL at 0.833 ns (``runs/trial_833.rst``, with every class's tables in
+``runs/trial_classes.rst``) read -62.5 ps on the routing stage's repaired global routes, 173 endpoints under +20
+ps, and -67.8 ps with 34 endpoints under +20 ps after the swap to SLVT by slack, which added 46.6 uW of leakage at
+SS. The requests from the lanes to the banks' macros, in-flight registers and clock gates bind; cycle 3 of the
+lookup passes. The same measure at 0.943 ns reads -78.7 ps, so these figures rank the classes rather than give the
+routed miss. The start of placement at 0.833 ns fills 53.52% of the L, over the floorplan's bar.
 
 Release 1.3
 -----------
 
-Release 1.3 is commit c1104b4, the last commit that changes a source, a script or a configuration; the commits after it change only documents and run records. It is a metal-only ECO on the release 1.2 layout ``eco-4`` and gives the
+Release 1.3 is commit c1104b4, its last commit that changes a source, a script or a configuration; the commits after it up to 5b2cd74 change only documents and run records. It is a metal-only ECO on the release 1.2 layout ``eco-4`` and gives the
 layout of run ``eco13-1``. Its sign-off, run ``signoff-13``, ends in ``SIGNOFF OPEN`` with 28 checks passed.
 The goals ``cells_added`` and ``cells_removed`` read 1 each, where the target is 0, and stand open as ``tool:``
 rows of ``signoff/pending``. Release 1.3 is therefore not signed off.

@@ -635,29 +635,48 @@ RTL freeze and releases
 -----------------------
 
 RTL freeze stands at commit 59dc277, after the register clock gating and its review. Release 1.1 changed only
-the flow. ``rtl/``, the testbench in ``tb/`` and ``design.json`` hold release 1.1, and ``make`` builds its
-layout from them. Later releases are ECOs on that layout. Each keeps its RTL and testbench changes as patches in
-``eco/<release>/``, which ``make`` applies in order to a copy under ``build/eco-<release>/src``.
+the flow, and releases 1.2 and 1.3 were ECOs on the release 1.1 layout. Each release builds from its own commit:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - RTL
+     - Commit
+     - make target
      - Change
      - Layout
+   * - 1.0
+     - 2ba316b
+     - ``make signoff``
+     - the first release
+     - full flow (``route-15``)
    * - 1.1
-     - ``rtl/``
+     - 34ea0bd
+     - ``make signoff``
      - none after freeze
-     - full flow
+     - full flow (``route-16``)
    * - 1.2
-     - ``rtl/`` with ``eco/1.2``
+     - c1104b4
+     - ``make eco-1.2``
      - ``LAYER_CONTROL`` with ``ignore_past_flags`` in the register set, and ``REVISION`` from tie cell pairs
-     - functional ECO on the release 1.1 layout, with spare cells added
+     - functional ECO on the release 1.1 layout, with spare cells added (``eco-4``)
    * - 1.3
-     - ``rtl/`` with ``eco/1.2`` and ``eco/1.3``
+     - c1104b4
+     - ``make eco-1.3``
      - ``ignore_past_flags`` acts only in frames with phase bit 5 set, ``REVISION`` 0x13
-     - metal-only ECO on the release 1.2 layout, with a spare gate
+     - metal-only ECO on the release 1.2 layout, with a spare gate (``eco13-1``)
+
+At c1104b4 the tree held release 1.1, and each ECO kept its RTL and testbench changes as patches in
+``eco/<release>/``, which ``make`` applied in order to a copy under ``build/eco-<release>/src``; that commit
+rebuilds the layouts of releases 1.1, 1.2 and 1.3 byte for byte.
+
+``rtl/``, the testbench in ``tb/`` and ``design.json`` now hold release 1.3's function with ``REVISION`` at 0x20:
+the sources of release 2.0, a faster speed grade of the block with the core clock at 1.2 GHz (0.833 ns) at SS,
+0.63 V and 100 C. Its function, register map and cycles are release 1.3's. The testbench takes the expected
+``REVISION`` from the bench defines of ``design.json``, so that no line of it belongs to one release. Until the
+RTL changes for speed land, the tree's layout is built at 0.943 ns; the core period is one flow variable,
+``CORE_PERIOD_PS``. A later ECO on a release layout keeps its changes as patches in ``eco/<name>/``, applied to a
+copy under ``build/eco-<name>/src`` (``make release-eco ECO=<name>``).
 
 Release 1.2 lets the past field's occlusion flags be left out of the foreground rule, since they say least
 about an instant near the next field. That reason holds only where the instant does lie nearer the next field,

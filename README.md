@@ -1,73 +1,95 @@
 # Retimer
 
-The retimer is the motion-trajectory stage of an 8K frame-rate converter, one flat ASAP7 block (`retimer`) at
-1.06 GHz. It takes 8x8-block motion vectors for three fields over a 128-bit AXI4-Stream and follows 12 candidate
-trajectories per output block through the past, current and next fields in four trajectory lanes. It labels the
-surviving trajectory of each block foreground or background and sends 64-bit results in raster order over a 64-bit
-AXI4-Stream. Six 256x128 SRAM banks hold an eight-row band of each field, four 256x64 macros hold the survivors of
-two block rows, and an 8-bit register ring carries configuration, status, the revision code and the memory BIST.
+The retimer is the motion-trajectory stage of an 8K frame-rate converter, one flat ASAP7 block (`retimer`). It takes
+8x8-block motion vectors for three fields over a 128-bit AXI4-Stream and follows 12 candidate trajectories per output
+block through the past, current and next fields in four trajectory lanes. It labels the surviving trajectory of each
+block foreground or background and sends 64-bit results in raster order over a 64-bit AXI4-Stream. Six 256x128 SRAM
+banks hold an eight-row band of each field, four 256x64 macros hold the survivors of two block rows, and an 8-bit
+register ring carries configuration, status, the revision code and the memory BIST.
 
 ![Layout](doc/layout.png)
 
-The picture, drawn by `flow/picture.tcl` from `build/eco-1.3/final.def`, is the routed layout of release 1.3 (run
-`eco13-1`): the release 1.1 layout `route-16` with the functional patch and 612 spare cells of release 1.2 and
-the metal change of release 1.3. The field banks stand in the south tier, the trajectory-buffer macros in the
-north-west, and the notch in the north-east holds the neighbouring interpolator. `doc/placement.png` (`make
-placement-picture`) shows the cells coloured by unit, the spare cells and the pins.
+The picture is the routed layout of release 1.3 (run `eco13-1`, drawn by `flow/picture.tcl`): the field banks in
+the south tier, the trajectory-buffer macros in the north-west, and the notch in the north-east for the neighbouring
+interpolator. `doc/placement.png` shows its cells coloured by unit.
 
-Release 1.3, the current release, is a metal-only ECO on the release 1.2 layout: with `ignore_past_flags` set,
-the past field's occlusion flags leave the foreground veto only in frames whose `PHASE` is 32 or more, and
-`REVISION` reads 0x13. **Release 1.3 is not signed off**: its sign-off (`signoff-13`) passes 28 checks and ends in
-SIGNOFF OPEN on two goals that the sign-off miscounts (see Open). Releases 1.1 and 1.2, built again in the tree's
-new form, give SIGNOFF PASS in the same run. The Releases document gives every release.
+## Main is between releases
 
-## Targets and results
+**Release 1.3 is commit c1104b4** (its records end at 5b2cd74): a metal-only ECO on the release 1.2 layout, at
+1.06 GHz (0.943 ns). It is not signed off: its sign-off ends in SIGNOFF OPEN on two `tool:` rows of its goals (see
+Releases). The tree now holds the sources of **release 2.0**, a 1.2 GHz (0.833 ns) speed grade with release 1.3's
+function, register map and cycles. Its RTL changes for speed, its layout and its sign-off are still to come. The
+tree has no layout or sign-off of its own, so the target figures below are release 1.3's.
 
-Figures from `signoff-13` (commit f544e2d) unless the row names another run. Figures through the SRAM macros
-are estimates, since they rest on typical-only Liberty and the Specification's power estimates.
+What the tree holds now (commits from daca02a on):
 
-| Target | Limit | Release 1.3 measured | Run |
+- `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20. The bench takes the expected
+  revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build without it; against
+  release 1.3's bench it differs in that line alone (the diff is in commit 341a914). With the define set to 0x13 in
+  a copy, the bench fails.
+- One design: `eco/`, the sign-off configurations and layout hashes of releases 1.2 and 1.3 left the tree. The ECO
+  stages stay, written for any layout (`make release-eco ECO=NAME`).
+- The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
+  `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
+- CI run `ci-24` (a fresh clone of 60e0788, empty HOME): see Building and testing. Its bench: 16 of 16 runs pass,
+  coverage 98.84% of lines and 97.68% of branches, mutants 30 of 30 and 18 of 20 in control logic (the two
+  survivors are the bank queue's third-entry condition, `rtl/field_bank.sv` lines 174 and 175), as in release 1.3.
+- The trial at 0.833 ns (`runs/trial_833.rst`, tables by path class in `runs/trial_classes.rst`, runs
+  `trial-833`, `trial-833-slvt` and `trial-943` at 60e0788).
+
+| Trial figure | `trial-833` | `trial-833-slvt` (swap to SLVT by slack) | `trial-943` (0.943 ns) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, goals open on two `tool:` rows | `signoff-13` |
-| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +41.8 ps, `shift` +1,236.7 ps | `signoff-13` |
-| Setup at TT and FF | no negative slack | +222.2 ps at TT, +263.2 ps at FF | `signoff-13` |
-| Hold, every mode | no negative slack | +28.2 ps at SS, +19.2 ps at TT, +10.1 ps at FF | `signoff-13` |
-| Slew, capacitance, fanout | Liberty limits | no pin over a limit | `signoff-13` |
-| Register clock slew | at most 60 ps at TT | 34.9 ps | `signoff-13` |
-| Block interval ratio (cycles x lanes / 36 x blocks) | at most 1.25 | 1.047 | bench of `signoff-13` |
-| Lanes | 3 to 6, nearest 50,000 placed instances | 4 | `runs/trial_synthesis.rst`, `runs/lookup_model.rst` |
-| Cells after synthesis | at most 100,000 | 51,441 (12,089 registers) | `signoff-13` |
-| Placed instances | about 50,000 | 60,113 (612 spare cells among them) | `signoff-13` |
-| Cells against release 1.2 | none added, removed, resized or moved | 0 resized or moved, 1 added and 1 removed by the sign-off's count (the two tie cells of revision bit 0, `tool:` rows), 0 of each by the stage and `make metal-change`, 6 nets routed again | `frozen` of `signoff-13` |
-| Spare cells | about 1% of the placed cells, within about 40 um of every row site | 612 (1.0%), one of them used, every row site within 32.9 um | `signoff-13` |
-| Hold cells | none set | 399 named `hold*` and 436 delay cells on paths from input ports, as in release 1.1 | `eco13-1` |
-| Clock gating | full | 200 gates, 10,382 of 12,089 functional flip-flops (85.9%) | `signoff-13` |
-| Utilization over the L at the start of placement | 53%, within half a point | 53.42%, kept from release 1.1 | `route-16` |
-| Outline | 3:2 rectangle less its north-east quarter, die at most 49,685 um^2 | die 273.024 x 181.980 um (49,685 um^2), unchanged (`frozen`) | goals of `signoff-13` |
-| SLVT share of instances | at most 28% | 9.44% | `signoff-13` |
-| Static IR drop at the workload's power, worst rail | 2.4% | 1.36% on VSS (9.54 mV), 0.80% on VDD | `signoff-13` |
-| Static IR drop at 1.25 times that power, per rail | 3% of the slow corner's 0.63 V | VDD 1.11%, VSS 1.89% | `signoff-13` |
-| Power at the workload | none in the Specification, 57.0 mW as the release 1.1 target | 58.1 mW, an estimate | `signoff-13` |
-| Routing, DRC, LVS | clean | 0 router faults, DRC 0 in the judged rules, LVS passes, DRC windows 275 of 532 | `signoff-13` |
-| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | `signoff-13` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 | `signoff-13` |
+| Setup at SS on the tree stage's placement estimates | +24.9 ps | +24.9 ps | +28.5 ps |
+| Setup at SS on repaired global routes (`func`) | -62.5 ps | -67.8 ps | -78.7 ps |
+| Endpoints under +20 ps / under 0 ps | 173 / 53 | 34 / 18 | 132 / 67 |
+| Worst class | lane request to bank SRAM, -63.3 ps | the same, -68.6 ps | the same, -78.7 ps |
+| Cycle 3 of the lookup (bank read to lane return) | +15.9 ps | no end under +20 ps | +14.4 ps |
+| SLVT share of instances | 10.71% | 11.79% | 8.72% |
+| Leakage of the cells at SS | 613.9 uW | 660.5 uW (+46.6 uW) | 541.3 uW |
+| Clock spread, lane request registers to bank clock pins | 23.7 ps at SS, 23.3 ps at FF | the same | |
+| Start of placement | 53.52% of the L (bar 52.5% to 53.5%) | the same | 53.27% |
 
-Release 1.1 added two bars, setup at SS of at least +20 ps in `func` and `bist` and hold at FF of at least +10 ps,
-which release 1.3 meets. The Releases document gives the figures of each release.
+The global-route figures rank the classes: at 0.943 ns, where this function closed routed at +41.8 ps, the same
+measure reads -78.7 ps. The record names the RTL change that each class still failing after the swap needs.
+
+## Targets and results of release 1.3
+
+Figures from `signoff-13` (commit f544e2d, layout `eco13-1`) unless the row names another run. Figures through the
+SRAM macros are estimates, since they rest on typical-only Liberty and the Specification's power estimates.
+
+| Target | Limit | Release 1.3 measured |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, goals open on two `tool:` rows |
+| Setup at SS, routed, every mode | no negative slack at 0.943 ns | `func` and `bist` +41.8 ps, `shift` +1,236.7 ps |
+| Setup at TT and FF | no negative slack | +222.2 ps at TT, +263.2 ps at FF |
+| Hold, every mode | no negative slack | +28.2 ps at SS, +19.2 ps at TT, +10.1 ps at FF |
+| Slew, capacitance, fanout | Liberty limits | no pin over a limit |
+| Register clock slew | at most 60 ps at TT | 34.9 ps |
+| Block interval ratio | at most 1.25 | 1.047 |
+| Cells after synthesis | at most 100,000 | 51,441 (12,089 registers) |
+| Placed instances | about 50,000 | 60,113 (612 spare cells among them) |
+| Clock gating | full | 200 gates, 10,382 of 12,089 functional flip-flops (85.9%) |
+| Outline | 3:2 rectangle less its north-east quarter, die at most 49,685 um^2 | 273.024 x 181.980 um |
+| SLVT share of instances | at most 28% | 9.44% |
+| Static IR drop at the workload's power, worst rail | 2.4% | 1.36% on VSS, 0.80% on VDD |
+| Static IR drop at 1.25 times that power | 3% of 0.63 V | VDD 1.11%, VSS 1.89% |
+| Power at the workload | 57.0 mW as the release 1.1 target | 58.1 mW, an estimate |
+| Routing, DRC, LVS | clean | 0 router faults, DRC 0 in the judged rules, LVS passes, DRC windows 275 of 532 |
+| Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 |
 
 ## Releases
 
-| Release | Commit | What it changed | Runs that sign it off |
-|---|---|---|---|
-| 1.0 | 2ba316b | The first release. RTL of 59dc277, flow of 55ce9d8, layout `route-15` | `signoff-7`, `signoff-8` (fresh clone), `release-1`, `release-2`, DRC over 288 of 532 windows |
-| 1.1 | 34ea0bd | Area and power recovery. Hold mended on the routed wires alone, lane boxes released before the tree, leaves of 28 sinks (flow of 9b5baa4, layout `route-16`) | `signoff-9`, `signoff-10` (fresh clone), `release-3`, DRC over 284 of 532 windows |
-| 1.2 | 35e5ffe, in the ECO form from 1f3012c | Functional ECO on `route-16`. `LAYER_CONTROL` and the foreground rule, `REVISION` on tie cell pairs, 612 spare cells (RTL of 7ea5a69, flow of c34a422, layout `eco-4`) | `signoff-11`, `signoff-12` (fresh clone), `release-4`, DRC over 284 of 532 windows |
-| 1.3 | c1104b4 | Metal-only ECO on `eco-4`. `ignore_past_flags` only where `PHASE` is 32 or more, `REVISION` 0x13 (layout `eco13-1`) | not signed off: `signoff-13` (SIGNOFF OPEN), `release-5` (SIGNOFF FAIL at the release bars), both on the two `tool:` rows; DRC over 275 of 532 windows |
+Each release builds from its own commit; the tree does not rebuild them. Targets and what each writes are in the
+Releases document (`doc/releases.rst`), section Building the releases.
 
-Releases 1.0 and 1.1 build from their own commits and give `route-15` and `route-16` byte for byte. Release 1.2 was
-first commit 35e5ffe, whose `make` built release 1.1 from 34ea0bd and needed the history. From 1f3012c every
-release from 1.1 on builds from the tree alone. The RTL freeze and the sources of each release are described in the
-Specification, section RTL freeze and releases.
+| Release | Commit to check out | make target | What it changed | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 2ba316b | `make signoff` (`route-15`) | the first release | `signoff-7`, `signoff-8`, `release-1`, `release-2`: PASS |
+| 1.1 | 34ea0bd | `make signoff` (`route-16`) | area and power recovery | `signoff-9`, `signoff-10`, `release-3`: PASS |
+| 1.2 | c1104b4 | `make eco-1.2` after `make layout` (`eco-4`, hash-checked) | `LAYER_CONTROL`, the foreground rule, `REVISION` on tie cells, spare cells | `signoff-11`, `signoff-12`, `release-4`: PASS |
+| 1.3 | c1104b4 | `make eco-1.3` after `make eco-1.2` (`eco13-1`, hash-checked) | `ignore_past_flags` only where `PHASE` is 32 or more, `REVISION` 0x13, metal only | `signoff-13`: OPEN, `release-5`: FAIL at the release bars, both on two `tool:` rows |
+| 2.0 | the tree | none yet | 1.2 GHz speed grade, `REVISION` 0x20 | none yet |
 
 ## Building and testing
 
@@ -75,65 +97,43 @@ The flow needs the tools that `tools/README.rst` names with the step each one ru
 flow under `$FLOW_HOME`, and the sign-off command `signoff`, a tool the project needs. `build/` holds every result
 and is never committed. Runs use eight threads (`THREADS`), so that they repeat exactly.
 
-The tree's `rtl/`, `tb/` and `design.json` hold release 1.1, the frozen design. `make layout` builds the release
-1.1 layout in `build/pnr` and checks its final DEF against the hash of `route-16` in `flow/start_layout.sha256`.
-Each later release is an ECO, a folder `eco/RELEASE/` of patches, `01_rtl.patch` and `02_bench.patch`.
-
-`make eco-1.2` applies the patches of `eco/1.2` to a copy of the sources in `build/eco-1.2/src`
-(`flow/eco_source.py`) and synthesizes it in `build/eco-1.2/synth`. It runs the functional patch stage
-(`flow/eco_patch.tcl`, with `flow/eco_target.py`) on the release 1.1 layout and the finishing stage, and checks the
-final DEF against `flow/layout_1.2.sha256`, which is `eco-4` byte for byte. `make eco-1.3` applies the patches of
-`eco/1.2` and `eco/1.3` in `build/eco-1.3/src`, synthesizes it and runs the metal-only stage (`flow/eco_metal.tcl`)
-on the release 1.2 layout. A spare NOR2 takes the new foreground condition, revision bit 0 takes its high tie cell,
-and only the six changed nets are routed again. Targets of one layout take `RELEASE=1.2` or `RELEASE=1.3` for an
-ECO's (`make picture RELEASE=1.3`).
-
-`signoff/retimer.toml` configures the sign-off of release 1.1, the base. `signoff/retimer-1.2.toml` and
-`signoff/retimer-1.3.toml` include the same `signoff/retimer.limits.toml`, point at their patched copy and layout,
-and hold a `frozen` table with their own goals on the frozen figures. The shared parts are in `signoff/block.toml`
-and `signoff/power_sources.toml`. Items that still fail stand in `signoff/pending`.
+The test command is `make ci`, which `.ci/run` calls after installing its packages: the bench with coverage and
+mutants, x-sites, synthesis, floorplan, grid, placement, the early sign-off of constraints and taps, equivalence of
+the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-24` passed every step.
 
 | Target | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`). The bench with coverage and mutants on the base, `eco-bench` (each ECO's design and bench on its own configuration), x-sites, synthesis, floorplan, grid, placement, early sign-off, equivalence of the placed netlist, floorplan check |
-| `make synth`, `make floorplan pdn place` | synthesis and placement of the tree's design, the start of the release 1.1 layout |
-| `make layouts` | every layout with its GDS and views |
-| `make signoff` | `make layouts`, the sign-off command on the three configurations side by side, then `make own-checks` on each layout |
-| `make release` | the same at the release bars, where nothing may be open |
+| `make synth`, `make floorplan pdn place` | synthesis and placement of the tree's design |
+| `make layout` | the tree's layout, through routing and finishing |
+| `make layouts`, `make signoff`, `make release` | the layout with its GDS and views, its sign-off (`signoff/retimer.toml`), then the own checks; `release` at the release bars |
+| `make TRIAL=833 trial-report`, `make trial-record` | a trial at another core period in `build/trial-833` (`TRIAL_NAME=slvt` swaps to SLVT by slack), and its record by path class |
+| `make release-eco ECO=NAME ECO_KIND=patch/metal` | a later release as an ECO on a signed-off layout, from the patches in `eco/NAME` |
 | `make early`, `make equiv`, `make check-floorplan` | constraint, equivalence and floorplan checks of the placement |
 | `make x-sites` | the places where the RTL can give x, and the proof that none reaches a register, macro pin or output |
 | `make drc-windows`, `make bump-currents`, `make worst-paths` | DRC windows judged, bump currents and worst paths, after `make signoff` |
-| `make power-sources` | the feed points from the power grid's bump list |
 
-The own checks of every layout are `check-power-sources`, `check-floorplan`, `check-xprop`, `check-slvt`,
-`check-scan`, `check-bist`, `check-ir`, `check-views` and `clock-gating`. The ECO layouts add `spare-reach`, and
-release 1.3 adds `metal-change`. Each was seen to fail on the inputs in `tests/cases/`.
+The own checks of a layout are `check-power-sources`, `check-floorplan`, `check-xprop`, `check-slvt`,
+`check-scan`, `check-bist`, `check-ir`, `check-views` and `clock-gating`; an ECO's layout adds `spare-reach`, and a
+metal-only one `metal-change`. Each, and the trial record, was seen to fail on the inputs in `tests/cases/`.
 
 ## Open
 
-The Releases document gives each item's reason in the section named.
-
-- **Release 1.3 is not signed off.** Its sign-off ends in SIGNOFF OPEN: the goals `cells_added` and
-  `cells_removed` read 1 each against 0, because the sign-off counts a tie cell with an open output as absent and
-  revision bit 0 moved from one tie cell of its pair to the other. They are `tool:` rows of `signoff/pending`, and
-  `make metal-change` and the stage's own count, 0 cells added, removed, resized or moved, stand in (Release 1.3).
-- The register clock spread at FF (33.2 ps against 30 ps) and the power at the workload (58.1 mW against
-  57.0 mW) miss their release 1.1 targets, rows of `signoff/pending` (Release 1.1).
-- Delay cells on paths from input ports go in three to an end, 436 on 146 ends (Port clock reference).
-- In release 1.2, hold at FF over 10 ps rests on the routed repair's 12 ps margin, with the router's extraction.
-  The 1.3 stage times on the open extractor's parasitics (Extraction and the two timers).
-- Three mutants survive on the 1.1 and 1.2 benches, two on the 1.3 bench (Surviving mutants).
-- One leaf buffer of `route-16` stands more than 45 um from its loads' centre (Lane boxes).
-- The routed repair sees no slew on nets that case analysis holds (Slew on nets held by case analysis).
-- Timing on repaired global routes moves by about 20 ps (Timing on repaired global routes).
-- Hold is mended only on the routed wires (Hold mended on routed wires only).
-- The layer part and the reset sequence of the bench ride on other runs (Layer part of the bench).
-- The 1.2 ECO's gates stand up to 31.6 um from their loads. `frozen` counts 683 added cells against the
-  stage's 691, since it leaves out the eight open revision tie cells (Placement of the ECO's new cells).
-- Spare flip-flops have their clock pins tied low (Spare cells).
-- Some compare points of the `rtl` check rest on random simulation (Random compare points in the RTL check).
-- The `bist` mode's multicycle paths rest on RTL assertions (Multicycle paths of the bist mode).
-- SRAM figures are estimates, one set of extraction rules serves all corners, and glitch power is left out
-  (SRAM macros, corners and glitch power).
-- DRC has judged 275 of the 532 windows of `eco13-1` (DRC windows).
-- The IR check scales the static drop with ideal supplies at the bumps (IR bar).
+- **Release 2.0 is not built.** Its RTL changes for speed, layout and sign-off come next. The trial's classes
+  still failing after the swap are the lanes' requests to the banks' macros, in-flight registers and clock gates
+  (-68.6 ps on global routes), `in_tvalid` into the ingest behind its hold padding (-39.4 ps), the trajectory
+  buffer's macro clock gates, the survivor data into its macros and the ingest's `ready`; `runs/trial_833.rst`
+  names a change within the same cycles for each. The start of placement at 0.833 ns is over the floorplan's bar
+  (53.52%), and the lane-to-bank clock spread (23.7 ps) over the plan's 20 ps.
+- **The tree's layout at 0.943 ns does not route yet**: on repaired global routes it reads -78.7 ps (`trial-943`),
+  under the routing stage's bar of 5% of the period, so `make layout` stops there. CI stops at placement.
+- **Release 1.3 is not signed off**: the goals `cells_added` and `cells_removed` read 1 each against 0 because
+  the sign-off counts a tie cell with an open output as absent. They stay `tool:` rows of `signoff/pending` at
+  c1104b4; `make metal-change` and the stage's own count stand in. They were not tried again here, since the
+  release is not rebuilt on the tree.
+- The release 1.1 targets of register clock spread at FF (33.2 ps against 30 ps) and power (58.1 mW against 57.0
+  mW) stay missed, rows of `signoff/pending` (Release 1.1).
+- The metal-only stage, written for any layout now, has not run in its new form; release 1.3's run `eco13-1` used
+  the form of c1104b4.
+- Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175).
+- The Releases document lists the older open items of each release (surviving mutants, DRC windows judged,
+  the hold and extraction notes).
