@@ -598,7 +598,7 @@ class Netlist:
             driver = self.driver.get(net)
             if driver is None or driver[0] == "PIN":
                 return net, driver
-            if not re.match(r"(BUF|INV|HB)", self.master(driver[0])):
+            if not re.match(r"(BUF|INV|HB|CKINV)", self.master(driver[0])):
                 return net, driver
             net = self.pin_net.get((driver[0], self.input_pins(driver[0])[0]))
         return net, None
