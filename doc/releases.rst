@@ -80,6 +80,9 @@ none of them needs the repository's history.
      - ``make eco-1.3``, after ``make eco-1.2``
      - ``eco13-1`` byte for byte, checked against ``flow/layout_1.3.sha256`` (``release-5``)
 
+On 2026-12-22, in a side clone at c1104b4 on the machine of the 0.833 ns trials (run ``retry13-1``), ``make
+layouts`` rebuilt ``route-16``, ``eco-4`` and ``eco13-1`` and each hash check passed.
+
 Release 1.2 was first made at commit 35e5ffe. Its ``make`` built the release 1.1 layout from 34ea0bd and patched
 it, so it needed the repository's history. From commit 1f3012c to c1104b4 the tree held release 1.1 in
 ``rtl/``, ``tb/`` and ``design.json``, and each later release as a folder of patches under ``eco/``: ``make
@@ -268,7 +271,9 @@ The sign-off's ``frozen`` check counts a cell only where the netlist that it wri
 pin, so a tie cell with an open output counts as absent. Revision bit 0's high tie cell, open in release 1.2,
 drives the bit in release 1.3 and counts as added, and its low tie cell, now open, counts as removed, while the
 same check's ``base_layers`` item finds the same cells in the same places. The two goals stand open as ``tool:``
-rows, and ``make metal-change`` and the stage's own count (0 of each) stand in. The same count explains the
+rows, and ``make metal-change`` and the stage's own count (0 of each) stand in. Run ``retry13-1`` tried them
+again on 2026-12-22 with the same sign-off, 1.6d, on ``eco13-1`` rebuilt byte for byte (``signoff run
+signoff/retimer-1.3.toml --only frozen,goals``): ``frozen`` passed and both goals read 1 again. The same count explains the
 difference of release 1.2 (683 added against the stage's 691): its eight revision tie cells with an open
 output are left out.
 

@@ -31,9 +31,12 @@ What the tree holds now (commits from daca02a on):
   stages stay, written for any layout (`make release-eco ECO=NAME`).
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-24` (a fresh clone of 60e0788, empty HOME): see Building and testing. Its bench: 16 of 16 runs pass,
-  coverage 98.84% of lines and 97.68% of branches, mutants 30 of 30 and 18 of 20 in control logic (the two
-  survivors are the bank queue's third-entry condition, `rtl/field_bank.sv` lines 174 and 175), as in release 1.3.
+- CI run `ci-24b` (`.ci/run` in a fresh clone of b16526b, empty HOME): 11 passed, 0 failed, 8 minutes. Its bench:
+  16 of 16 runs pass, coverage 98.84% of lines and 97.68% of branches, mutants 30 of 30 and 18 of 20 in control
+  logic (the two survivors are the bank queue's third-entry condition, `rtl/field_bank.sv` lines 174 and 175), as
+  in release 1.3. The run before it, `ci-24` at 60e0788, failed the floorplan check, which read a clock inverter
+  pair that the placement's repair put on scan chain 5 as a broken chain; the check now passes clock inverters as
+  it does buffers (b16526b).
 - The trial at 0.833 ns (`runs/trial_833.rst`, tables by path class in `runs/trial_classes.rst`, runs
   `trial-833`, `trial-833-slvt` and `trial-943` at 60e0788).
 
@@ -99,7 +102,7 @@ and is never committed. Runs use eight threads (`THREADS`), so that they repeat 
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages: the bench with coverage and
 mutants, x-sites, synthesis, floorplan, grid, placement, the early sign-off of constraints and taps, equivalence of
-the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-24` passed every step.
+the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-24b` passed every step.
 
 | Target | What it does |
 |---|---|
@@ -128,12 +131,15 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   under the routing stage's bar of 5% of the period, so `make layout` stops there. CI stops at placement.
 - **Release 1.3 is not signed off**: the goals `cells_added` and `cells_removed` read 1 each against 0 because
   the sign-off counts a tie cell with an open output as absent. They stay `tool:` rows of `signoff/pending` at
-  c1104b4; `make metal-change` and the stage's own count stand in. They were not tried again here, since the
-  release is not rebuilt on the tree.
+  c1104b4; `make metal-change` and the stage's own count stand in. Tried again in run `retry13-1`: a side clone
+  at c1104b4 rebuilt `route-16`, `eco-4` and `eco13-1` byte for byte on this machine (`make layouts`, the hash
+  checks pass), and `signoff run signoff/retimer-1.3.toml --only frozen,goals` (sign-off 1.6d) passed `frozen`
+  and read the two goals at 1 again.
 - The release 1.1 targets of register clock spread at FF (33.2 ps against 30 ps) and power (58.1 mW against 57.0
   mW) stay missed, rows of `signoff/pending` (Release 1.1).
 - The metal-only stage, written for any layout now, has not run in its new form; release 1.3's run `eco13-1` used
   the form of c1104b4.
-- Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175).
+- Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175). The bench of this
+  tree must equal release 1.3's but for the revision, ahead of its lock, so it has no better test for them yet.
 - The Releases document lists the older open items of each release (surviving mutants, DRC windows judged,
   the hold and extraction notes).
