@@ -93,7 +93,11 @@ patches of ``eco/1.2`` and ``eco/1.3`` and ran the metal-only stage on the relea
 or ``RELEASE=1.3`` pointed a target of one layout at that ECO's copy.
 
 After c1104b4 the tree holds one design, the sources of release 2.0: release 1.3's function with ``REVISION``
-at 0x20. ``eco/``, the configurations and layout hashes of releases 1.2 and 1.3 left it. The targets of the tree:
+at 0x20. ``eco/``, the configurations and layout hashes of releases 1.2 and 1.3 left it. Its ECO stages, now
+written for any layout, were run from the tree on the layouts that ``retry13-1`` rebuilt: the functional patch
+stage with a patch back to release 1.2's sources gave ``eco-4`` byte for byte (run ``check12-1``), and the
+metal-only stage with release 1.3's connection changes gave ``eco13-1`` byte for byte (``check13-1``); see
+``tests/cases/eco_patch_release12`` and ``tests/cases/eco_metal_release13``. The targets of the tree:
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,10 @@ What the tree holds now (commits from daca02a on):
   release 1.3's bench it differs in that line alone (the diff is in commit 341a914). With the define set to 0x13 in
   a copy, the bench fails.
 - One design: `eco/`, the sign-off configurations and layout hashes of releases 1.2 and 1.3 left the tree. The ECO
-  stages stay, written for any layout (`make release-eco ECO=NAME`).
+  stages stay, written for any layout (`make release-eco ECO=NAME`). Run from the tree on the layouts of c1104b4,
+  they rebuilt both releases' layouts byte for byte: the functional patch stage `eco-4` from `route-16` (run
+  `check12-1`) and the metal-only stage, with release 1.3's connection changes, `eco13-1` from `eco-4`
+  (`check13-1`); `tests/cases/eco_patch_release12` and `eco_metal_release13` say how.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
 - CI run `ci-24b` (`.ci/run` in a fresh clone of b16526b, empty HOME): 11 passed, 0 failed, 8 minutes. Its bench:
@@ -137,8 +140,6 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   and read the two goals at 1 again.
 - The release 1.1 targets of register clock spread at FF (33.2 ps against 30 ps) and power (58.1 mW against 57.0
   mW) stay missed, rows of `signoff/pending` (Release 1.1).
-- The metal-only stage, written for any layout now, has not run in its new form; release 1.3's run `eco13-1` used
-  the form of c1104b4.
 - Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175). The bench of this
   tree must equal release 1.3's but for the revision, ahead of its lock, so it has no better test for them yet.
 - The Releases document lists the older open items of each release (surviving mutants, DRC windows judged,
