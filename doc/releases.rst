@@ -181,7 +181,7 @@ followed by a core reset with no commit between. The core then holds the ring's 
 Layout
 ~~~~~~
 
-``make eco-1.3`` applies the patches of ``eco/1.2`` and then those of ``eco/1.3`` to a copy of the sources in
+At commit c1104b4, ``make eco-1.3`` applies the patches of ``eco/1.2`` and then those of ``eco/1.3`` to a copy of the sources in
 ``build/eco-1.3/src`` (``flow/eco_source.py``) and synthesizes the copy in ``build/eco-1.3/synth``. The metal-only
 stage (``flow/eco_metal.tcl``) then changes the release 1.2 layout. A spare ``NOR2`` takes the new foreground
 condition, and revision bit 0 takes its high tie cell in place of the low one. No cell is added, removed, moved or
@@ -191,7 +191,7 @@ synthesis of the copy. The sign-off proves the layout equal to it.
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/retimer-1.3.toml`` reads the patched copy and the layout in ``build/eco-1.3``, with the same locked
+``signoff/retimer-1.3.toml`` of commit c1104b4 reads the patched copy and the layout in ``build/eco-1.3``, with the same locked
 limits as every release. Its ``frozen`` table holds the base layers, the pins, the pin order, the outline and the
 layers M8, V8 and M9 to the release 1.2 layout, so that every cell and fill cell stays in its place and the supply
 layers stay as they are. Its own goals allow no cell to be added, removed, resized or moved. ``make signoff`` runs
