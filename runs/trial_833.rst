@@ -77,8 +77,10 @@ global routes to +19.4 ps (``runs/closure.rst``). The routing stage refuses deta
 period under zero, -41.7 ps at 0.833 ns: every run above would stop there, ``trial-943`` included, so the tree's
 own layout at 0.943 ns needs work before it routes.
 
-The swap to SLVT moved 718 cells, all that were under +20 ps and not yet SLVT, and took the share from 10.71% to
-11.79%, far under the cap of 28%. It cut the ends under +20 ps from 173 to 34 and the total negative slack by 59%,
+The swap to SLVT found no cell under +20 ps after the placement and tree stages' repairs, which meet that on
+placement estimates, and moved 718 cells after the routing stage's repair on global routes: every logic cell and
+flip-flop under +20 ps that was not yet SLVT (clock tree cells, clock gates, tie, delay and dont-touch cells stay
+as they are). A second round found none left. It took the share from 10.71% to 11.79%, far under the cap of 28%. It cut the ends under +20 ps from 173 to 34 and the total negative slack by 59%,
 but not the worst path, whose cells were already SLVT or are the macros' and wires' own delay. It added 46.6 uW
 of leakage at SS (613.9 to 660.5 uW, 7.6%).
 
