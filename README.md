@@ -52,11 +52,12 @@ What the tree holds now (commits from daca02a on):
 | Cycle 3 of the lookup (bank read to lane return) | +15.9 ps | no end under +20 ps | +14.4 ps |
 | SLVT share of instances | 10.71% | 11.79% | 8.72% |
 | Leakage of the cells at SS | 613.9 uW | 660.5 uW (+46.6 uW) | 541.3 uW |
-| Clock spread, lane request registers to bank clock pins | 23.7 ps at SS, 23.3 ps at FF | the same | |
+| Clock spread, lane request registers to bank clock pins | 23.7 ps at SS, 23.3 ps at FF | the same | 83.5 ps at SS, 67.3 ps at FF |
 | Start of placement | 53.52% of the L (bar 52.5% to 53.5%) | the same | 53.27% |
 
 The global-route figures rank the classes: at 0.943 ns, where this function closed routed at +41.8 ps, the same
-measure reads -78.7 ps. The record names the RTL change that each class still failing after the swap needs.
+measure reads -78.7 ps, though with a far wider clock spread. The record names the RTL change that each class
+still failing after the swap needs.
 
 ## Targets and results of release 1.3
 
