@@ -131,8 +131,9 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   buffer's macro clock gates, the survivor data into its macros and the ingest's `ready`; `runs/trial_833.rst`
   names a change within the same cycles for each. The start of placement at 0.833 ns is over the floorplan's bar
   (53.52%), and the lane-to-bank clock spread (23.7 ps) over the plan's 20 ps.
-- **The tree's layout at 0.943 ns does not route yet**: on repaired global routes it reads -78.7 ps (`trial-943`),
-  under the routing stage's bar of 5% of the period, so `make layout` stops there. CI stops at placement.
+- **The tree's layout at 0.943 ns does not route yet**: on repaired global routes it reads -78.7 ps, under the
+  routing stage's bar of 5% of the period, and `make route` stops there ("too far from met for detailed routing",
+  run `tree-route-1` at b16526b's flow, the placement of `trial-943` byte for byte). CI stops at placement.
 - **Release 1.3 is not signed off**: the goals `cells_added` and `cells_removed` read 1 each against 0 because
   the sign-off counts a tie cell with an open output as absent. They stay `tool:` rows of `signoff/pending` at
   c1104b4; `make metal-change` and the stage's own count stand in. Tried again in run `retry13-1`: a side clone
