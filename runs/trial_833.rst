@@ -74,7 +74,9 @@ The tree stage repairs on placement estimates to its own margin and reads +24.9 
 ranks the classes rather than saying how far the routed layout will miss. ``trial-943`` is a weak calibration,
 though: on its global routes the lanes' request registers and the banks' clock pins spread over 83.5 ps at SS
 (25.9 ps on placement estimates), against 23.7 ps in ``trial-833``, and its worst path launches 68 ps after its
-capture, against 36 ps in ``trial-833``. Release 1.3's function closed routed at
+capture, against 36 ps in ``trial-833``. There, lane 1's request registers, east of the bank tier, are clocked
+350 to 379 ps after the edge, against 284 to 324 ps for the other lanes, while on placement estimates all four
+lanes lie within 263 to 295 ps; the tree's branch to lane 1 on global routes is a question for the next layout. Release 1.3's function closed routed at
 0.943 ns with +41.8 ps (``signoff-13``), and in ``route-13`` detailed routing took setup from -26.1 ps on repaired
 global routes to +19.4 ps (``runs/closure.rst``). The routing stage refuses detailed routing below 5% of the
 period under zero, -41.7 ps at 0.833 ns: every run above would stop there, ``trial-943`` included, so the tree's
