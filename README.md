@@ -34,7 +34,8 @@ What the tree holds now (commits from daca02a on):
   (`check13-1`); `tests/cases/eco_patch_release12` and `eco_metal_release13` say how.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-24b` (`.ci/run` in a fresh clone of b16526b, empty HOME): 11 passed, 0 failed, 8 minutes. Its bench:
+- CI run `ci-24b` (`.ci/run` in a fresh clone of b16526b, empty HOME): 11 passed, 0 failed, 8 minutes; `ci-24c`
+  at 6c35ca4, the last commit before this README's, the same. Its bench:
   16 of 16 runs pass, coverage 98.84% of lines and 97.68% of branches, mutants 30 of 30 and 18 of 20 in control
   logic (the two survivors are the bank queue's third-entry condition, `rtl/field_bank.sv` lines 174 and 175), as
   in release 1.3. The run before it, `ci-24` at 60e0788, failed the floorplan check, which read a clock inverter
