@@ -60,17 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset +then=bist_quiet",
       "+test=ring_reset +then=reset_sequence",
-      "+test=short_reset",
+      "+test=short_reset +then=lane_reset",
       "+test=config_change",
       "+test=vertical",
       "+test=stripe",
-      "+test=bist",
+      "+test=bist +then=bist_reset",
       "+test=backpressure",
       "+test=malformed",
       "+test=commit +then=layer",
-      "+test=ring"
+      "+test=ring +then=commit_reset"
     ],
     "timescale": "1ns/1ps"
   },

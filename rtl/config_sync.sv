@@ -12,11 +12,13 @@ module config_sync
   output logic                   core_config_needed_ring,
   output logic                   core_in_reset_ring,
   input  logic                   bist_start_request,
+  output logic                   bist_taken_ring,
   output logic [7:0]             status_flags_ring,
   output logic [9:0]             bist_fail_ring,
   output logic [CONFIG_BITS-1:0] config_next,
   output logic                   config_valid,
-  output logic                   bist_start,
+  output logic                   bist_request,
+  input  logic                   bist_taken,
   input  logic                   bist_busy,
   input  logic                   bist_done,
   input  logic                   bist_failed,
@@ -37,7 +39,6 @@ module config_sync
   // into the core
   logic ring_in_reset;
   logic request_core;
-  logic bist_request_core;
 
   synchronizer #(.STAGES(2)) u_ring_reset_sync (
     .clk (clk),
@@ -54,36 +55,48 @@ module config_sync
     .q   (request_core)
   );
 
-  synchronizer #(.STAGES(3)) u_bist_request_sync (
+  // the bist request is a level, held by the ring node until the test has started
+  synchronizer #(.STAGES(2)) u_bist_request_sync (
     .clk (clk),
     .rst (rst),
     .d   (bist_start_request),
-    .q   (bist_request_core)
+    .q   (bist_request)
   );
 
   // register set capture
-  logic request_seen;
-  logic config_needed;
+  // After a core reset the toggle is followed without capturing until the synchronizer has refilled, so the
+  // reset's own change of the synchronizer is never taken for a set. The set comes again on config_needed.
+  logic       request_seen;
+  logic       config_needed;
+  logic [3:0] settle;
+  logic       capture;
+
+  assign capture = request_core != request_seen && settle[3] && !ring_in_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b0;
       config_valid <= 1'b0;
       config_needed <= 1'b1;
-    end else if (request_core != request_seen) begin
+      settle <= 4'd0;
+    end else begin
       request_seen <= request_core;
-      if (!ring_in_reset) begin
+      settle <= {settle[2:0], 1'b1};
+      if (capture) begin
         config_valid <= 1'b1;
         config_needed <= 1'b0;
       end
     end
   end
 
+  // the ring has not loaded the set within a core period before the core captures it
+  capture_settled: assert property (@(posedge clk) disable iff (rst) capture |-> $stable(committed_config));
+
   logic config_clk;
 
   clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (request_core != request_seen || rst),
+    .enable      (capture || rst),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -91,26 +104,8 @@ module config_sync
   always_ff @(posedge config_clk) begin
     if (rst) begin
       config_next <= '0;
-    end else if (request_core != request_seen) begin
-      if (!ring_in_reset) begin
-        config_next <= committed_config;
-      end
-    end
-  end
-
-  // bist start pulse, ignored until the synchronizer has refilled after a core reset
-  logic       bist_request_seen;
-  logic [3:0] bist_settle;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bist_request_seen <= 1'b0;
-      bist_settle <= 4'd0;
-      bist_start <= 1'b0;
-    end else begin
-      bist_request_seen <= bist_request_core;
-      bist_settle <= {bist_settle[2:0], 1'b1};
-      bist_start <= bist_request_core != bist_request_seen && bist_settle[3] && !ring_in_reset;
+    end else if (capture) begin
+      config_next <= committed_config;
     end
   end
 
@@ -127,6 +122,13 @@ module config_sync
     .rst (ring_rst),
     .d   (config_needed),
     .q   (core_config_needed_ring)
+  );
+
+  synchronizer #(.STAGES(2)) u_taken_sync (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (bist_taken),
+    .q   (bist_taken_ring)
   );
 
   synchronizer #(.STAGES(2)) u_core_reset_sync (

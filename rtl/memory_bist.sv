@@ -4,7 +4,8 @@ module memory_bist
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
-  input  logic              bist_start,
+  input  logic              bist_request,
+  output logic              bist_taken,
   input  logic              core_idle,
   output logic              bist_active,
   output logic              bist_select,
@@ -22,6 +23,7 @@ module memory_bist
 );
 
   typedef enum logic [3:0] {
+    RESET_QUIET,
     IDLE,
     PENDING,
     QUIET_BEFORE,
@@ -78,15 +80,17 @@ module memory_bist
 
   logic [MACROS-1:0] fail_sticky;
 
+  // A core reset lowers the select at once, so the functional side is held off for the quiet interval after it,
+  // as after a test.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      state <= RESET_QUIET;
       quiet_count <= '0;
       idle_seen <= 1'b0;
       element <= 3'd0;
       count <= 8'd0;
       second_operation <= 1'b0;
-      bist_active <= 1'b0;
+      bist_active <= 1'b1;
       bist_select <= 1'b0;
       bist_ce <= 1'b0;
       bist_we <= 1'b0;
@@ -102,9 +106,17 @@ module memory_bist
       bist_compare <= 1'b0;
 
       case (state)
+        RESET_QUIET: begin
+          quiet_count <= quiet_count + 1'b1;
+          if (quiet_count == QUIET_COUNT_BITS'(BIST_QUIET_CYCLES - 1)) begin
+            state <= IDLE;
+            bist_active <= 1'b0;
+          end
+        end
+
         IDLE: begin
           bist_busy <= 1'b0;
-          if (bist_start) begin
+          if (bist_request && !bist_taken) begin
             state <= PENDING;
             idle_seen <= 1'b0;
             bist_active <= 1'b1;
@@ -203,6 +215,15 @@ module memory_bist
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // the request is taken once the test starts, and held until the ring node withdraws it
+  always_ff @(posedge clk) begin
+    if (rst || !bist_request) begin
+      bist_taken <= 1'b0;
+    end else if (state == PENDING && core_idle && idle_seen) begin
+      bist_taken <= 1'b1;
     end
   end
 

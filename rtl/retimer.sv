@@ -55,6 +55,7 @@ module retimer
   logic                   core_config_needed;
   logic                   core_in_reset;
   logic                   bist_start_request;
+  logic                   bist_taken_ring;
   logic [7:0]             status_flags;
   logic [MACROS-1:0]      bist_fail_ring;
 
@@ -72,6 +73,7 @@ module retimer
     .core_config_needed (core_config_needed),
     .core_in_reset      (core_in_reset),
     .bist_start_request (bist_start_request),
+    .bist_taken         (bist_taken_ring),
     .status_flags       (status_flags),
     .bist_fail          (bist_fail_ring)
   );
@@ -79,7 +81,8 @@ module retimer
   // clock domain crossings
   logic [CONFIG_BITS-1:0] config_next;
   logic                   config_valid;
-  logic                   bist_start;
+  logic                   bist_request;
+  logic                   bist_taken;
   logic                   bist_busy;
   logic                   bist_done;
   logic                   bist_failed;
@@ -100,11 +103,13 @@ module retimer
     .core_config_needed_ring (core_config_needed),
     .core_in_reset_ring      (core_in_reset),
     .bist_start_request      (bist_start_request),
+    .bist_taken_ring         (bist_taken_ring),
     .status_flags_ring       (status_flags),
     .bist_fail_ring          (bist_fail_ring),
     .config_next             (config_next),
     .config_valid            (config_valid),
-    .bist_start              (bist_start),
+    .bist_request            (bist_request),
+    .bist_taken              (bist_taken),
     .bist_busy               (bist_busy),
     .bist_done               (bist_done),
     .bist_failed             (bist_failed),
@@ -393,7 +398,8 @@ module retimer
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .bist_start    (bist_start),
+    .bist_request  (bist_request),
+    .bist_taken    (bist_taken),
     .core_idle     (ingest_idle && egress_empty),
     .bist_active   (bist_active),
     .bist_select   (bist_select),

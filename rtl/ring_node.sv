@@ -16,6 +16,7 @@ module ring_node
   input  logic                   core_config_needed,
   input  logic                   core_in_reset,
   output logic                   bist_start_request,
+  input  logic                   bist_taken,
   input  logic [7:0]             status_flags,
   input  logic [9:0]             bist_fail
 );
@@ -252,23 +253,16 @@ module ring_node
     end
   end
 
-  // bist start
-  logic bist_requested;
-
+  // bist request
+  // The request is held, through core resets, until the core has started the test. A write while it is held, or
+  // before the core has dropped its acknowledgement, joins it.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       bist_start_request <= 1'b0;
-      bist_requested <= 1'b0;
+    end else if (bist_start_request) begin
+      bist_start_request <= !bist_taken;
     end else begin
-      if (bist_write) begin
-        bist_start_request <= !bist_start_request;
-      end
-
-      if (bist_write) begin
-        bist_requested <= 1'b1;
-      end else if (status_flags[2] || core_in_reset || core_config_needed) begin
-        bist_requested <= 1'b0;
-      end
+      bist_start_request <= bist_write && !bist_taken;
     end
   end
 
@@ -289,7 +283,7 @@ module ring_node
   logic [7:0] written_value;
   logic [7:0] response_value;
 
-  assign status = {status_flags[7:3], status_flags[2] || bist_requested,
+  assign status = {status_flags[7:3], status_flags[2] || bist_start_request,
                    in_transit || commit_queued, core_in_reset};
 
   always_comb begin

@@ -1089,7 +1089,8 @@ module trajectory_lane
     end
   end
 
-  // a candidate whose lookups never wait is scored within 16 cycles of its first issue
+  // A candidate whose lookups never wait is scored within 16 cycles of its first issue. One that a core reset cut
+  // in those cycles is left out, as the reset discards it.
   for (genvar i = 0; i < SLOTS; i++) begin : g_bound
     logic issued_first;
     logic issued_next;
@@ -1106,6 +1107,9 @@ module trajectory_lane
 
     issue_to_score: assert property (@(posedge clk) disable iff (rst)
       $past(issued_first, 16) && $past(issued_next, 12) && $past(issued_past, 8) && $past(returned, 6)
+      && !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6)
+           || $past(rst, 7) || $past(rst, 8) || $past(rst, 9) || $past(rst, 10) || $past(rst, 11)
+           || $past(rst, 12) || $past(rst, 13) || $past(rst, 14) || $past(rst, 15) || $past(rst, 16))
       |-> scored || $past(scored, 1) || $past(scored, 2) || $past(scored, 3));
   end
 

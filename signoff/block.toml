@@ -81,7 +81,7 @@ reason = "each reset port reaches only its own two-flop reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sync.ring_reset_state", "u_ring.config_request", "u_ring.bist_start_request"]
-reason = "ring reset state and the two request toggles, each into its own synchronizer in config_sync"
+reason = "ring reset state, the set's request toggle and the BIST request level, each into its own synchronizer in config_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,8 +91,8 @@ reason = "the committed set is held while its request toggle passes a three-flop
 # core to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sync.request_seen", "u_sync.config_needed", "u_core_reset.stage", "u_ingest.flag_short_row", "u_ingest.flag_missing_last", "u_ingest.flag_bad_beat", "u_bist.bist_busy", "u_bist.bist_done", "u_bist.bist_failed"]
-reason = "acknowledge toggle, config_needed flag, core reset state and sticky status bits, each into its own synchronizer"
+from = ["u_sync.request_seen", "u_sync.config_needed", "u_core_reset.stage", "u_ingest.flag_short_row", "u_ingest.flag_missing_last", "u_ingest.flag_bad_beat", "u_bist.bist_busy", "u_bist.bist_done", "u_bist.bist_failed", "u_bist.bist_taken"]
+reason = "acknowledge toggle, config_needed flag, core reset state, sticky status bits and the BIST acknowledgement, each into its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -2349,6 +2349,243 @@ module retimer_tb;
     ring_then_core_reset(held, later, 2, 1);
   endtask
 
+  // busy and done cross by separate synchronizers, so one read may show neither
+  task automatic wait_bist_done(int limit);
+    bit [7:0] status;
+    int polls;
+    int idle_reads;
+
+    polls = 0;
+    idle_reads = 0;
+    read_status(status);
+    while (!status[STATUS_BIST_DONE]) begin
+      idle_reads = status[STATUS_BIST_BUSY] ? 0 : idle_reads + 1;
+      if (idle_reads > 1) begin
+        fail($sformatf("status %h: BIST neither pending nor done", status));
+        return;
+      end
+      if (polls >= limit) begin
+        fail($sformatf("BIST not done after %0d status reads", limit));
+        return;
+      end
+      polls++;
+      read_status(status);
+    end
+    repeat (4)
+      @(posedge ring_clk);
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAILED] || status[STATUS_BIST_BUSY])
+      fail($sformatf("status %h after the BIST, expected done, passed and idle", status));
+    expect_register(REG_BIST_FAIL_LOW, 8'h00);
+    expect_register(REG_BIST_FAIL_HIGH, 8'h00);
+  endtask
+
+  // A BIST request made during a core reset, or pending in a frame that a core reset cuts, stays pending and
+  // runs once the core is idle.
+  task automatic run_bist_reset();
+    frame_set_t set;
+    frame_tx tx;
+    bit [7:0] status;
+    real release_ns;
+
+    set = make_set(30, 2, 0, 0, 6, 24, 30, 80);
+    power_up();
+    configure(set);
+    read_status(status);
+    if (status[STATUS_TRANSIT] || status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+      fail($sformatf("status %h before the BIST request", status));
+
+    // request during the reset, core idle
+    core_reset_assert();
+    #(40.0);
+    ring_write(REG_CONTROL, 8'h02);
+    release_ns = $realtime + 80.0;
+    read_status(status);
+    if (!status[STATUS_CORE_RESET] || !status[STATUS_BIST_BUSY])
+      fail($sformatf("status %h in the core reset after a BIST request, expected in reset and pending", status));
+    #(release_ns - $realtime);
+    core_reset_release();
+    wait_bist_done(150);
+    ready_percent = 90;
+    input_gap_percent = 5;
+    tx = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(tx);
+    wait_results();
+
+    // pending request, frame cut by the reset
+    ready_percent = 5;
+    tx = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(tx);
+    wait_delivered(tx, 1);
+    ring_write(REG_CONTROL, 8'h02);
+    read_status(status);
+    if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+      fail($sformatf("status %h after the BIST request in a frame, expected pending", status));
+    aborted[tx.id] = 1;
+    core_reset(10);
+    wait_bist_done(150);
+    ready_percent = 90;
+    tx = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(tx);
+    tx = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(tx);
+    wait_results();
+  endtask
+
+  // Each trial starts with the request toggle at 1 and nothing in transit, and resets the core over three edges
+  // around a commit. After such a reset the core can capture on the ninth core edge after the port falls, once it
+  // has left reset and the toggle has crossed its synchronizer. The trials put that edge on each of the 14 core
+  // edges from six before to seven after the first one past the ring edge that follows the packet's last byte,
+  // where the ring loads the committed set.
+  task automatic run_commit_reset();
+    frame_set_t set;
+    frame_set_t next;
+    frame_tx tx;
+    longint start;
+    int id;
+    int edges;
+    real load_ns;
+    bit [7:0] response;
+
+    set = make_set(16, 2, 0, 0, 5, 30, 30, 80);
+    ready_percent = 90;
+    input_gap_percent = 5;
+    for (int step = -6; step <= 7; step++) begin
+      ring_reset_assert();
+      repeat (4)
+        @(negedge ring_clk);
+      ring_rst_n = 1;
+      repeat (4)
+        @(posedge ring_clk);
+      configure(set);
+
+      // new width, committed around the core reset
+      next = set;
+      next.width = set.width == 16 ? 17 : 16;
+      ring_write(REG_WIDTH, 8'(next.width - 1));
+      @(negedge ring_clk);
+      start = ring_cycle + 3;
+      id = ring_submit('{{2'd1, NODE}, REG_CONTROL, 8'h01}, '{1'b1, 1'b1, 1'b1}, start);
+      while (ring_cycle < start + 1)
+        @(posedge ring_clk);
+      load_ns = $realtime + 2.0 * ring_period_ns;
+      @(posedge clk);
+      edges = int'($ceil((load_ns - $realtime) / clk_period_ns)) + step;
+      repeat (edges - 9)
+        @(negedge clk);
+      core_reset(3);
+      ring_finish(id, response);
+      wait_transit();
+
+      // frames after the transit run with the last set committed
+      tx = new_frame(next, STYLE_MIXED, 90, 5);
+      send_frame(tx);
+      wait_results();
+      set = next;
+    end
+  endtask
+
+  // A core reset of two or three edges in the March test, with a frame offered at once. The select falls with
+  // the reset, and no macro may be enabled for 12 cycles after it.
+  task automatic run_bist_quiet();
+    frame_set_t set;
+    frame_tx tx;
+    bit [7:0] status;
+    int offsets[$];
+    longint start;
+
+    set = make_set(24, 2, 0, 0, 6, 40, 30, 80);
+    ready_percent = 90;
+    input_gap_percent = 0;
+    offsets = '{200, 900, 1600, 2400};
+    foreach (offsets[i]) begin
+      // the request toggle at 1, nothing in transit
+      ring_reset_assert();
+      repeat (4)
+        @(negedge ring_clk);
+      ring_rst_n = 1;
+      repeat (4)
+        @(posedge ring_clk);
+      configure(set);
+
+      // Offsets count from the write's response, about when the March test starts: 12 quiet and 12 settling
+      // cycles after the request reaches the core.
+      ring_write(REG_CONTROL, 8'h02);
+      start = core_cycle;
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+        fail($sformatf("status %h after a BIST request with the core idle, expected running", status));
+      while (core_cycle - start < offsets[i])
+        @(posedge clk);
+      core_reset(2 + i % 2);
+      tx = new_frame(set, STYLE_MIXED, 90, 5);
+      send_frame(tx);
+      wait_results();
+
+      // the abandoned test leaves no trace in status
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_BIST_FAILED])
+        fail($sformatf("status %h after a core reset in the BIST, expected neither pending, done nor failed",
+                       status));
+
+      // a new request runs a whole test
+      ring_write(REG_CONTROL, 8'h02);
+      wait_bist_done(150);
+    end
+    tx = new_frame(set, STYLE_MIXED, 90, 5);
+    send_frame(tx);
+    wait_results();
+  endtask
+
+  // Core resets of two to six edges while a row's candidates are in flight. The lanes start the second block row
+  // as the results of the first leave, so the resets fall after 3 to 9 of those results. Each frame is checked up
+  // to the reset that cuts it, and the last one whole.
+  task automatic run_lane_reset();
+    frame_set_t set;
+    frame_tx tx;
+    int edges[$];
+
+    set = make_set(40, 4, 0, 0, 8, 36, 30, 80);
+    configure(set);
+    ready_percent = 95;
+    input_gap_percent = 0;
+    edges = '{2, 4, 5, 6, 3};
+    tx = new_frame(set, STYLE_UNIFORM, 100, 6);
+    send_frame(tx);
+    foreach (edges[i])
+      for (int count = 3; count <= 9; count++) begin
+        wait_delivered(tx, count);
+        core_reset(edges[i]);
+        tx = new_frame(set, STYLE_UNIFORM, 100, 6);
+        send_frame(tx);
+      end
+    wait_results();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "short_reset": run_short_reset();
+      "config_change": run_config_change();
+      "vertical": run_vertical();
+      "stripe": run_stripe();
+      "bist": run_bist();
+      "backpressure": run_backpressure();
+      "malformed": run_malformed();
+      "commit": run_commit();
+      "ring": run_ring();
+      "layer": run_layer();
+      "reset_sequence": run_reset_sequence();
+      "bist_reset": run_bist_reset();
+      "commit_reset": run_commit_reset();
+      "bist_quiet": run_bist_quiet();
+      "lane_reset": run_lane_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic final_checks();
     bit [7:0] status;
     wait_results();
@@ -2368,6 +2605,7 @@ module retimer_tb;
   initial begin : main
     int unsigned name_hash;
     real half;
+    int first;
 
     ring_registers_reset();
     foreach (candidate_count[i])
@@ -2397,28 +2635,16 @@ module retimer_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "short_reset": run_short_reset();
-      "config_change": run_config_change();
-      "vertical": run_vertical();
-      "stripe": run_stripe();
-      "bist": run_bist();
-      "backpressure": run_backpressure();
-      "malformed": run_malformed();
-      "commit": run_commit();
-      "ring": run_ring();
-      "layer": run_layer();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (then_name == "layer")
-      run_layer();
-    else if (then_name == "reset_sequence")
-      run_reset_sequence();
-    else if (then_name != "")
-      fail($sformatf("unknown test %s", then_name));
+    run_test(test_name);
+
+    // +then= names further tests, separated by commas
+    first = 0;
+    for (int i = 0; i <= then_name.len(); i++)
+      if (i == then_name.len() || then_name[i] == ",") begin
+        if (i > first)
+          run_test(then_name.substr(first, i - 1));
+        first = i + 1;
+      end
     final_checks();
     finish_run();
   end
