@@ -670,8 +670,8 @@ the third, and it leaves reset on the third rising edge after the port rises.
 
 The chip must follow this sequence:
 
-1. Run ``clk`` and ``ring_clk`` whenever a reset is asserted or released. The resets are synchronous and
-   act only on clock edges.
+1. Run ``clk`` and ``ring_clk`` at their periods whenever the block is in use. The resets are synchronous
+   and act only on clock edges.
 2. Hold ``scan_en`` and ``test_mode`` low in functional use. ``test_mode`` high bypasses both reset
    synchronizers.
 3. At power-up assert both resets and hold each low over at least two rising edges of its own clock, so that the
@@ -713,9 +713,9 @@ the one and changes the value of the other.
    * - 0x14
      - ``REVISION``
      - read
-     - 0x13
-     - revision of the block (release 1.2), 0x13 for release 1.3 and 0x12 for release 1.2, set by tie cells
-       (see Revision by metal)
+     - 0x20
+     - revision of the block (release 1.2), 0x20 in the sources of release 2.0, 0x13 in release 1.3 and 0x12
+       in release 1.2, set by tie cells (see Revision by metal)
 
 With ``LAYER_CONTROL`` at 0 the block labels foreground as release 1.1 does, and so do blocks of releases 1.2 and
 1.3. With it at 1, releases 1.2 and 1.3 differ only in frames whose ``PHASE`` is below 32. A block of release 1.1
@@ -921,6 +921,7 @@ around the BIST select. It is run over the ring as follows:
    has been sent and the output stream is empty. Until then ``STATUS`` bit 2 reads as pending, and
    ``in_tready`` stays low at the next start of frame. Results of the frame in progress are all delivered.
 3. Read ``STATUS`` (packet 0x81, 0x10, 0x00) until bit 3 (done) is set. Bit 4 is set when a macro failed.
+   A core reset during the test ends it with bits 2 and 3 low, and the test is requested again.
 4. Only then read ``BIST_FAIL_LOW`` (0x11, macros 0 to 7) and ``BIST_FAIL_HIGH`` (0x12, bits 1 and 0 for
    macros 9 and 8). Macros 0 to 5 are the field banks (past 0 and 1, current 2 and 3, next 4 and 5) and 6 to 9
    the trajectory buffer (pair 0 low and high, pair 1 low and high).

@@ -241,8 +241,8 @@ carries the records of stored columns ``4i`` to ``4i+3``. Records beyond ``S`` i
 never read. ``in_tlast`` is high on the last beat of each field row, and ``in_tuser[2]`` on the first beat of
 the frame (row 0, field 0, beat 0).
 
-``in_tready`` is low while the core is in reset, until the core holds a register set, while the memory BIST
-is pending or running, and while the band has no room. Band room follows from the lookup window. Row ``w`` of
+``in_tready`` is low while the core is in reset, until the core holds a register set, at a start of frame
+while the memory BIST is pending or running, and while the band has no room. Band room follows from the lookup window. Row ``w`` of
 a frame (all three of its field rows) is taken only after the lanes have finished output rows 0 to ``w-5``,
 because row ``w`` overwrites the band slot of row ``w-8``. The first beat of a frame is taken only after the
 lanes have finished every row of the previous frame.
@@ -258,14 +258,14 @@ Malformed input is handled as follows. The flags are sticky in ``STATUS`` until 
    * - Case
      - Outcome
      - Flag
-   * - a beat while waiting for a start of frame without ``in_tuser[2]``
-     - taken and dropped
+   * - a beat while waiting for a start of frame without ``in_tuser[2]``, or with a field other than 0
+     - taken and dropped with its ``in_tlast``
      - ``bad_beat``
    * - ``in_tuser[2]`` on a beat inside a frame
-     - taken and dropped, the frame goes on
+     - taken and dropped with its ``in_tlast``, the frame goes on
      - ``bad_beat``
    * - field number other than the one expected next
-     - taken and dropped, the frame goes on
+     - taken and dropped with its ``in_tlast``, the frame goes on
      - ``bad_beat``
    * - ``in_tlast`` before the last beat of a field row (short row)
      - the beat is stored, the rest of the field row is written with zero records, the next beat starts the
@@ -355,7 +355,8 @@ Register ring
 -------------
 
 The ring carries packets of three bytes, sent on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
-A packet that is cut short by ``ring_in_valid`` falling is dropped. Every packet leaves on ``ring_out_*``
+A packet that is cut short by ``ring_in_valid`` falling is dropped. It changes no register, and what leaves of
+it on ``ring_out_*`` is free. Packets may follow one another without an idle cycle. Every packet leaves on ``ring_out_*``
 exactly two ``ring_clk`` cycles after it arrived, in the same cycles relative to each other.
 
 .. list-table::
@@ -377,8 +378,8 @@ exactly two ``ring_clk`` cycles after it arrived, in the same cycles relative to
      - 7:0
      - data
 
-A write or read addressed to node 1 leaves as a response, with byte 2 set to the register's value after the
-write. Every other packet passes unchanged. Writes to read-only or unused addresses change nothing, and unused
+A write or read addressed to node 1 leaves as a response, with byte 0 set to 0xC1 and byte 1 kept, and byte 2
+set to the register's value after the write. Every other packet passes unchanged. Writes to read-only or unused addresses change nothing, and unused
 addresses read as zero.
 
 .. list-table::
@@ -398,7 +399,8 @@ addresses read as zero.
      - ``CONTROL``
      - write
      - 0
-     - bit 0 ``commit``, bit 1 ``bist_start``, reads as zero
+     - bit 0 ``commit``, bit 1 ``bist_start``, reads as zero. ``commit`` and ``bist_start`` may be written
+       together. A ``bist_start`` while a test is pending or running joins it, or starts another after it.
    * - 0x02
      - ``WIDTH``
      - read, write
@@ -423,7 +425,7 @@ addresses read as zero.
      - ``PHASE``
      - read, write
      - 0x20
-     - interpolated instant in 64ths of a field period
+     - bits 5:0, the interpolated instant in 64ths of a field period
    * - 0x07
      - ``COST_LIMIT``
      - read, write
@@ -443,7 +445,8 @@ addresses read as zero.
      - ``STATUS``
      - read
      - 
-     - bit 0 core in reset, bit 1 set in transit, bit 2 BIST pending or running, bit 3 BIST done, bit 4 BIST
+     - bit 0 core in reset, bit 1 set in transit, from a commit until the core has taken the set, which waits
+       for the end of a core reset, bit 2 BIST pending or running, bit 3 BIST done, bit 4 BIST
        failed, bit 5 ``short_row``, bit 6 ``missing_last``, bit 7 ``bad_beat``
    * - 0x11
      - ``BIST_FAIL_LOW``
@@ -467,10 +470,13 @@ addresses read as zero.
      - revision of the block (release 1.2): 0x12 in release 1.2, 0x13 in release 1.3, 0x20 in the sources of
        release 2.0
 
+Bits that a register does not name read as zero, and writes to them are ignored.
+
 Registers 0x02 to 0x09 are shadows. Writing ``commit`` copies them into the committed set and sends that set
 to the core. The core adopts it at the next start of frame, so the frame in progress keeps its set and a
 multi-byte value never arrives torn. A commit written while the previous set is still in transit is carried
-out when the core has acknowledged that set. A commit of a set with ``W + 2M > 256`` or ``H = 0`` is refused:
+out when the core has acknowledged that set. Such a commit copies the shadow registers, and is refused or not,
+when it is carried out, so shadows written before then join it. A commit of a set with ``W + 2M > 256`` or ``H = 0`` is refused:
 nothing is sent and ``BIST_FAIL_HIGH`` bit 7 is set until the next accepted commit.
 
 ``REVISION`` reads 0x20 in the sources of release 2.0, which keep release 1.3's function (0x13 in release 1.3,
@@ -484,7 +490,8 @@ and 5 for the next field, 6 and 7 for the low and high macros of trajectory pair
 frame has been output and the output stream is empty. Until then the BIST is pending, ``in_tready`` stays low
 at the next start of frame, and results of the frame in progress are all delivered. The test writes and reads
 every word of all ten macros. When it ends, bit 3 is set, bits 4 and the fail bits give the outcome, the band
-is empty and the ingest waits for a start of frame.
+is empty and the ingest waits for a start of frame. Bits 3 and 4 and the fail registers hold until the next
+``bist_start`` or core reset.
 
 Resets
 ------
@@ -494,9 +501,16 @@ error flags, and discards the core's register set. ``out_tvalid`` and ``in_tread
 asserted. After it, the ring node sends the committed set again, whatever the length of the reset pulse, and
 ``in_tready`` stays low until the set has arrived. Output restarts with the next frame.
 
+The first frame after a core reset runs the set committed before the reset or one committed during it. Frames
+that start once ``STATUS`` bit 1 reads 0 run the last committed set.
+
+A BIST request that has not started stays pending through a core reset. A test that has started is abandoned,
+and ``STATUS`` bits 2 to 4 read 0.
+
 The ring reset alone sets the ring registers to their reset values and ``ring_out_valid`` low. The core keeps
 its register set and goes on with the frame in progress, ignoring the ring while it is in reset. Status is
-sent again after the ring reset.
+sent again after the ring reset. A ``bist_start`` taken before a ring reset runs, and its outcome is sent again
+after the reset.
 
 A core reset that follows a ring reset, with no commit between, leaves the core with the ring's committed set,
 which the ring reset has set to the reset values of registers 0x02 to 0x09 (``ignore_past_flags`` 0). The set
@@ -517,8 +531,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - an ingest write and a lane read on one bank
-     - never on one band slot; the lanes go first and the ingest is served within 8 cycles; the order is
-       free and the data are the same
+     - never on one band slot; the lanes go first and the ingest is served within 8 cycles, with
+       ``in_tready`` low while its write waits; the order is free and the data are the same
    * - two lanes on one bank
      - both are queued and served one a cycle; the order is free and the data are the same
    * - two banks answering one lane

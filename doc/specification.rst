@@ -61,7 +61,9 @@ Units
 
 ``LANES`` is the sizing parameter, planned at 4 and accepted from 3 to 6. Lane ``l`` evaluates the output
 columns ``j`` with ``j mod LANES = l``. The six single-port banks serve ``LANES`` lookups a cycle, so their load
-grows with the lane count. The lookup cycle model gives a block interval ratio of 1.011, 1.019, 1.038 and 1.153
+grows with the lane count. The block interval ratio is cycles x lanes / (36 x blocks). The ratio counts the
+cycles from the first result of row 1 to the first result of row H-1 of the workload frame, against the (H-2) W
+blocks between them. The lookup cycle model gives a block interval ratio of 1.011, 1.019, 1.038 and 1.153
 at 3, 4, 5 and 6 lanes with ten slots, the banks busy 0.88 of their cycles at six lanes, where 13% of the issue
 cycles are lost waiting for credits. Every accepted count meets the ratio's bar of 1.25, so the size decides:
 the count nearest 50,000 placed instances is 4 (Trial synthesis and lane count record). Each further lane
@@ -355,13 +357,17 @@ flip-flops, changes, and acknowledges with its own toggle. The reset state of ea
 flip-flops into the other. While the ring is in reset, the core follows the toggle without capturing, so the
 toggle's return to zero is never taken as a new set. A core reset sets a ``config_needed`` flag that stays set
 until a set arrives; the ring node sees it through a synchronizer and sends its committed set again, so a core
-reset shorter than a ring clock period is not missed. Status returns as single sticky bits, each through a
-synchronizer, and the BIST fail bits are read only once the synchronized done bit is set.
+reset shorter than a ring clock period is not missed. After a core reset the core also follows the toggle
+without capturing until its synchronizer has refilled, so it captures only a set that the ring node has sent
+and holds until the acknowledgement. The BIST request crosses as a level, which the ring node holds, through
+core resets, until the core's acknowledgement that the test has started comes back through a synchronizer.
+Status returns as single sticky bits, each through a synchronizer, and the BIST fail bits are read only once
+the synchronized done bit is set.
 
 The BIST select drives about 1,100 multiplexer bits at ten macros across the block, and is given 12 cycles to
 settle. ``memory_bist`` holds every macro enable low for 12 cycles before it raises the select and for 12
-cycles after it lowers it, and the functional side is idle throughout, so every multiplexer output is inactive
-while the select travels. The ``bist`` mode times the select without case analysis under a multicycle path of
+cycles after it lowers it, a core reset included, which lowers it at once. The functional side is idle
+throughout, so every multiplexer output is inactive while the select travels. The ``bist`` mode times the select without case analysis under a multicycle path of
 12, and the testbench asserts the quiet interval.
 
 Floorplan
