@@ -46,7 +46,8 @@ Summary
    * - 2.0
      - the tree, between releases
      - none yet
-     - release 1.3's function with ``REVISION`` 0x20, for a core clock of 0.833 ns
+     - release 1.3's function with ``REVISION`` 0x20 and the core reset faults mended, for a core clock of
+       0.833 ns
      - none yet
      - in preparation
 
@@ -144,9 +145,9 @@ IR limit and the SLVT cap are unchanged, and so are the cycles: four a lookup, a
 a lane a block, four lanes.
 
 The tree holds its sources: the content that the patches of releases 1.2 and 1.3 gave, with ``REVISION`` at
-0x20, and a testbench that takes the expected revision from the bench defines of ``design.json``. The testbench
-differs from release 1.3's in that line alone. The RTL changes for speed, the layout and the sign-off are still to
-come; until then the tree's layout is built at 0.943 ns, which CI runs through placement. The core period is one
+0x20, the mends of the four core reset faults below (commit 4909697), and a testbench that takes the expected
+revision from the bench defines of ``design.json`` and has a test of each fault. The RTL changes for speed, the
+layout and the sign-off are still to come; until then the tree's layout is built at 0.943 ns, which CI runs through placement. The core period is one
 flow variable, ``CORE_PERIOD_PS``.
 
 The trial of the unchanged RTL at 0.833 ns (``runs/trial_833.rst``, with every class's tables in
@@ -155,6 +156,25 @@ ps, and -67.8 ps with 34 endpoints under +20 ps after the swap to SLVT by slack,
 SS. The requests from the lanes to the banks' macros, in-flight registers and clock gates bind; cycle 3 of the
 lookup passes. The same measure at 0.943 ns reads -78.7 ps, so these figures rank the classes rather than give the
 routed miss. The start of placement at 0.833 ns fills 53.52% of the L, over the floorplan's bar.
+
+Core reset faults of releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 have four faults around a core reset alone (``rst_n``), which the tree's sources mend. No
+ECO on a released layout mends them; the next layout of the tree is built with the mends. The record
+``runs/reset_faults.rst`` gives the causes, the mends and the runs of the tests.
+
+1. A ``bist_start`` written during a core reset, or pending behind a frame when one comes, is lost: ``STATUS``
+   reads neither pending nor done, and the test never runs. Requesting it again once the core is out of reset
+   runs it.
+2. After a core reset shorter than a ring clock period, with the request toggle at 1, the core captures the
+   committed set a few cycles after the reset without a toggle from the ring, and a commit in the ring may load
+   that set within a core period before the capture. The capture can then take bits of two sets, and a frame
+   that starts before the ring's own transfer runs with them.
+3. A core reset during the BIST lowers the select at once, and a frame offered right after can enable a macro
+   within the 12 quiet cycles that the ``bist`` mode's timing of the select rests on.
+4. The lane assertion ``issue_to_score`` fires after a core reset of two to six edges with candidates in
+   flight. Results are right, so only simulations with assertions see it.
 
 Release 1.3
 -----------

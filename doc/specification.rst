@@ -678,9 +678,11 @@ rebuilds the layouts of releases 1.1, 1.2 and 1.3 byte for byte.
 
 ``rtl/``, the testbench in ``tb/`` and ``design.json`` now hold release 1.3's function with ``REVISION`` at 0x20:
 the sources of release 2.0, a faster speed grade of the block with the core clock at 1.2 GHz (0.833 ns) at SS,
-0.63 V and 100 C. Its function, register map and cycles are release 1.3's. The testbench takes the expected
-``REVISION`` from the bench defines of ``design.json``, so that no line of it belongs to one release. Until the
-RTL changes for speed land, the tree's layout is built at 0.943 ns; the core period is one flow variable,
+0.63 V and 100 C. Its function, register map and cycles are release 1.3's, with the behaviour around a core
+reset that the Interface document gives (a BIST request pending through the reset, the set taken only as the
+ring sends it, the quiet interval after the select's fall), which releases 1.0 to 1.3 lack. The testbench takes
+the expected ``REVISION`` from the bench defines of ``design.json``, so that no line of it belongs to one
+release. Until the RTL changes for speed land, the tree's layout is built at 0.943 ns; the core period is one flow variable,
 ``CORE_PERIOD_PS``. A later ECO on a release layout keeps its changes as patches in ``eco/<name>/``, applied to a
 copy under ``build/eco-<name>/src`` (``make release-eco ECO=<name>``).
 

@@ -1,0 +1,148 @@
+Core reset faults
+=================
+
+A core reset alone (``rst_n``) may come at any moment and last any number of ``clk`` edges from two. Around
+such a reset the sources of releases 1.0 to 1.3 have four faults. Commit 4909697 mends each at its cause and adds
+a test of each to the bench. The runs below show every test failing on the sources before the mend and passing
+after it, at both core periods.
+
+Runs, all with the bench of commit 4909697:
+
+- ``reset-before-1``: ``signoff run signoff/retimer.toml --only design,bench`` on the sources of commit 631704d
+  with the new assertion ``capture_settled`` added to ``config_sync``, and each run's command again with
+  ``+period_ns=0.833``.
+- ``reset-after-1``: ``make bench`` at commit 4909697 (bench, coverage and mutants), and each run's command again
+  with ``+period_ns=0.833``.
+- ``reset-iso-capture``, ``reset-iso-quiet``, ``reset-iso-both``, ``reset-iso-lane``: ``--only design,bench`` on
+  copies of commit 4909697 with one mend taken out: the capture after the synchronizer's refill, the quiet
+  interval after a reset, both, and the reset terms of ``issue_to_score``.
+
+Causes and mends
+----------------
+
+A BIST request was lost at a core reset. It crossed as a toggle whose edge gave a start pulse, and for four
+cycles after a reset the refilling synchronizer absorbed any edge. ``memory_bist`` lost its pending state to the
+reset, and the ring node cleared its pending bit while the core was in reset or needed a set. The request is now
+a level, which the ring node holds through core resets until ``memory_bist``'s acknowledgement, raised when the
+test leaves its pending state, comes back through a synchronizer.
+
+After a short reset the core captured the committed set without a toggle from the ring. The request
+synchronizer and ``request_seen`` are cleared by the reset, so with the toggle at 1 the refilled synchronizer
+looked like a new toggle, while a commit queued in the ring could load ``committed_config`` on any ring edge,
+the capture edge included. The core now follows the toggle without capturing until the synchronizer has
+refilled, and the set comes again on ``config_needed``, held by the ring until acknowledged.
+
+The BIST select fell at once with a core reset, and nothing held the functional side off for the 12 cycles
+after. ``memory_bist`` now leaves reset through a quiet state that holds ``bist_active`` high for those cycles.
+
+``issue_to_score`` reached 16 cycles back across a reset to candidates that the reset had discarded. It now
+leaves out a candidate when the reset was high in any of those cycles. Of the other assertions with ``$past``,
+``round_robin`` looks one cycle back into a reset cycle, whose grant is 0, and ``enable_after_select`` reaches
+over a reset on purpose.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test (run)
+     - ``reset-before-1``, 0.943 ns
+     - 0.833 ns
+     - ``reset-after-1``
+   * - BIST request lost
+     - ``bist_reset`` (``+test=bist +then=bist_reset``)
+     - "status 03 in the core reset after a BIST request, expected in reset and pending" at 14,578.3 ns, then
+       "status 00: BIST neither pending nor done"
+     - the same at 13,428.3 ns
+     - passes at both periods
+   * - set captured while loaded
+     - ``commit_reset`` (``+test=ring +then=commit_reset``)
+     - ``capture_settled`` fails at 20,268 ns
+     - at 18,909 ns
+     - passes at both periods
+   * - no quiet interval
+     - ``bist_quiet`` (``+test=core_reset +then=bist_quiet``)
+     - ``bank[0]`` ``g_quiet[10].enable_after_select`` fails at 11,960 ns
+     - at 10,726 ns
+     - passes at both periods
+   * - ``issue_to_score``
+     - ``lane_reset`` (``+test=short_reset +then=lane_reset``)
+     - ``lane[3]`` ``g_bound[0].issue_to_score`` fails at 13,333 ns
+     - at 11,899 ns
+     - passes at both periods
+
+``bist_reset`` writes ``bist_start`` 40 ns into a reset of the idle core and releases it 80 ns later, then
+writes it behind a frame whose output is taken in 5% of cycles and cuts the frame with a reset of ten edges.
+Each case must end in done, not failed, with both fail registers at 0. ``commit_reset`` makes 14 trials from
+the toggle at 1, each with a three-edge reset placed so that the capture edge of the old sources steps over the
+ring edge at which a commit loads; one trial hits that edge at either period. ``bist_quiet`` resets the core
+200, 900, 1,600 and 2,400 cycles into the test over two or three edges and offers a frame at once, then
+expects ``STATUS`` bits 2 to 4 low and a new request to run to done. ``lane_reset`` makes 35 resets of 2, 4, 5,
+6 and 3 edges while the second block row's candidates are in flight.
+
+Faults 2, 3 and 4 are caught by the RTL's own assertions, not by the bench's checks at the ports: on the old
+sources every result of these tests was right.
+
+One mend out at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mend taken out
+     - Failing runs
+   * - ``reset-iso-capture``
+     - capture after the refill
+     - ``commit_reset`` (``capture_settled`` at 20,268 ns)
+   * - ``reset-iso-quiet``
+     - quiet interval after a reset
+     - none
+   * - ``reset-iso-both``
+     - both
+     - ``commit_reset`` and ``bist_quiet`` (``g_quiet[10]`` at 11,960 ns)
+   * - ``reset-iso-lane``
+     - reset terms of ``issue_to_score``
+     - ``lane_reset`` (at 13,444 ns)
+
+With the capture mend, the set comes back only after the ring has seen ``config_needed`` and sent it again, at
+least three ring cycles after the reset begins, so the first macro enable after a reset is far beyond 12 cycles with
+or without the quiet state. The quiet state holds the interval by itself (``reset-iso-capture``), but no
+test at the ports can tell the two mends apart.
+
+After
+-----
+
+``reset-after-1``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 185 s
+           note: survivor 90 (control): rtl/field_bank.sv:175: ...
+           note: survivor 97 (control): rtl/field_bank.sv:174: ...
+
+``reset-gatesim-1`` (``signoff run signoff/retimer.toml --only gatesim`` at commit 4909697, with the tree's
+synthesized netlist and no layout): every run passed on the netlist from three random starts and from all ones,
+12 of 13 items; the thirteenth, the final netlist, fails because the tree has no layout.
+
+Coverage is 98.68% of lines and 97.49% of branches, and the mutants 30 of 30 and 18 of 20 in control logic,
+with the same two survivors as before. The workload's figure is unchanged (37,686 cycles). The twelve runs take
+12.9 s one after another, against about 10 s before the new tests.
+
+Notes
+-----
+
+- A core reset within about three ring cycles after a test has left its pending state, before the ring node
+  has seen the acknowledgement, runs the test again once the core is idle, since the request is still held.
+  Later in the test the reset abandons it. A ``bist_start`` written in those ring cycles joins the test.
+- The placement of the tree at 0.943 ns moves far with small changes of the netlist. On the placement's
+  estimates it read -26.8 ps with the sources before (run ``reset-place-before``, bank output to a lane),
+  -68.6 ps with a first version of these mends (``reset-place-1``, buffer grant to a trajectory-buffer macro) and
+  -226.5 ps with commit 4909697 (``reset-place-2``, lane 1's
+  ``output_valid`` to the buffer's priority mask, through an ``INVx1`` that the repair left driving 35 fF at
+  572 ps of slew). None of these paths runs through the changed logic. The start of placement fills 53.23% of
+  the L, against 53.27% before. The tree's layout does not route at 0.943 ns with either source, and the
+  placement's repair is part of the speed grade's work, which comes next.
