@@ -145,7 +145,7 @@ IR limit and the SLVT cap are unchanged, and so are the cycles: four a lookup, a
 a lane a block, four lanes.
 
 The tree holds its sources: the content that the patches of releases 1.2 and 1.3 gave, with ``REVISION`` at
-0x20, the mends of the four core reset faults below (commit 4909697), and a testbench that takes the expected
+0x20, the mends of the four core reset faults below (commit 45c3c6d), and a testbench that takes the expected
 revision from the bench defines of ``design.json`` and has a test of each fault. The RTL changes for speed, the
 layout and the sign-off are still to come; until then the tree's layout is built at 0.943 ns, which CI runs through placement. The core period is one
 flow variable, ``CORE_PERIOD_PS``.

@@ -2,19 +2,19 @@ Core reset faults
 =================
 
 A core reset alone (``rst_n``) may come at any moment and last any number of ``clk`` edges from two. Around
-such a reset the sources of releases 1.0 to 1.3 have four faults. Commit 4909697 mends each at its cause and adds
+such a reset the sources of releases 1.0 to 1.3 have four faults. Commit 45c3c6d mends each at its cause and adds
 a test of each to the bench. The runs below show every test failing on the sources before the mend and passing
 after it, at both core periods.
 
-Runs, all with the bench of commit 4909697:
+Runs, all with the bench of commit 45c3c6d:
 
 - ``reset-before-1``: ``signoff run signoff/retimer.toml --only design,bench`` on the sources of commit 631704d
   with the new assertion ``capture_settled`` added to ``config_sync``, and each run's command again with
   ``+period_ns=0.833``.
-- ``reset-after-1``: ``make bench`` at commit 4909697 (bench, coverage and mutants), and each run's command again
+- ``reset-after-1``: ``make bench`` at commit 45c3c6d (bench, coverage and mutants), and each run's command again
   with ``+period_ns=0.833``.
 - ``reset-iso-capture``, ``reset-iso-quiet``, ``reset-iso-both``, ``reset-iso-lane``: ``--only design,bench`` on
-  copies of commit 4909697 with one mend taken out: the capture after the synchronizer's refill, the quiet
+  copies of commit 45c3c6d with one mend taken out: the capture after the synchronizer's refill, the quiet
   interval after a reset, both, and the reset terms of ``issue_to_score``.
 
 Causes and mends
@@ -124,11 +124,11 @@ After
            note: survivor 90 (control): rtl/field_bank.sv:175: ...
            note: survivor 97 (control): rtl/field_bank.sv:174: ...
 
-``reset-gatesim-1`` (``signoff run signoff/retimer.toml --only gatesim`` at commit 4909697, with the tree's
+``reset-gatesim-1`` (``signoff run signoff/retimer.toml --only gatesim`` at commit 45c3c6d, with the tree's
 synthesized netlist and no layout): every run passed on the netlist from three random starts and from all ones,
 12 of 13 items; the thirteenth, the final netlist, fails because the tree has no layout.
 
-Coverage is 98.68% of lines and 97.49% of branches, and the mutants 30 of 30 and 18 of 20 in control logic,
+Coverage is 98.84% of lines and 97.67% of branches, and the mutants 30 of 30 and 18 of 20 in control logic,
 with the same two survivors as before. The workload's figure is unchanged (37,686 cycles). The twelve runs take
 12.9 s one after another, against about 10 s before the new tests.
 
@@ -141,7 +141,7 @@ Notes
 - The placement of the tree at 0.943 ns moves far with small changes of the netlist. On the placement's
   estimates it read -26.8 ps with the sources before (run ``reset-place-before``, bank output to a lane),
   -68.6 ps with a first version of these mends (``reset-place-1``, buffer grant to a trajectory-buffer macro) and
-  -226.5 ps with commit 4909697 (``reset-place-2``, lane 1's
+  -226.5 ps with commit 45c3c6d (``reset-place-2``, lane 1's
   ``output_valid`` to the buffer's priority mask, through an ``INVx1`` that the repair left driving 35 fF at
   572 ps of slew). None of these paths runs through the changed logic. The start of placement fills 53.23% of
   the L, against 53.27% before. The tree's layout does not route at 0.943 ns with either source, and the
