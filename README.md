@@ -18,29 +18,36 @@ interpolator. `doc/placement.png` shows its cells coloured by unit.
 **Release 1.3 is commit c1104b4** (its records end at 5b2cd74): a metal-only ECO on the release 1.2 layout, at
 1.06 GHz (0.943 ns). It is not signed off: its sign-off ends in SIGNOFF OPEN on two `tool:` rows of its goals (see
 Releases). The tree now holds the sources of **release 2.0**, a 1.2 GHz (0.833 ns) speed grade with release 1.3's
-function, register map and cycles. Its RTL changes for speed, its layout and its sign-off are still to come. The
-tree has no layout or sign-off of its own, so the target figures below are release 1.3's.
+function, register map and cycles, and with four faults around a core reset mended that releases 1.0 to 1.3
+have. Its RTL changes for speed, its layout and its sign-off are still to come. The tree has no layout or sign-off
+of its own, so the target figures below are release 1.3's.
 
 What the tree holds now (commits from daca02a on):
 
-- `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20. The bench takes the expected
-  revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build without it; against
-  release 1.3's bench it differs in that line alone (the diff is in commit 341a914). With the define set to 0x13 in
-  a copy, the bench fails.
+- Core reset faults mended (45c3c6d, record `runs/reset_faults.rst`): a BIST request now stays pending through a
+  core reset; after a reset the core captures only a set that the ring sends and holds; the functional side keeps
+  the 12 quiet cycles after the BIST select falls with a reset; the lane assertion `issue_to_score` leaves out
+  candidates that a reset cut. The bench has a test of each (`bist_reset`, `commit_reset`, `bist_quiet`,
+  `lane_reset`, chained behind four runs with `+then=`). Each fails on the sources before its mend (run
+  `reset-before-1`, at 0.943 and 0.833 ns) and passes after (`reset-after-1`); the tests of the set's capture,
+  the quiet interval and the lane rest on the RTL's own assertions. With the capture mend in, the quiet interval
+  holds without its own mend too, so no test tells that mend apart (`reset-iso-quiet`).
+- `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20 and those mends. The bench
+  takes the expected revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build
+  without it (commit 341a914); with the define set to 0x13 in a copy, the bench fails.
 - One design: `eco/`, the sign-off configurations and layout hashes of releases 1.2 and 1.3 left the tree. The ECO
   stages stay, written for any layout (`make release-eco ECO=NAME`). Run from the tree on the layouts of c1104b4,
   they rebuilt both releases' layouts byte for byte: the functional patch stage `eco-4` from `route-16` (run
   `check12-1`) and the metal-only stage, with release 1.3's connection changes, `eco13-1` from `eco-4`
-  (`check13-1`); `tests/cases/eco_patch_release12` and `eco_metal_release13` say how.
+  (`check13-1`); `tests/cases/eco_patch_release12` and `eco_metal_release13` hold their inputs and say how. They
+  run on layouts built at c1104b4, outside CI and the tree's own build.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-24b` (`.ci/run` in a fresh clone of b16526b, empty HOME): 11 passed, 0 failed, 8 minutes; `ci-24c`
-  at 6c35ca4, the last commit before this README's, the same. Its bench:
-  16 of 16 runs pass, coverage 98.84% of lines and 97.68% of branches, mutants 30 of 30 and 18 of 20 in control
-  logic (the two survivors are the bank queue's third-entry condition, `rtl/field_bank.sv` lines 174 and 175), as
-  in release 1.3. The run before it, `ci-24` at 60e0788, failed the floorplan check, which read a clock inverter
-  pair that the placement's repair put on scan chain 5 as a broken chain; the check now passes clock inverters as
-  it does buffers (b16526b).
+- CI run `ci-31` (`.ci/run` in a fresh clone of 3a7b063, the last commit before this README's, empty HOME): 11
+  passed, 0 failed, 8 minutes. Its bench: 16 of 16 runs pass, coverage 98.84% of lines and 97.67% of
+  branches, mutants 30 of 30 and 18 of 20 in control logic (the two survivors are the bank queue's third-entry
+  condition, `rtl/field_bank.sv` lines 174 and 175, as in release 1.3). The start of placement fills 53.23% of
+  the L.
 - The trial at 0.833 ns (`runs/trial_833.rst`, tables by path class in `runs/trial_classes.rst`, runs
   `trial-833`, `trial-833-slvt` and `trial-943` at 60e0788).
 
@@ -86,6 +93,9 @@ SRAM macros are estimates, since they rest on typical-only Liberty and the Speci
 | Bench coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 |
 
+The block interval ratio is cycles x lanes / (36 x blocks). The ratio counts the cycles from the first result of
+row 1 to the first result of row H-1 of the workload frame, against the (H-2) W blocks between them.
+
 ## Releases
 
 Each release builds from its own commit; the tree does not rebuild them. Targets and what each writes are in the
@@ -107,7 +117,7 @@ and is never committed. Runs use eight threads (`THREADS`), so that they repeat 
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages: the bench with coverage and
 mutants, x-sites, synthesis, floorplan, grid, placement, the early sign-off of constraints and taps, equivalence of
-the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-24b` passed every step.
+the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-31` passed every step.
 
 | Target | What it does |
 |---|---|
@@ -143,7 +153,12 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   and read the two goals at 1 again.
 - The release 1.1 targets of register clock spread at FF (33.2 ps against 30 ps) and power (58.1 mW against 57.0
   mW) stay missed, rows of `signoff/pending` (Release 1.1).
-- Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175). The bench of this
-  tree must equal release 1.3's but for the revision, ahead of its lock, so it has no better test for them yet.
+- **Releases 1.0 to 1.3 have the four core reset faults** that the tree's sources mend: a BIST request lost at a
+  core reset, the set captured while the ring may load a new one after a short core reset, no quiet interval
+  after the BIST select falls with a core reset, and `issue_to_score` firing after resets of two to six edges
+  (the Releases document, section Core reset faults of releases 1.0 to 1.3). No ECO mends their layouts; the
+  tree's next layout is built with the mends.
+- Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175); the bench has no
+  better test for them yet.
 - The Releases document lists the older open items of each release (surviving mutants, DRC windows judged,
   the hold and extraction notes).
