@@ -66,7 +66,7 @@
       "+test=config_change",
       "+test=vertical",
       "+test=stripe",
-      "+test=bist +then=bist_reset",
+      "+test=bist +then=bist_reset,bist_write_reset",
       "+test=backpressure",
       "+test=malformed",
       "+test=commit +then=layer",

@@ -360,7 +360,9 @@ until a set arrives; the ring node sees it through a synchronizer and sends its 
 reset shorter than a ring clock period is not missed. After a core reset the core also follows the toggle
 without capturing until its synchronizer has refilled, so it captures only a set that the ring node has sent
 and holds until the acknowledgement. The BIST request crosses as a level, which the ring node holds, through
-core resets, until the core's acknowledgement that the test has started comes back through a synchronizer.
+core resets, until the core's acknowledgement that the test has started comes back through a synchronizer. A
+write while the acknowledgement is still high is kept and requested once it falls, since a core reset may
+already have cut the test that was acknowledged.
 Status returns as single sticky bits, each through a synchronizer, and the BIST fail bits are read only once
 the synchronized done bit is set.
 

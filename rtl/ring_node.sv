@@ -254,15 +254,21 @@ module ring_node
   end
 
   // bist request
-  // The request is held, through core resets, until the core has started the test. A write while it is held, or
-  // before the core has dropped its acknowledgement, joins it.
+  // The request is held, through core resets, until the core has started the test, and a write while it is held
+  // joins it. A write while the acknowledgement is still high is kept and requested once it falls, since a core
+  // reset may already have cut the test that was acknowledged.
+  logic bist_write_kept;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       bist_start_request <= 1'b0;
-    end else if (bist_start_request) begin
-      bist_start_request <= !bist_taken;
+      bist_write_kept <= 1'b0;
+    end else if (bist_taken) begin
+      bist_start_request <= 1'b0;
+      bist_write_kept <= bist_write_kept || bist_write;
     end else begin
-      bist_start_request <= bist_write && !bist_taken;
+      bist_start_request <= bist_start_request || bist_write || bist_write_kept;
+      bist_write_kept <= 1'b0;
     end
   end
 
@@ -283,7 +289,7 @@ module ring_node
   logic [7:0] written_value;
   logic [7:0] response_value;
 
-  assign status = {status_flags[7:3], status_flags[2] || bist_start_request,
+  assign status = {status_flags[7:3], status_flags[2] || bist_start_request || bist_write_kept,
                    in_transit || commit_queued, core_in_reset};
 
   always_comb begin

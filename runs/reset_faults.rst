@@ -137,7 +137,8 @@ Notes
 
 - A core reset within about three ring cycles after a test has left its pending state, before the ring node
   has seen the acknowledgement, runs the test again once the core is idle, since the request is still held.
-  Later in the test the reset abandons it. A ``bist_start`` written in those ring cycles joins the test.
+  Later in the test the reset abandons it. A ``bist_start`` written in those ring cycles joined the test at
+  commit 45c3c6d, which lost it when a core reset had cut that test (section below).
 - The placement of the tree at 0.943 ns moves far with small changes of the netlist. On the placement's
   estimates it read -26.8 ps with the sources before (run ``reset-place-before``, bank output to a lane),
   -68.6 ps with a first version of these mends (``reset-place-1``, buffer grant to a trajectory-buffer macro) and
@@ -146,3 +147,42 @@ Notes
   572 ps of slew). None of these paths runs through the changed logic. The start of placement fills 53.23% of
   the L, against 53.27% before. The tree's layout does not route at 0.943 ns with either source, and the
   placement's repair is part of the speed grade's work, which comes next.
+
+A ``bist_start`` in a core reset that cut a test
+------------------------------------------------
+
+At commit 45c3c6d the ring node raised the request on a write only while the synchronized acknowledgement was
+low. After a test starts, the node sees the acknowledgement and withdraws the request, and the acknowledgement
+falls at the node about two ring cycles after the core has seen the withdrawal. A write in those cycles was
+dropped as joining the running test, so when a core reset had just cut that test, nothing ran and ``STATUS``
+read 0x00. The node now keeps such a write and raises the request once the acknowledgement has fallen, and
+``STATUS`` bit 2 includes the kept write. A second test then runs after a running one, which the ``CONTROL``
+row allows. The ring node holds the only request that meets an acknowledgement of a test. The core's side takes
+a request only when idle and not acknowledged, and loses nothing to a reset.
+
+The test ``bist_write_reset`` (``+test=bist +then=bist_reset,bist_write_reset``) makes 12 trials from an idle
+core with a committed set. Two ``bist_start`` packets follow each other, the second's last byte 4 or 5 ring
+edges after the first's, and ``rst_n`` falls 3 to 14 ``clk`` cycles before that byte and is held over 10 to 40
+edges. Each trial must end in done, not failed.
+
+- ``bist-write-before-1``: ``signoff run signoff/retimer.toml --only design,bench`` on the sources of commit
+  727fc95 with the new test. 10 of 12 trials lose the request at 0.943 ns ("status 00: BIST neither pending nor
+  done" at 27,858.3 ns), and 12 of 12 with the run's command at ``+period_ns=0.833`` (at 25,358.3 ns).
+  Every other run passes.
+- ``bist-write-after-1``: the same with the mend. No trial loses the request at either period, and every run
+  passes.
+- ``bist-write-after-2``: ``make bench`` with the mend (bench, coverage and mutants): 16 of 16 bench items,
+  98.84% of lines and 97.67% of branches, mutants 30 of 30 and 18 of 20 in control logic, with the same two
+  survivors in the bank queue. The chained run takes 1.5 s at 0.833 ns, against 0.7 s before the new test.
+
+The test checks that each trial ends in a passed test. It does not check that ``STATUS`` read pending during
+the reset, how long the test took, or whether one test or two ran, and it tries one gap of 4 or 5 ring edges for
+each reset lead and no frame traffic.
+
+A probe of the mended block (``bist-rerun-probe``, not kept in the bench) reset the idle core 0 to 80 ``clk``
+cycles after the single ``bist_start`` packet's last byte, over 2, 10 and 40 edges, at both periods, with
+six phases of ``clk`` against ``ring_clk``. A test that had started ran again when the reset fell up to 0.25 to
+1.45 ring cycles after its start (longer for shorter resets, since the core must be out of reset and through
+its quiet state before the withdrawal arrives) and was abandoned with bits 2 to 4 at 0 after that, as the
+Interface document states. The mend does not change these cycles.
+

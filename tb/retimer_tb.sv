@@ -2432,6 +2432,79 @@ module retimer_tb;
     wait_results();
   endtask
 
+  // A bist_start written in a core reset that has cut a running test stays pending and runs once the core is idle.
+  // The reset falls 3 to 14 cycles before the write, so the write lands before the reset has crossed to the ring
+  // and while the cut test's start may still be crossing back, where the node could take it as joining that test.
+  task automatic run_bist_write_reset();
+    frame_set_t set;
+    bit [7:0] status;
+    bit [7:0] response;
+    bit [7:0] bytes[$];
+    bit valids[$];
+    int holds[$];
+    int gap;
+    int hold;
+    int id;
+    int errors_before;
+    int trials;
+    int lost;
+    longint start;
+    real first_ns;
+    real write_ns;
+    real fall_ns;
+
+    set = make_set(10, 1, 0, 0, 3, 20, 30, 80);
+    holds = '{10, 20, 30, 40};
+    trials = 0;
+    lost = 0;
+    for (int lead = 3; lead <= 14; lead++) begin
+      power_up();
+      configure(set);
+      read_status(status);
+      if (status[STATUS_TRANSIT] || status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+        fail($sformatf("status %h before the BIST request", status));
+
+      // two requests, the second's last byte 4 or 5 edges after the first's
+      gap = 1 + lead % 2;
+      bytes = '{{2'd1, NODE}, REG_CONTROL, 8'h02, 8'h00, {2'd1, NODE}, REG_CONTROL, 8'h02};
+      valids = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+      if (gap == 2) begin
+        bytes.insert(3, 8'h00);
+        valids.insert(3, 1'b0);
+      end
+      @(negedge ring_clk);
+      start = ring_cycle + 3;
+      id = ring_submit(bytes, valids, start);
+      while (ring_cycle < start + 2)
+        @(negedge ring_clk);
+      first_ns = $realtime - ring_period_ns / 2.0;
+      write_ns = first_ns + (3 + gap) * ring_period_ns;
+
+      // reset falls lead to lead + 1 cycles before the write, port still low at the write
+      hold = holds[(lead / 2) % holds.size()];
+      if (hold < lead + 2)
+        hold = lead + 2;
+      while ($realtime + 2.0 * clk_period_ns <= write_ns - lead * clk_period_ns)
+        @(negedge clk);
+      core_reset_assert();
+      fall_ns = $realtime;
+      repeat (hold - 1)
+        @(negedge clk);
+      core_reset_release();
+      ring_finish(id, response);
+
+      errors_before = errors;
+      wait_bist_done(150);
+      trials++;
+      if (errors != errors_before) begin
+        lost++;
+        fail($sformatf("no passed BIST after a bist_start %0.1f cycles into a core reset of %0d, %0.1f after the first",
+                       (write_ns - fall_ns) / clk_period_ns, hold, (fall_ns - first_ns) / clk_period_ns));
+      end
+    end
+    $display("bist_start in a core reset: %0d of %0d trials without a passed BIST", lost, trials);
+  endtask
+
   // Each trial starts with the request toggle at 1 and nothing in transit, and resets the core over three edges
   // around a commit. After such a reset the core can capture on the ninth core edge after the port falls, once it
   // has left reset and the toggle has crossed its synchronizer. The trials put that edge on each of the 14 core
@@ -2579,6 +2652,7 @@ module retimer_tb;
       "layer": run_layer();
       "reset_sequence": run_reset_sequence();
       "bist_reset": run_bist_reset();
+      "bist_write_reset": run_bist_write_reset();
       "commit_reset": run_commit_reset();
       "bist_quiet": run_bist_quiet();
       "lane_reset": run_lane_reset();
