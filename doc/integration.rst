@@ -921,7 +921,8 @@ around the BIST select. It is run over the ring as follows:
    has been sent and the output stream is empty. Until then ``STATUS`` bit 2 reads as pending, and
    ``in_tready`` stays low at the next start of frame. Results of the frame in progress are all delivered.
 3. Read ``STATUS`` (packet 0x81, 0x10, 0x00) until bit 3 (done) is set. Bit 4 is set when a macro failed.
-   A core reset during the test ends it with bits 2 and 3 low, and the test is requested again.
+   A core reset during the test ends it with bits 2 and 3 low, and the test is requested again. Within three
+   ``ring_clk`` cycles of the start it may run again instead, with bit 2 high.
 4. Only then read ``BIST_FAIL_LOW`` (0x11, macros 0 to 7) and ``BIST_FAIL_HIGH`` (0x12, bits 1 and 0 for
    macros 9 and 8). Macros 0 to 5 are the field banks (past 0 and 1, current 2 and 3, next 4 and 5) and 6 to 9
    the trajectory buffer (pair 0 low and high, pair 1 low and high).

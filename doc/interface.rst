@@ -505,7 +505,8 @@ The first frame after a core reset runs the set committed before the reset or on
 that start once ``STATUS`` bit 1 reads 0 run the last committed set.
 
 A BIST request that has not started stays pending through a core reset. A test that has started is abandoned,
-and ``STATUS`` bits 2 to 4 read 0.
+and ``STATUS`` bits 2 to 4 read 0, but one that started less than three ``ring_clk`` cycles before the reset may
+run again.
 
 The ring reset alone sets the ring registers to their reset values and ``ring_out_valid`` low. The core keeps
 its register set and goes on with the frame in progress, ignoring the ring while it is in reset. Status is
