@@ -192,6 +192,21 @@ foreach inst $macros {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# strip between the bank tier and the notch
+# The rows between the banks' tops and the notch are walled in by the macros below and the notch above, and the
+# wires between lane 1 and the middle of the block run along them. Cells placed there left the global routes
+# overfull, and the routes' detours there moved the worst slack by tens of ps with any change of the netlist
+# (runs/notch_strip.rst), so the global placer keeps out. The blockage is soft because the strip's taps stand in
+# it, and the legalizer and the repairs may still use its rows.
+if {$tier_form eq "south_strip"} {
+  set strip [list $corner_x [expr {$tier_y + $bank_height + $macro_halo}] \
+    [expr {$tier_x + $tier_width + $macro_halo}] $corner_y]
+  if {[lindex $strip 1] < $corner_y} {
+    create_blockage -soft -region $strip
+    puts [format "strip between the bank tier and the notch kept clear: %.2f %.2f %.2f %.2f" {*}$strip]
+  }
+}
+
 # pins
 set ports {}
 foreach bterm [$block getBTerms] {

@@ -22,7 +22,10 @@ set density [expr {min(0.85, max($place_density_floor, $cell_area / $row_area + 
 puts [format "cells fill %.1f%% of the rows; target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 # global placement, scan chains, repair
-global_placement -timing_driven -density $density
+# The placer routes its drafts and swells the cells where the routes crowd. With the strip under the notch kept
+# clear as well, the routing stage's repaired slack moved by 75 ps over three netlists and three seeds, against
+# 214 ps without either (runs/notch_strip.rst).
+global_placement -timing_driven -routability_driven -density $density
 source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
