@@ -52,7 +52,10 @@ Mends
 2. Global placement is routability-driven (``flow/place.tcl``): the placer routes its drafts and swells the
    cells where the routes crowd.
 
-Neither changes the start of placement (53.23% of the L), which is measured on the floorplan.
+Neither changes the start of placement, which is measured on the floorplan: 53.23% of the L with 727fc95's
+netlist and 53.49% with 7f314b9's, whose synthesis gave 52,682 cells and 7,629.0 um^2 against 51,161 cells and
+7,530.3 um^2 for one more register and a few gates. That is 0.01 points inside the floorplan's bar of 52.5% to
+53.5%.
 
 Results
 -------
@@ -109,6 +112,14 @@ gained nothing over the two mends, so it is not part of the flow.
 With both mends the worst ends of every draw are lane 1's requests to the west banks' macros and queues, the
 class that the trial at 0.833 ns (runs/trial_833.rst) leaves to the RTL changes of the speed grade; their
 clock skew is 13 to 61 ps, against up to 101 ps with the old flow.
+
+``trial-943-2`` (``make trial-report TRIAL=943`` in a clean clone of commit f934746, the tree's sources and
+flow) repeats ``sens-G-n34-s1``: +41.5 ps on the tree stage's placement estimates, -44.6 ps before repair and
++10.8 ps with no negative slack on the repaired global routes, whose worst end lies inside lane 2 (``phase`` to
+``survivor_data``). The first routes overflowed by 76,966 tracks, the repaired routes use 805 tracks of the
+reserve on 775 gcell edges and no edge is short of tracks. That is within the routing stage's bar for detailed
+routing (5% of the period). SLVT cells are 3,826 of 66,625 instances (5.74%), against 5,955 of 65,504 with the
+old flow on 727fc95's netlist.
 
 Not checked
 -----------

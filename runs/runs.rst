@@ -415,6 +415,33 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (into the reserve only)
      - 
      - 
+   * - ``sens-base-*``
+     - the flow of 727fc95 on five draws (netlists of 631704d, 727fc95, 7f314b9; seeds 1 to 3)
+     - global route, repaired
+     - -172.4 worst, +41.3 best
+     - -31,803 worst
+     - FF -58.7 worst
+     - 0 (into the reserve only)
+     - 
+     - 
+   * - ``sens-G-*``
+     - the flow of f934746 on the same draws
+     - global route, repaired
+     - -42.9 worst, +31.8 best
+     - -128 worst
+     - FF -48.1 worst
+     - 0 (into the reserve only)
+     - 
+     - 
+   * - ``trial-943-2``
+     - f934746 (``make trial-report TRIAL=943`` in a clean clone)
+     - global route, repaired
+     - +10.8
+     - 0
+     - FF -46.0
+     - 0 (into the reserve only)
+     - 
+     - 
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. From ``eco-4`` on the finishing stage takes the
@@ -429,5 +456,6 @@ and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``c
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst`` and ``trial_classes.rst``
-(``trial-833``, ``trial-833-slvt``, ``trial-943``; hold there is before any hold repair).
+(``trial-833``, ``trial-833-slvt``, ``trial-943``; hold there is before any hold repair), ``notch_strip.rst``
+(``sens-*``, ``trial-943-2``).
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.
