@@ -22,7 +22,7 @@ function, register map and cycles, and with four faults around a core reset mend
 have. Its RTL changes for speed, its layout and its sign-off are still to come. The tree has no layout or sign-off
 of its own, so the target figures below are release 1.3's.
 
-What the tree holds now (commits from daca02a on):
+What the tree holds now (commits from daca02a on; figures from the runs named, the latest at 381872f):
 
 - Core reset faults mended (45c3c6d, record `runs/reset_faults.rst`): a BIST request now stays pending through a
   core reset; after a reset the core captures only a set that the ring sends and holds; the functional side keeps
@@ -32,6 +32,18 @@ What the tree holds now (commits from daca02a on):
   `reset-before-1`, at 0.943 and 0.833 ns) and passes after (`reset-after-1`); the tests of the set's capture,
   the quiet interval and the lane rest on the RTL's own assertions. With the capture mend in, the quiet interval
   holds without its own mend too, so no test tells that mend apart (`reset-iso-quiet`).
+- A `bist_start` written while the ring node still sees the acknowledgement of a test that a core reset has
+  just cut is kept and runs once the acknowledgement falls (7f314b9, record `runs/reset_faults.rst`); it was lost
+  before. The bench test `bist_write_reset` (behind `bist`) loses the request in 10 of 12 trials at 0.943 ns and
+  12 of 12 at 0.833 ns on the sources before (`bist-write-before-1`) and in none after (`bist-write-after-1`).
+  A test that started less than three ring cycles before a core reset may run again, as the Interface and
+  Integration documents now state (probe `bist-rerun-probe`: up to 1.45 ring cycles).
+- Placement under the notch (f934746, record `runs/notch_strip.rst`): the strip of rows between the bank tier
+  and the notch is kept clear by a soft placement blockage, and global placement is routability-driven. Cells in
+  that strip had left the first global routes overfull there, and the detours moved the repaired slack by tens
+  of ps with any change of the netlist. Over five draws (netlists of 631704d, 727fc95 and 7f314b9, placement
+  seeds 1 to 3) the repaired global routes at 0.943 ns read -42.9 ps at worst and spread over 74.7 ps, against
+  -172.4 ps and 213.7 ps with the flow before (runs `sens-G-*`, `sens-base-*`).
 - `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20 and those mends. The bench
   takes the expected revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build
   without it (commit 341a914); with the define set to 0x13 in a copy, the bench fails.
@@ -43,10 +55,10 @@ What the tree holds now (commits from daca02a on):
   run on layouts built at c1104b4, outside CI and the tree's own build.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-31` (`.ci/run` in a fresh clone of 3a7b063, the last commit before this README's, empty HOME): 11
+- CI run `ci-34` (`.ci/run` in a fresh clone of 381872f, the last commit before this README's, empty HOME): 11
   passed, 0 failed, 8 minutes. Its bench: 16 of 16 runs pass, coverage 98.84% of lines and 97.67% of
   branches, mutants 30 of 30 and 18 of 20 in control logic (the two survivors are the bank queue's third-entry
-  condition, `rtl/field_bank.sv` lines 174 and 175, as in release 1.3). The start of placement fills 53.23% of
+  condition, `rtl/field_bank.sv` lines 174 and 175, as in release 1.3). The start of placement fills 53.49% of
   the L.
 - The trial at 0.833 ns (`runs/trial_833.rst`, tables by path class in `runs/trial_classes.rst`, runs
   `trial-833`, `trial-833-slvt` and `trial-943` at 60e0788).
@@ -65,7 +77,11 @@ What the tree holds now (commits from daca02a on):
 
 The global-route figures rank the classes: at 0.943 ns, where this function closed routed at +41.8 ps, the same
 measure reads -78.7 ps, though with a far wider clock spread. The record names the RTL change that each class
-still failing after the swap needs.
+still failing after the swap needs. These trials ran the flow before the placement mends. With them, the tree
+at 0.943 ns reads +41.5 ps on the tree stage's placement estimates and +10.8 ps with no negative slack on
+repaired global routes (`trial-943-2`, `make trial-report TRIAL=943` in a clean clone of f934746), where the
+worst end lies inside lane 2, and its start of placement is 53.49% of the L. The trials at 0.833 ns have not
+been run with the mends.
 
 ## Targets and results of release 1.3
 
@@ -142,9 +158,12 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   buffer's macro clock gates, the survivor data into its macros and the ingest's `ready`; `runs/trial_833.rst`
   names a change within the same cycles for each. The start of placement at 0.833 ns is over the floorplan's bar
   (53.52%), and the lane-to-bank clock spread (23.7 ps) over the plan's 20 ps.
-- **The tree's layout at 0.943 ns does not route yet**: on repaired global routes it reads -78.7 ps, under the
-  routing stage's bar of 5% of the period, and `make route` stops there ("too far from met for detailed routing",
-  run `tree-route-1` at b16526b's flow, the placement of `trial-943` byte for byte). CI stops at placement.
+- **The tree has no routed layout.** At 0.943 ns its repaired global routes read +10.8 ps (`trial-943-2`), within
+  the routing stage's bar for detailed routing, which no run has yet started with the mends; before them
+  `make route` stopped there at -78.7 ps (`tree-route-1`). Hold at FF reads -46.0 ps on those global routes,
+  against -58.7 ps in `trial-943`, and is repaired only on routed wires. CI stops at placement.
+- The start of placement with the tree's netlist is 53.49% of the L, 0.01 points inside the floorplan's bar:
+  synthesis of the BIST request mend gave 52,682 cells against 51,161 before (`runs/notch_strip.rst`).
 - **Release 1.3 is not signed off**: the goals `cells_added` and `cells_removed` read 1 each against 0 because
   the sign-off counts a tie cell with an open output as absent. They stay `tool:` rows of `signoff/pending` at
   c1104b4; `make metal-change` and the stage's own count stand in. Tried again in run `retry13-1`: a side clone
