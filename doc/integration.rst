@@ -675,8 +675,10 @@ The chip must follow this sequence:
 2. Hold ``scan_en`` and ``test_mode`` low in functional use. ``test_mode`` high bypasses both reset
    synchronizers.
 3. At power-up assert both resets and hold each low over at least two rising edges of its own clock, so that the
-   first flip-flop of its synchronizer takes it even when the port changes near an edge. The resets may be
-   released in either order. The testbench holds both for 60 ns and releases the ring reset first.
+   first flip-flop of its synchronizer takes it even when the port changes near an edge. Hold ``rst_n`` low until
+   ``ring_rst_n`` has been low over three ``ring_clk`` edges, so that the core never takes the ring node's
+   power-up state. The resets may be released in either order. The testbench holds both for 60 ns and releases
+   the ring reset first.
 4. Configure the block over the ring before the first frame: write the registers 0x02 to 0x09, then
    ``commit`` (bit 0 of ``CONTROL``), and wait until ``STATUS`` bit 1 (set in transit) reads 0. The core
    adopts the set at the next start of frame. ``LAYER_CONTROL`` (0x09, release 1.2) may be left at its reset
