@@ -186,3 +186,30 @@ six phases of ``clk`` against ``ring_clk``. A test that had started ran again wh
 its quiet state before the withdrawal arrives) and was abandoned with bits 2 to 4 at 0 after that, as the
 Interface document states. The mend does not change these cycles.
 
+
+Power-up hold
+-------------
+
+The Integration document (Resets, step 3) has the chip hold ``rst_n`` low until ``ring_rst_n`` has been low
+over three ``ring_clk`` edges. A domain's logic is reset only from the third edge of its own clock after its
+port falls. A core released sooner leaves reset while the ring node's flip-flops still hold their power-up
+values, and the idle core can take those values as a BIST request. The block is unchanged.
+
+The probe ``powerup-probe`` (a copy of the bench, not kept) ran the sources of commit 164ae26 in the simulator
+with every flip-flop and memory word of the block at a random two-state power-up value (40 draws). Both reset
+ports fall at time 0; ``ring_rst_n`` rises 1 ns after its 2nd or 3rd ``ring_clk`` edge and ``rst_n`` 0.2 ns
+after its 2nd to 4th ``clk`` edge, which are the least holds that step 3 allowed before. ``STATUS`` is read over
+the ring at about 130 ns and again 20,000 ``clk`` cycles later, with no ``bist_start`` written.
+
+- Short holds: 6 of 40 draws read ``STATUS`` 0x04 (BIST pending or running) and then 0x08 (done), at 0.833 ns
+  and at 0.943 ns with 4 lanes, and at 0.833 ns with 3 and with 5 lanes (the same six draws each time).
+- ``rst_n`` held in addition over three ``ring_clk`` edges after those ``clk`` edges (so it rises at 28.5 ns in
+  the first draw): 0 of 40 draws read other than 0x00, at both periods with 4 lanes and at 0.833 ns with 3 and 5.
+
+The bench's own power-up holds both resets for 60 ns, over six ``ring_clk`` edges, and so meets step 3.
+
+Seen in the same probe and not mended: at the first ``clk`` edge after power-up, before the core's reset
+synchronizer has passed the reset, the RTL's assertions in ``config_sync``, ``field_bank`` and
+``trajectory_buffer`` fire on the random state in 15 of 40 draws at each period, with short holds and with held
+ones alike, since the reset that disables them is itself still at its power-up value. None fires at a later
+edge. The bench's runs start from the simulator's default state, in which none fires.

@@ -38,6 +38,13 @@ What the tree holds now (commits from daca02a on; figures from the runs named, t
   12 of 12 at 0.833 ns on the sources before (`bist-write-before-1`) and in none after (`bist-write-after-1`).
   A test that started less than three ring cycles before a core reset may run again, as the Interface and
   Integration documents now state (probe `bist-rerun-probe`: up to 1.45 ring cycles).
+- Power-up (164ae26, record `runs/reset_faults.rst`): the Integration document (Resets, step 3) now has the
+  chip hold `rst_n` low until `ring_rst_n` has been low over three `ring_clk` edges. A core released earlier
+  can take the ring node's power-up state as a BIST request and run the memory BIST with no `bist_start`
+  written: 6 of 40 random power-up draws did so with the least holds allowed before, none with the new hold
+  (probe `powerup-probe`, not kept in the bench). The block is unchanged, and the bench's 60 ns hold of both
+  resets meets the sentence. The same probe found the RTL's assertions firing at the first `clk` edge from a
+  random power-up state, before the core's reset has passed its synchronizer (not mended).
 - Placement under the notch (f934746, record `runs/notch_strip.rst`): the strip of rows between the bank tier
   and the notch is kept clear by a soft placement blockage, and global placement is routability-driven. Cells in
   that strip had left the first global routes overfull there, and the detours moved the repaired slack by tens
@@ -179,5 +186,8 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   tree's next layout is built with the mends.
 - Two mutants survive in the bank queue's control (`rtl/field_bank.sv` lines 174 and 175); the bench has no
   better test for them yet.
+- From a random power-up state, the RTL's assertions in `config_sync`, `field_bank` and `trajectory_buffer`
+  fire at the first `clk` edge, before the core's reset has passed its synchronizer (15 of 40 draws of
+  `powerup-probe`); the bench starts from the simulator's default state and does not see it.
 - The Releases document lists the older open items of each release (surviving mutants, DRC windows judged,
   the hold and extraction notes).
