@@ -135,7 +135,8 @@ with open(args.def_file) as stream:
                 pins.append((item[1], shape.transformed(move)))
         elif words[0] == "BLOCKAGES":
             for item in statements(stream, "END BLOCKAGES"):
-                if item[1] == "PLACEMENT":
+                # hard placement blockages only: the notch; soft ones keep a strip of rows sparse
+                if item[1] == "PLACEMENT" and "SOFT" not in item and "PARTIAL" not in item:
                     rect = item.index("RECT")
                     blockages.append(db.Box(*(int(item[rect + i]) for i in (2, 3, 6, 7))))
         elif words[0] == "NETS":
