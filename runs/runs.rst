@@ -442,6 +442,16 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (into the reserve only)
      - 
      - 
+   * - ``route-17``
+     - c4113ef (the tree at 0.943 ns with the flow of f934746, ``make layout``; 7 threads in a clean clone, 8 in
+       the working checkout, final DEF the same by hash)
+     - GDS; sign-off ``signoff-14`` (record alone failed) and ``signoff-15``: PASS
+     - +30.4 (bist +30.4)
+     - 0
+     - +31.2 (FF +10.0)
+     - 0 (725)
+     - 0
+     - 20,640
 
 From ``route-1`` on, WNS and hold are the flow's own figures on its extracted wires, at SS in ``func`` (hold
 also at FF), and ``signoff-1`` gives the sign-off command's. From ``eco-4`` on the finishing stage takes the
@@ -457,5 +467,5 @@ and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``c
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst`` and ``trial_classes.rst``
 (``trial-833``, ``trial-833-slvt``, ``trial-943``; hold there is before any hold repair), ``notch_strip.rst``
-(``sens-*``, ``trial-943-2``).
+(``sens-*``, ``trial-943-2``), ``tree_layout.rst`` (``route-17``, ``signoff-14``, ``signoff-15``).
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

@@ -5,20 +5,20 @@ retimer,bench_lanes,4
 retimer,bench_steady_end_ns,41017.2
 retimer,bench_steady_start_ns,5479.3
 retimer,block_interval_ratio,1.04683
-retimer,cell_area_um2,9121.69
+retimer,cell_area_um2,9215.77
 retimer,core_area_um2,49459.1
 retimer,die_area_um2,49684.9
-retimer,excepted_endpoints,2704
+retimer,excepted_endpoints,2712
 retimer,exceptions,17
-retimer,hold_slack_ns,0.010126
+retimer,hold_slack_ns,0.009941
 retimer,max_delays_ns,10.943
 retimer,multicycles,23
 retimer,period_ns,0.943
-retimer,power_mw,58.119
-retimer,setup_slack_ns,0.04196
-retimer,synth_cells,51943
-retimer,timed_endpoints,76654
-retimer,wire_length_um,644112
+retimer,power_mw,57.8644
+retimer,setup_slack_ns,0.036532
+retimer,synth_cells,52682
+retimer,timed_endpoints,76700
+retimer,wire_length_um,644449
 retimer-1.2,bench_blocks,4000
 retimer-1.2,bench_cycles,37686
 retimer-1.2,bench_lanes,4
