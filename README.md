@@ -19,10 +19,11 @@ interpolator. `doc/placement.png` shows its cells coloured by unit.
 1.06 GHz (0.943 ns). It is not signed off: its sign-off ends in SIGNOFF OPEN on two `tool:` rows of its goals (see
 Releases). The tree now holds the sources of **release 2.0**, a 1.2 GHz (0.833 ns) speed grade with release 1.3's
 function, register map and cycles, and with four faults around a core reset mended that releases 1.0 to 1.3
-have. Its RTL changes for speed, its layout and its sign-off are still to come. The tree has no layout or sign-off
-of its own, so the target figures below are release 1.3's.
+have. Its RTL changes for speed, its layout and its sign-off at 0.833 ns are still to come. At release 1.3's
+0.943 ns the tree's sources are laid out and signed off (`route-17`, `signoff-15`: SIGNOFF PASS, below); the
+target figures further down are release 1.3's.
 
-What the tree holds now (commits from daca02a on; figures from the runs named, the latest at 381872f):
+What the tree holds now (commits from daca02a on; figures from the runs named, the latest at 2cd8bec):
 
 - Core reset faults mended (45c3c6d, record `runs/reset_faults.rst`): a BIST request now stays pending through a
   core reset; after a reset the core captures only a set that the ring sends and holds; the functional side keeps
@@ -51,6 +52,13 @@ What the tree holds now (commits from daca02a on; figures from the runs named, t
   of ps with any change of the netlist. Over five draws (netlists of 631704d, 727fc95 and 7f314b9, placement
   seeds 1 to 3) the repaired global routes at 0.943 ns read -42.9 ps at worst and spread over 74.7 ps, against
   -172.4 ps and 213.7 ps with the flow before (runs `sens-G-*`, `sens-base-*`).
+- The tree's layout at 0.943 ns (record `runs/tree_layout.rst`, commit c4113ef's sources with the placement
+  under the notch): `route-17` routed with 0 router violations and finished at +30.4 ps setup at SS and +10.0 ps
+  hold at FF; the sign-off `signoff-15` (working checkout, `make signoff SIGNOFF_ARGS=--record`) reads **SIGNOFF
+  PASS**, 28 passed, setup +36.5 ps, hold +9.9 ps at FF, 57.86 mW, worst static IR drop 1.32% (VSS), DRC 0.
+  It wrote the figures of `retimer` in `runs/signoff.csv` anew; in a clean clone before that (`signoff-14`) the
+  old record (release 1.1's) failed on the excepted endpoints alone. The register clock spread at FF is 38.8 ps.
+  Pictures: `doc/tree_layout.png`, `doc/tree_placement.png`.
 - `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20 and those mends. The bench
   takes the expected revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build
   without it (commit 341a914); with the define set to 0x13 in a copy, the bench fails.
@@ -62,8 +70,8 @@ What the tree holds now (commits from daca02a on; figures from the runs named, t
   run on layouts built at c1104b4, outside CI and the tree's own build.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-34` (`.ci/run` in a fresh clone of 381872f, the last commit before this README's, empty HOME): 11
-  passed, 0 failed, 8 minutes. Its bench: 16 of 16 runs pass, coverage 98.84% of lines and 97.67% of
+- CI run `ci-38c` (`.ci/run` in a fresh clone of 2cd8bec, the last commit before this README's, empty HOME): 11
+  passed, 0 failed, 7 minutes. Its bench: 16 of 16 runs pass, coverage 98.84% of lines and 97.67% of
   branches, mutants 30 of 30 and 18 of 20 in control logic (the two survivors are the bank queue's third-entry
   condition, `rtl/field_bank.sv` lines 174 and 175, as in release 1.3). The start of placement fills 53.49% of
   the L.
@@ -130,7 +138,7 @@ Releases document (`doc/releases.rst`), section Building the releases.
 | 1.1 | 34ea0bd | `make signoff` (`route-16`) | area and power recovery | `signoff-9`, `signoff-10`, `release-3`: PASS |
 | 1.2 | c1104b4 | `make eco-1.2` after `make layout` (`eco-4`, hash-checked) | `LAYER_CONTROL`, the foreground rule, `REVISION` on tie cells, spare cells | `signoff-11`, `signoff-12`, `release-4`: PASS |
 | 1.3 | c1104b4 | `make eco-1.3` after `make eco-1.2` (`eco13-1`, hash-checked) | `ignore_past_flags` only where `PHASE` is 32 or more, `REVISION` 0x13, metal only | `signoff-13`: OPEN, `release-5`: FAIL at the release bars, both on two `tool:` rows |
-| 2.0 | the tree | none yet | 1.2 GHz speed grade, `REVISION` 0x20 | none yet |
+| 2.0 | the tree | none yet | 1.2 GHz speed grade, `REVISION` 0x20 | none yet at 0.833 ns; at 0.943 ns `signoff-15`: PASS (not a release) |
 
 ## Building and testing
 
@@ -140,7 +148,7 @@ and is never committed. Runs use eight threads (`THREADS`), so that they repeat 
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages: the bench with coverage and
 mutants, x-sites, synthesis, floorplan, grid, placement, the early sign-off of constraints and taps, equivalence of
-the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-31` passed every step.
+the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-38c` passed every step.
 
 | Target | What it does |
 |---|---|
@@ -165,10 +173,9 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
   buffer's macro clock gates, the survivor data into its macros and the ingest's `ready`; `runs/trial_833.rst`
   names a change within the same cycles for each. The start of placement at 0.833 ns is over the floorplan's bar
   (53.52%), and the lane-to-bank clock spread (23.7 ps) over the plan's 20 ps.
-- **The tree has no routed layout.** At 0.943 ns its repaired global routes read +10.8 ps (`trial-943-2`), within
-  the routing stage's bar for detailed routing, which no run has yet started with the mends; before them
-  `make route` stopped there at -78.7 ps (`tree-route-1`). Hold at FF reads -46.0 ps on those global routes,
-  against -58.7 ps in `trial-943`, and is repaired only on routed wires. CI stops at placement.
+- **The tree's layout is signed off at 0.943 ns only** (`signoff-15`). It misses release 1.1's targets of
+  register clock spread at FF (38.8 ps against 30 ps) and power (57.86 mW against 57.0 mW), as the releases
+  do. CI stops at placement.
 - The start of placement with the tree's netlist is 53.49% of the L, 0.01 points inside the floorplan's bar:
   synthesis of the BIST request mend gave 52,682 cells against 51,161 before (`runs/notch_strip.rst`).
 - **Release 1.3 is not signed off**: the goals `cells_added` and `cells_removed` read 1 each against 0 because
