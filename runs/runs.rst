@@ -442,6 +442,15 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
      - 0 (into the reserve only)
      - 
      - 
+   * - ``trial-833-2``
+     - dd89c96 (``make trial-report TRIAL=833`` in a clean clone, the flow of f934746)
+     - global route, repaired
+     - -14.8
+     - -15
+     - FF -9.5
+     - 0 (into the reserve only)
+     - 
+     - 
    * - ``route-17``
      - c4113ef (the tree at 0.943 ns with the flow of f934746, ``make layout``; 7 threads in a clean clone, 8 in
        the working checkout, final DEF the same by hash)
@@ -465,7 +474,7 @@ and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``c
 ``eco-4``, ``start-2``, ``eco-5``), ``eco_metal.rst`` (``metal-1``, ``eco13-1``), ``hold_difference.rst`` (``hold-1`` to ``hold-9``), ``lane_areas.rst`` (``lanes-none`` to
 ``lanes-h``), ``worst_paths.rst`` and ``timing_paths.rst``
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
-``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst`` and ``trial_classes.rst``
-(``trial-833``, ``trial-833-slvt``, ``trial-943``; hold there is before any hold repair), ``notch_strip.rst``
+``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst``, ``trial_classes.rst`` and ``trial_classes_2.rst``
+(``trial-833``, ``trial-833-slvt``, ``trial-943``, ``trial-833-2``; hold there is before any hold repair), ``notch_strip.rst``
 (``sens-*``, ``trial-943-2``), ``tree_layout.rst`` (``route-17``, ``signoff-14``, ``signoff-15``).
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

@@ -244,3 +244,24 @@ of the lane; none is made here.
 - Lane to trajectory buffer SRAM (-2.9 ps, five inverters of wire repair): a copy of the survivor data register
   for each buffer pair, beside its macros, loaded in the same cycle.
 - Ingest to ingest (-2.3 ps, ``state`` to ``ready``): ``in_tready`` as a register of the next state's decision.
+
+``trial-833-2``: the trial with the placement under the notch
+-------------------------------------------------------------
+
+``make trial-report TRIAL=833`` in a clean clone of dd89c96 (the sources of c4113ef, the flow of f934746, seven
+threads, 4 minutes), with its table by path class in ``runs/trial_classes_2.rst`` (``make trial-record``). No
+SLVT swap. Synthesis at 0.833 ns gave 52,581 cells, and the start of placement filled 53.51% of the L, 0.01
+points over the floorplan's bar, which the trial reports and goes past.
+
+- Tree stage, placement estimates after repair: +23.1 ps, no endpoint under +20 ps.
+- Repaired global routes: **-14.8 ps, TNS -14.8 ps, one endpoint under 0 ps**, six under +20 ps; hold at FF
+  -9.5 ps before its repair; no gcell edge short of tracks.
+- The one failing end is ``in_tvalid`` to ``u_ingest.input_valid`` (four logic cells and five buffers, 272.5 ps
+  of data), the class of ports to ingest named above. The other five ends under +20 ps are lane to lane, at
+  +15.7 ps and better. The lane to field bank classes, at -62.5 ps in ``trial-833``, have no end under +20 ps.
+- The clock spread between the lanes' request registers and the banks' macro clock pins is 33.3 ps at SS on
+  the repaired global routes, against 23.5 ps on the tree stage's estimates.
+
+The RTL changes above were listed from ``trial-833``; with the mended placement only the ingest's ``in_tvalid``
+path fails on these routes. The trial routes no further, so detailed routing and hold repair at 0.833 ns are
+untried.
