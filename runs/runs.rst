@@ -454,7 +454,7 @@ mode unless noted, in ps. Hold before the clock tree is with ideal clocks. Area 
    * - ``route-17``
      - c4113ef (the tree at 0.943 ns with the flow of f934746, ``make layout``; 7 threads in a clean clone, 8 in
        the working checkout, final DEF the same by hash)
-     - GDS; sign-off ``signoff-14`` (record alone failed) and ``signoff-15``: PASS
+     - GDS; sign-off ``signoff-14`` (record alone failed), ``signoff-15`` and ``signoff-16``: PASS
      - +30.4 (bist +30.4)
      - 0
      - +31.2 (FF +10.0)
@@ -476,5 +476,5 @@ and ``place-4c``), ``gating.rst`` (``gating-1``, ``gating-2``, ``route-5``), ``c
 (the worst paths of the release layout), ``drc_windows.rst`` (the windows judged over several sign-off runs),
 ``equivalence_x.rst``, ``lookup_model.rst``, ``trial_synthesis.rst``, ``trial_833.rst``, ``trial_classes.rst`` and ``trial_classes_2.rst``
 (``trial-833``, ``trial-833-slvt``, ``trial-943``, ``trial-833-2``; hold there is before any hold repair), ``notch_strip.rst``
-(``sens-*``, ``trial-943-2``), ``tree_layout.rst`` (``route-17``, ``signoff-14``, ``signoff-15``).
+(``sens-*``, ``trial-943-2``), ``tree_layout.rst`` (``route-17``, ``signoff-14`` to ``signoff-16``).
 ``views-1`` is described in the Integration document, under Hand-off views and Outline and routing.

@@ -130,3 +130,15 @@ before; no work was done on them here.
 Pictures: ``doc/tree_layout.png`` and ``doc/tree_placement.png`` (``make picture placement-picture`` on
 ``route-17``). The placement picture had read the soft blockage of the strip as part of the notch and drawn
 its legend there; ``flow/placement.py`` now takes hard placement blockages alone as the notch.
+
+``signoff-16``: PASS from a fresh clone
+---------------------------------------
+
+``make signoff`` in a fresh clone of dd89c96 (``runs/signoff.csv`` with the figures of ``signoff-15``) beside
+the working checkout, so that the locked limits are there to compare with, with an empty ``build/``: 29
+minutes, the layout rebuilt from synthesis. The final DEF is the same as ``route-17``'s by hash. Verdict::
+
+   SIGNOFF PASS retimer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed, ``record`` passed all 22 items with the figures of ``signoff-15`` unchanged, and every own
+check passed.
