@@ -23,7 +23,7 @@ have. Its RTL changes for speed, its layout and its sign-off at 0.833 ns are sti
 0.943 ns the tree's sources are laid out and signed off (`route-17`, `signoff-15`: SIGNOFF PASS, below); the
 target figures further down are release 1.3's.
 
-What the tree holds now (commits from daca02a on; figures from the runs named, the latest at 2cd8bec):
+What the tree holds now (commits from daca02a on; figures from the runs named, the latest at 1d0ade0):
 
 - Core reset faults mended (45c3c6d, record `runs/reset_faults.rst`): a BIST request now stays pending through a
   core reset; after a reset the core captures only a set that the ring sends and holds; the functional side keeps
@@ -57,7 +57,9 @@ What the tree holds now (commits from daca02a on; figures from the runs named, t
   hold at FF; the sign-off `signoff-15` (working checkout, `make signoff SIGNOFF_ARGS=--record`) reads **SIGNOFF
   PASS**, 28 passed, setup +36.5 ps, hold +9.9 ps at FF, 57.86 mW, worst static IR drop 1.32% (VSS), DRC 0.
   It wrote the figures of `retimer` in `runs/signoff.csv` anew; in a clean clone before that (`signoff-14`) the
-  old record (release 1.1's) failed on the excepted endpoints alone. The register clock spread at FF is 38.8 ps.
+  old record (release 1.1's) failed on the excepted endpoints alone. A fresh clone of dd89c96 then rebuilt the
+  same final DEF and signed it off with the new record (`signoff-16`: SIGNOFF PASS, 29 passed). The register
+  clock spread at FF is 38.8 ps.
   Pictures: `doc/tree_layout.png`, `doc/tree_placement.png`.
 - `rtl/`, `tb/` and `design.json` hold release 1.3's content with `REVISION` at 0x20 and those mends. The bench
   takes the expected revision from the bench defines of `design.json` (`RETIMER_REVISION`) and does not build
@@ -70,7 +72,7 @@ What the tree holds now (commits from daca02a on; figures from the runs named, t
   run on layouts built at c1104b4, outside CI and the tree's own build.
 - The core period is one flow variable, `CORE_PERIOD_PS` (`constraints/core_clock.tcl`), 943 ps from
   `design.json` unless given; the sign-off's `func` and `bist` modes give it the same.
-- CI run `ci-38c` (`.ci/run` in a fresh clone of 2cd8bec, the last commit before this README's, empty HOME): 11
+- CI run `ci-38d` (`.ci/run` in a fresh clone of 1d0ade0, the last commit before this README's, empty HOME): 11
   passed, 0 failed, 7 minutes. Its bench: 16 of 16 runs pass, coverage 98.84% of lines and 97.67% of
   branches, mutants 30 of 30 and 18 of 20 in control logic (the two survivors are the bank queue's third-entry
   condition, `rtl/field_bank.sv` lines 174 and 175, as in release 1.3). The start of placement fills 53.49% of
@@ -95,8 +97,10 @@ measure reads -78.7 ps, though with a far wider clock spread. The record names t
 still failing after the swap needs. These trials ran the flow before the placement mends. With them, the tree
 at 0.943 ns reads +41.5 ps on the tree stage's placement estimates and +10.8 ps with no negative slack on
 repaired global routes (`trial-943-2`, `make trial-report TRIAL=943` in a clean clone of f934746), where the
-worst end lies inside lane 2, and its start of placement is 53.49% of the L. The trials at 0.833 ns have not
-been run with the mends.
+worst end lies inside lane 2, and its start of placement is 53.49% of the L. At 0.833 ns with the mends
+(`trial-833-2`, clean clone of dd89c96, table in `runs/trial_classes_2.rst`) the tree stage reads +23.1 ps and
+the repaired global routes -14.8 ps with one end under 0 ps, `in_tvalid` into the ingest, and six under +20 ps;
+the lane to bank classes have none under +20 ps.
 
 ## Targets and results of release 1.3
 
@@ -138,7 +142,7 @@ Releases document (`doc/releases.rst`), section Building the releases.
 | 1.1 | 34ea0bd | `make signoff` (`route-16`) | area and power recovery | `signoff-9`, `signoff-10`, `release-3`: PASS |
 | 1.2 | c1104b4 | `make eco-1.2` after `make layout` (`eco-4`, hash-checked) | `LAYER_CONTROL`, the foreground rule, `REVISION` on tie cells, spare cells | `signoff-11`, `signoff-12`, `release-4`: PASS |
 | 1.3 | c1104b4 | `make eco-1.3` after `make eco-1.2` (`eco13-1`, hash-checked) | `ignore_past_flags` only where `PHASE` is 32 or more, `REVISION` 0x13, metal only | `signoff-13`: OPEN, `release-5`: FAIL at the release bars, both on two `tool:` rows |
-| 2.0 | the tree | none yet | 1.2 GHz speed grade, `REVISION` 0x20 | none yet at 0.833 ns; at 0.943 ns `signoff-15`: PASS (not a release) |
+| 2.0 | the tree | none yet | 1.2 GHz speed grade, `REVISION` 0x20 | none yet at 0.833 ns; at 0.943 ns `signoff-15`, `signoff-16`: PASS (not a release) |
 
 ## Building and testing
 
@@ -148,7 +152,7 @@ and is never committed. Runs use eight threads (`THREADS`), so that they repeat 
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages: the bench with coverage and
 mutants, x-sites, synthesis, floorplan, grid, placement, the early sign-off of constraints and taps, equivalence of
-the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-38c` passed every step.
+the placed netlist and the floorplan check, all at 0.943 ns. Run `ci-38d` passed every step.
 
 | Target | What it does |
 |---|---|
@@ -167,13 +171,14 @@ metal-only one `metal-change`. Each, and the trial record, was seen to fail on t
 
 ## Open
 
-- **Release 2.0 is not built.** Its RTL changes for speed, layout and sign-off come next. The trial's classes
-  still failing after the swap are the lanes' requests to the banks' macros, in-flight registers and clock gates
-  (-68.6 ps on global routes), `in_tvalid` into the ingest behind its hold padding (-39.4 ps), the trajectory
-  buffer's macro clock gates, the survivor data into its macros and the ingest's `ready`; `runs/trial_833.rst`
-  names a change within the same cycles for each. The start of placement at 0.833 ns is over the floorplan's bar
-  (53.52%), and the lane-to-bank clock spread (23.7 ps) over the plan's 20 ps.
-- **The tree's layout is signed off at 0.943 ns only** (`signoff-15`). It misses release 1.1's targets of
+- **Release 2.0 is not built.** Its RTL changes for speed, layout and sign-off at 0.833 ns come next. With the
+  placement under the notch, one end fails on repaired global routes at 0.833 ns: `in_tvalid` into the ingest
+  behind its hold padding, -14.8 ps (`trial-833-2`); `runs/trial_833.rst` names a change within the same cycles
+  for it and for the classes that failed in `trial-833` before the mends. The start of placement at 0.833 ns is
+  over the floorplan's bar (53.51%), and the lane-to-bank clock spread (33.3 ps on those global routes, 23.5 ps
+  on the tree stage's estimates) over the plan's 20 ps. Detailed routing and hold repair at 0.833 ns are
+  untried.
+- **The tree's layout is signed off at 0.943 ns only** (`signoff-15`, `signoff-16`). It misses release 1.1's targets of
   register clock spread at FF (38.8 ps against 30 ps) and power (57.86 mW against 57.0 mW), as the releases
   do. CI stops at placement.
 - The start of placement with the tree's netlist is 53.49% of the L, 0.01 points inside the floorplan's bar:
